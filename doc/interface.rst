@@ -5,8 +5,7 @@ Hackmanite-PCE classifies IPv4 five-tuple keys against an access control list at
 one key per cycle. This document gives what you can see at the ports and in the
 software-visible registers of the top level (``pce_top``) and of the engine
 partition (``pce_engine``). It is complete enough to verify the block from. The
-plan, with its floorplan and clocking, is in the specification
-(``doc/specification.rst``).
+plan, with its floorplan and clocking, is in the Hackmanite-PCE specification.
 
 Build parameter
 ---------------
@@ -459,7 +458,7 @@ The clock divider has no reset and runs through both resets.
    * - ``axi_aresetn``
      - 8 ``axi_clk`` cycles
 
-The derivation of these lengths is in the specification, section Resets.
+The derivation of these lengths is in the Hackmanite-PCE specification, section Resets.
 Both resets may be asserted together or apart, in any order, in any cycle,
 including any cycle of a transfer between the clocks.
 
