@@ -1,0 +1,827 @@
+Hackmanite-PCE specification
+============================
+
+Hackmanite-PCE is the packet classification engine of a line card's forwarding
+ASIC. It takes one IPv4 five-tuple key per cycle from the parser, finds the
+highest-priority access control rule that matches it, and returns that rule's
+priority and action with the key's tag. The ASIC has four copies of the block,
+one for each 400 Gb/s pipe. Each copy runs at 1.0 GHz in ASAP7.
+
+The block contains four engine partitions (``pce_engine``) and the spine, which
+is the logic of the top level (``pce_top``). Every engine holds a quarter of
+the rules and searches every key. The spine feeds the keys to the engines,
+merges their four answers by priority, and gives software access to every
+table row over AXI4-Lite.
+
+What you see at the ports and registers is defined in the *Hackmanite-PCE
+interface*, and is not repeated here. Figures in this document are estimates
+from the libraries and the macro views unless a run is named.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 30
+
+   * - level
+     - module
+     - instances
+     - planned size
+   * - partition
+     - ``pce_engine``
+     - ``u_engine_nw`` (engine 0, R0), ``u_engine_ne`` (engine 1, MY),
+       ``u_engine_sw`` (engine 2, R0), ``u_engine_se`` (engine 3, MY)
+     - 21,000 cells and 2 + 2 x ``NUM_RULE_BANKS`` SRAMs each
+   * - top
+     - ``pce_top``
+     - the spine and the four partitions
+     - 10,000 cells of its own
+
+With 4 rule banks the block holds 4 x 21,000 + 10,000 = 94,000 cells and
+4 x (2 + 2 x 4) = 40 SRAMs. The partition is hardened once and placed four
+times, so all four engines are the same netlist and layout.
+
+Lookup
+------
+
+Each engine classifies a key by walking a three-level boundary-cutting tree.
+The root node is held in registers. Its answer selects one node of level 1
+(16 nodes), which selects one node of level 2 (64 nodes), which selects a
+bucket row. That row is read from every rule bank at once, and each bank
+contributes one rule to the bucket. The rules are matched as ternary value and
+mask, and the engine keeps the valid match with the highest priority. The spine
+then keeps the best of the four engines.
+
+A node compares one 16-bit slice of the key with up to 15 boundaries in
+parallel. The number of boundaries at or below the slice is the child index,
+and the child row is the node's base plus that index. The field layouts, the
+slice numbering, the match rule and the tie order are given in the *Hackmanite-PCE
+interface*, sections Key layout, Lookup and Row formats. They are not repeated
+here.
+
+Lookup pipeline
+---------------
+
+Every stage ends in a register. Every partition input goes straight into a
+register and every partition output comes from one, and the spine registers
+both sides of each partition port. Because of this, one set of partition port
+budgets holds in all four placements (see Partition ports and budgets).
+
+Cycle n in the table is the register loaded at rising edge n, counted from the
+edge that accepts the key (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - edge
+     - place
+     - register loaded
+   * - 0
+     - spine, north band
+     - Ingress register: key, tag and valid. A row command takes this slot
+       instead of a key.
+   * - 1
+     - spine, each latitude
+     - Fan-out register between the two partitions of the latitude.
+   * - 2
+     - partition
+     - Port register. A row write's data is captured here in its own gated
+       register.
+   * - 3
+     - partition
+     - Root compare: slice select and 15 boundary compares, stored as a
+       15-bit thermometer.
+   * - 4
+     - partition
+     - Child index plus base gives the level-1 row, sampled by the level-1
+       SRAM.
+   * - 5
+     - partition
+     - Level-1 read data register (256 bits).
+   * - 6
+     - partition
+     - Level-1 compare, thermometer register.
+   * - 7
+     - partition
+     - Level-2 row, sampled by the level-2 SRAM.
+   * - 8
+     - partition
+     - Level-2 read data register.
+   * - 9
+     - partition
+     - Level-2 compare, thermometer register.
+   * - 10
+     - partition
+     - Bucket row, sampled by the lo and hi SRAMs of every rule bank.
+   * - 11
+     - partition
+     - Rule read data registers, 256 bits per bank.
+   * - 12
+     - partition
+     - Ternary match in each bank, with the bank's hit, priority and action.
+   * - 13
+     - partition
+     - Best bank by priority, into the partition's result port register.
+   * - 14
+     - spine, each latitude
+     - Capture register for each partition's result and read return.
+   * - 15
+     - spine, each latitude
+     - West/east merge of the two partitions.
+   * - 16
+     - spine, south band
+     - North/south merge into the output register at the result pins.
+
+The latency is therefore L = 16 cycles, two under the limit of 18. The tag and
+the valid bit travel beside the lookup in a 16-stage delay line down the spine,
+and join the merged result at edge 16. No stage stalls, because results have
+no backpressure, so the block takes one key in every cycle that is not used by
+a row command.
+
+A partition port register samples a key at edge E = 2 and its result port
+register holds the answer after edge E + 11 = 13, as the *Hackmanite-PCE
+interface* states for the partition.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 12 22 22
+
+   * - table
+     - memory
+     - rows used
+     - wrapper
+     - size (um)
+   * - root node
+     - 256 flip-flops
+     - 1
+     - none
+     -
+   * - level 1
+     - one ``fakeram7_64x256``
+     - 16 of 64
+     - ``pce_sram_64x256``
+     - 33.25 x 46.80
+   * - level 2
+     - one ``fakeram7_64x256``
+     - 64
+     - ``pce_sram_64x256``
+     - 33.25 x 46.80
+   * - rule bank b
+     - two ``fakeram_256x128`` (lo holds row bits 127:0, hi bits 255:128)
+     - 256
+     - ``pce_sram_256x128``
+     - 16.72 x 84.00 each
+
+The SRAMs are reached only through their wrappers, so the macro can change
+without touching the engine. Their signal pins are all on the left edge of the
+macro, on M4. Rows 16 to 63 of the level-1 SRAM exist but are never addressed
+by a lookup, and the interface does not map them.
+
+The SRAM views are typical only. Their clock-to-output of 218 ps and their
+setup and hold of 50 ps are taken 10% worse at every corner (240 ps, and 55 ps
+each), which is also how sign-off times instances that have only a typical
+view.
+
+Row access
+----------
+
+Software reaches the rows through the register map in the *Hackmanite-PCE
+interface*, section Register map. This section describes the path a command
+takes.
+
+1. The AXI4-Lite slave in the north band (``axi_clk``) collects the row in
+   the staging registers. A write to COMMAND, or a read of the row window,
+   loads the command fields and flips the request toggle.
+2. The row scheduler (``clk``, north band) sees the request differ from its
+   acknowledge toggle. It holds ``key_ready`` low for one cycle and puts the
+   command into the ingress register in place of a key.
+3. The command rides the key's slot through the fan-out register to the
+   partition port of its own engine only. There the partition stores the
+   write data in its gated write data register, and carries only the command
+   fields down the pipeline.
+4. Each table is written or read at the edge at which a key in the same slot
+   would read it. The root register is written at edge 3, the level-1 SRAM
+   at edge 4, the level-2 SRAM at edge 7 and the rule banks at edge 10. A
+   read selects its 32-bit word and leaves on ``row_rvalid`` and ``row_rdata``
+   after edge 13.
+5. The spine captures each return at edge 14, ANDs each word with its
+   ``row_rvalid`` and ORs the pair of its latitude at edge 15, and ORs the
+   two latitudes into the return register in the north band at edge 16.
+6. At edge 16 the scheduler flips the acknowledge toggle. The slave sees it
+   on its next edge and gives the response.
+
+The masking in step 5 is needed because the capture registers are clock-gated
+and keep their last word. Without it, a read of one engine would be ORed with
+an older read of the other engine of the same latitude.
+
+The command fields, the staged row and the two toggles are held levels, and
+each side reads the other only while the levels are stable. No one-cycle pulse
+crosses between the clocks, because the AXI side sees only every second
+``clk`` edge. Both clocks come from one source, so every path between them is
+an ordinary timed path of one ``clk`` period, and no exception is needed.
+
+Only one command is in flight. The scheduler takes the next command only after
+the acknowledge, and the slave takes the next request only after the response.
+Since a command uses exactly the slot of one key, a write is atomic for the
+lookups around it. A key ahead of the slot reads the old row at every level
+and a key behind it reads the new row. The outcome of each collision case is
+listed in the *Hackmanite-PCE interface*, section Ordering and collisions.
+
+The table clear after ``rst_n`` uses the same write ports. No row command is
+issued until the clear has finished in every engine. The engines have no port
+for this, so the spine counts the clear itself, from the same reset edge, and
+releases the commands and ``key_ready`` on one condition. A command written
+during the clear is accepted on the bus and waits in the crossing, so the
+clear can never erase it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns (func), 10.0 ns (shift)
+     - func, shift
+   * - ``axi_clk``
+     - clock gate on ``clk`` in the north band, passing every second rising
+       edge
+     - 2.0 ns
+     - func
+
+In the SDC, ``axi_clk`` is a generated clock at the output of the gate, with
+edges 1, 2 and 5 of ``clk``. It is high for the first half of one ``clk``
+cycle in two.
+
+The outside AXI4-Lite master runs on the chip's own 500 MHz clock, so you must
+tell the block which ``clk`` edges are AXI edges. The chip drives
+``clk_axi_phase`` high in every ``clk`` cycle that ends on a rising edge of the
+AXI clock, so the input alternates. The divider registers it. The registered
+phase is high in the cycle that follows an AXI edge, which ends on an edge
+that is not one, so the gate is enabled by its complement. The gate then
+passes exactly the edges on which the master's clock rises, whatever cycle a
+reset was released in. The divider has no reset. It runs through both resets,
+and in four-state simulation it is known one edge after power-up because its
+input is. The AXI port budgets count from ``axi_clk``.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and every
+clock gate passes every edge, because the test enable of each gate is tied to
+``scan_en``. ``axi_clk`` is then not created, and the AXI-domain registers run
+on ``clk`` at 100 MHz like the rest.
+
+Resets
+------
+
+Each clock domain has its own synchronous, active-low reset. Edge A is the
+first ``clk`` edge that samples ``rst_n`` low, and edge B the first that
+samples it high again.
+
+The ready of a port falls at least one edge before the logic behind that port
+is reset, and rises only after that logic has left reset. No port accepts a
+transfer while the logic behind it is in reset.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+``rst_n`` is sampled by the reset register in the north band. From there it
+resets the spine directly, and reaches each engine through a register at its
+latitude and the partition's own port register. The spine is in reset from
+edge A + 1 and the engines from edge A + 3.
+
+* ``key_ready`` is low from edge A on, so the last key is accepted at edge A
+  at the latest. Keys in flight are dropped where the reset meets them and
+  give no result. ``result_valid`` is low from edge A + 1.
+* The AXI4-Lite channel state is not reset, so the outside master, which is
+  not in reset, always gets an answer. The slave's readies are low from the
+  first ``axi_clk`` edge at which it sees the core reset. A request whose
+  handshake falls on that same edge changes nothing and is answered with
+  SLVERR. A row command that is outstanding is answered with SLVERR, and its
+  row may or may not have been written.
+* Both ends of the command crossing (the request and acknowledge toggles, the
+  command fields and the staging registers) are reset together, so a
+  half-finished command can never be seen again after the reset.
+* After edge B every engine clears every row of every table, the root
+  included, one row per cycle for 256 cycles. ``key_ready`` rises no earlier
+  than the clear has finished in every engine, and no later than edge
+  B + 264. Row commands wait for the same condition.
+
+``axi_aresetn`` alone
+~~~~~~~~~~~~~~~~~~~~~
+
+``axi_aresetn`` resets the channel registers of the slave: the ready and valid
+signals, the response registers and the write/read arbitration. The staging
+registers, COMMAND and both toggles keep their values, and the core domain,
+lookups included, runs on undisturbed. A command that was already issued
+completes in the core. After release, the slave holds its readies low until
+the acknowledge equals the request, and drops that one response. A new command
+can therefore never be mistaken for the old one.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last long enough to clear every clock, pipeline and handshake
+behind it, from any start state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``rst_n`` must cover
+     - ``clk`` cycles
+   * - the reset pipeline to the deepest register (reset register, latitude
+       register, partition port register)
+     - 3
+   * - the lookup pipeline: a stage may be cleared by the empty slots that
+       follow the last key rather than by its own reset, so the 16 stages
+       must drain before any register leaves reset
+     - 16
+   * - ``axi_clk``: the divider is known one edge after power-up, and the
+       crossing registers in the AXI domain must then see the reset on at
+       least one ``axi_clk`` edge, which comes at most 2 edges later
+     - 3
+   * - total
+     - 22
+   * - specified minimum
+     - 32
+
+The 10 spare cycles let the reset pipeline gain registers in the layout
+without a change to the contract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``axi_aresetn`` must cover
+     - ``axi_clk`` cycles
+   * - the channel registers, which reset on the first edge that samples it
+     - 1
+   * - the five channel handshakes: each valid and ready shows its reset
+       value for one full cycle, so the master and the slave see each other
+       idle before release
+     - 1
+   * - total
+     - 2
+   * - specified minimum
+     - 8
+
+The 6 spare cycles leave room for a reset register on the input and for the
+master's own reset sequence. A row command in flight is not part of the
+count, because the slave waits for its acknowledge after release.
+
+Both resets may be asserted apart or together, in any order and in any cycle,
+including every cycle of a command crossing between the clocks.
+
+Partition ports and budgets
+---------------------------
+
+The partition has 464 pins, all on its spine edge (east in R0) on M4, with the
+clock pin in the middle of the edge:
+
+====================================================  ====
+group                                                 pins
+====================================================  ====
+``key_valid``, ``key_data``                            105
+``row_valid`` to ``row_wdata``                         273
+``row_rvalid``, ``row_rdata``                           33
+``result_valid``, ``result_hit``, priority, action      34
+``scan_en``, ``scan_in``, ``scan_out``                  17
+``clk``, ``rst_n``                                       2
+total                                                  464
+====================================================  ====
+
+The 188 um edge gives 188 / 0.048 = 3,916 M4 tracks, about 8 tracks for each
+pin. The pins keep one north-to-south order in R0 and MY. From north to south
+it is: the read return, the key, the row command and write data, then
+``rst_n`` and the scan inputs, then the results and the scan outputs at the
+south end. The read return sits north and the results south so that, in both
+rows of partitions, the long spine paths (fan-out, read return and merge)
+are each about 220 um.
+
+The budgets below count from the mean clock arrival at the registers, and the
+spine's port registers sit next to the pins in the spine. Each side of a port
+is one register and at most 18 um of spine wire, the same in every placement,
+so one set of budgets holds for R0 and MY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - partition pins
+     - budget
+     - derivation at SS
+   * - inputs, max
+     - 200 ps
+     - spine scan flop 100 ps + BUFx4 and wire about 50 ps + 30 ps for the
+       spine register's clock against the mean = 180 ps
+   * - inputs, min
+     - 0 ps
+     - FF flop and buffer about 45 ps, less 30 ps of clock, stays above 0
+   * - outputs, max
+     - 150 ps
+     - BUFx4 and wire about 50 ps + spine register setup about 35 ps + 30 ps
+       of clock = 115 ps
+   * - outputs, min
+     - -20 ps
+     - the spine register's hold and clock allowance, less the buffer, need
+       about 13 ps after the edge
+
+This leaves 970 - 200 = 770 ps from an input pin to its port register, and
+970 - 150 = 820 ps from an output register to its pin, where 970 ps is the
+period less the 30 ps setup uncertainty.
+
+At the top, the port budgets are these (drivers BUFx4, loads 5 fF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 20 38
+
+   * - ports
+     - delay
+     - left inside, after 30 ps
+   * - ``key_valid``, ``key_data``, ``key_tag`` (in)
+     - 450 ps
+     - 520 ps to the ingress register
+   * - ``key_ready``, ``result_*`` (out)
+     - 500 ps
+     - 470 ps from the register
+   * - ``axi_*``, both ways, against ``axi_clk``
+     - 1.0 ns
+     - 970 ps
+   * - ``rst_n``, ``clk_axi_phase``, scan (func)
+     - 500 ps
+     - 470 ps
+   * - every port in ``shift``
+     - 2.0 ns of 10 ns
+     - 7,970 ps
+
+Because the budgets count from the mean arrival (``at_mean_arrival`` in the
+SDC), the clock insertion delay is not part of the 470 ps. The result registers
+sit in the south band beside the result pins and ``key_ready``'s register in
+the north band beside its pin.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The core area follows from the SRAMs, sized from their LEF views, and the
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - each (um2)
+     - per engine (um2)
+   * - 2 x ``fakeram7_64x256``, 33.25 x 46.80 um
+     - 1,556.1
+     - 3,112.2
+   * - 8 x ``fakeram_256x128``, 16.72 x 84.00 um
+     - 1,404.5
+     - 11,235.8
+   * - SRAMs at 4 banks
+     -
+     - 14,348
+   * - 21,000 cells at about 0.2 um2
+     -
+     - about 4,100
+
+At 52% utilization the core is (14,348 + 4,100) / 0.52 = 35,477 um2, a square
+of about 188 x 188 um. The outline is fixed at RTL freeze from the measured
+cell area.
+
+To be measured: the cell area of ``pce_engine``, from its first synthesis.
+
+The data enter on the east edge and flow west. In R0, from east to west:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - column
+     - width
+     - contents
+   * - port strip
+     - about 15 um
+     - port registers, the write data register, the result port register
+   * - node SRAMs
+     - 33.25 um
+     - level 1 north of the middle and level 2 south of it, R0, so their pin
+       edges face west
+   * - node logic
+     - about 33 um
+     - the root node register, the three compare stages and the bucket
+       address, facing the node SRAM pins
+   * - rule banks
+     - 2 x 53.44 um
+     - two banks side by side in the north half and two in the south half
+   * - total
+     - 188 um
+     - 15 + 33.25 + 33 + 106.9 = 188.2
+
+Each bank is lo, channel and hi: 16.72 + 20 + 16.72 = 53.44 um wide. The lo
+SRAM is placed MY and the hi SRAM R0, so both pin edges face the 20 um channel
+between them. The channel holds the bank's read data register and its ternary
+match. Its width is set by the wiring of the 2 x 267 SRAM pins, not by cell
+area. The banks are 84 um tall, so the two rows of banks take 168 um of the
+188 um height. The remaining 20 um gives about 2 um at the north and south
+edges and a 16 um channel in the middle, which carries the bucket address
+west to the four bank channels.
+
+The partition routes signals on M2 to M6.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - region
+     - size
+     - contents
+   * - north band
+     - 36 um tall
+     - AXI4-Lite slave, staging registers, row scheduler, key ingress, reset
+       register, clock divider, under the north pins
+   * - partitions
+     - 188 x 188 um each
+     - two columns of two, nw and sw in R0 west of the spine, ne and se in
+       MY east of it
+   * - spine
+     - 36 um wide
+     - fan-out, capture and merge registers of each latitude, the tag delay
+       line and the clock trunk
+   * - channel
+     - at most 12 um
+     - between the north and south partitions
+   * - south band
+     - 36 um tall
+     - final merge and output registers, with the result pins in the spine's
+       width on the south edge
+
+The width is 2 x 188 + 36 = 412 um plus a margin of a few rows at the west
+and east edges, about 420 um. The height is 36 + 188 + 12 + 188 + 36 = 460 um.
+The top is taller than wide (460 / 420 = 1.10), and the floorplan is symmetric
+about the spine's centre line.
+
+The spine's width is set by wiring, not cells. At the busiest cross-section,
+between the north band and the south latitude, about 470 signals run along it:
+the key and row command with its 256-bit write data down, the tag line, the
+north latitude's merged result down and the south latitude's read return up.
+In 36 um, M3, M5 and M7 give 1,000 + 750 + 562 = 2,312 vertical tracks, so
+these take about a fifth of them before the power straps. The spine's cells
+are a few percent of its area.
+
+The chip's sensor grid places a process and thermal monitor on the south edge.
+Its keep-out is a 20 x 20 um box for cells and for M1 to M7. Its east edge
+lies 35 um west of the spine's west edge and it rises 20 um from the south
+edge. With the spine's west edge at about 192 um, the box spans x = 137 to
+157 um and y = 0 to 20 um. It lies wholly inside the south band, 16 um below
+the south-west partition, and 35 um clear of the result pins. Power on M8 and
+M9 may cross it.
+
+The top routes signals on M2 to M7.
+
+Stage timing
+------------
+
+The budget of a stage is 1,000 ps less 30 ps of setup uncertainty, which
+leaves 970 ps. The figures are estimates at SS (0.63 V, 100 C) with scan
+flops, taking a scan flop's clock-to-output as about 100 ps and the SRAMs at
+their derated 240 ps and 55 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 13 13
+
+   * - stage
+     - path
+     - estimate
+     - margin
+   * - node compare (edges 3, 6, 9)
+     - read data register 100 ps, 7:1 slice select, 16-bit compare, setup
+     - 650 ps
+     - 320 ps
+   * - bucket address (edge 10)
+     - thermometer register 100 ps, index encode, 8-bit add, command mux,
+       wire to every bank's SRAM pins, 55 ps setup, 80 ps clock advance
+     - 790 ps
+     - 180 ps
+   * - north/south merge (edge 16)
+     - W/E merge register, priority compare and select, about 220 um of
+       spine to the output register
+     - 730 ps
+     - 240 ps
+
+The bucket address is the worst stage inside the partition. After the flop,
+the setup and the clock advance, 790 - 100 - 55 - 80 = 555 ps is left for the
+encode, the add, the mux and the wire, which runs 100 to 150 um from the node
+logic to the far bank channel. The level-1 and level-2 address stages
+have the same logic with a shorter wire.
+
+The SRAM read stages (edges 5, 8 and 11) take 240 ps, less the 80 ps by which
+the SRAM clock leads, plus a short wire into a register beside the pins. The
+fan-out (edge 1) and the read return (edge 16) cross about the same 220 um of
+spine as the merge but carry no compare, so they fit within its estimate.
+
+Placed timing of ``pce_engine`` at SS, with scan flops, clock gates, 5% OCV and
+30 ps uncertainty, must reach within 5% of the period (50 ps) before the RTL is
+frozen.
+
+To be measured: the stage slacks, from the sign-off run of ``pce_engine`` and
+the flat timing across both levels.
+
+Clock tree
+----------
+
+The clock pin is on the north edge at the spine. The trunk runs down the
+spine to its middle, at the channel between the north and south partitions,
+about 230 um. There it branches north and south with equal length. Each branch
+runs about 100 um to the height of the partition clock pins, which sit in the
+middle of each partition's spine edge, and 18 um east or west to the pins. The
+same branches feed the spine registers of their half, the north band and the
+south band.
+
+The top's tree counts each partition's own insertion delay, from its timing
+views, as part of the sink at its clock pin. Spine and partition registers then
+see the same mean arrival, and the registers on port paths stay within 30 ps
+of it. ``axi_clk`` is a branch of the same tree through its gate, so it is
+balanced with ``clk``.
+
+The SRAM clock pins are taken from an earlier point of the partition's tree
+so that they lead the registers around them. The lead is sized at FF, where
+the hold is hardest. There the SRAM needs its 55 ps hold plus 8 ps of
+uncertainty, 63 ps, and clock buffers are about 0.55 times as slow as at SS.
+A lead of about 45 ps at FF, which is about 45 / 0.55 = 80 ps at SS, leaves
+63 - 45 = 18 ps that the launching flop's clock-to-output covers when it
+drives an SRAM input directly. The 80 ps at SS is paid by the address stages
+and is part of their estimate above. Any hold still missing at an SRAM pin,
+including the 4 to 6 ps that flat timing adds, is met by buffers in the bank
+channel in front of it.
+
+SLVT cells stay at or below 32% of the cells, counted per level and for the
+block.
+
+Power grid and IR drop
+----------------------
+
+The partition's grid has M1 and M2 rails and M5 and M6 straps, and its supply
+pins are the M6 straps. The top's spine and bands carry the same rails and
+straps. The top adds M7 straps over the whole die, which join the partition
+pins where they cross them, and distributes power on M8 and M9.
+
+The static IR budget of 3% per rail is shared between the levels, because
+their drops add. The top carries the whole block's current from the bumps, so
+it takes the larger share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - share
+     - at 0.70 V (typical)
+   * - partition
+     - 0.75%
+     - 5.25 mV
+   * - top
+     - 2.25%
+     - 15.75 mV
+   * - block
+     - 3.00%
+     - 21.0 mV
+
+The SRAM power estimates are 3 mW per ``fakeram7_64x256`` and 5 mW per
+``fakeram_256x128``. At 4 banks that is 2 x 3 + 8 x 5 = 46 mW per engine and
+184 mW for the block, before the cells.
+
+The top's feed points model the chip's bumps. Each rail has its own bumps on a
+50 um grid, about 8 x 9 = 72 per rail over the die, and each bump is a set of
+feed points spread over a 16 um pad on M9, not a whole strap.
+
+The partition's IR run is fed only where the top's M7 straps cross its M6
+straps, so that a drop along an M6 strap between crossings is counted inside
+the partition's 0.75%. The M7 straps have one pitch (10.8 um per rail) and are
+symmetric about the spine's centre line, with a VDD strap on that line. An MY
+partition is the mirror of an R0 partition about the same line, so every
+partition sees the same crossings in its own frame. One set of feed points
+therefore holds for R0 and MY.
+
+To be measured: the IR drop of each level, from the ``ir`` check of the
+sign-off run of ``pce_engine`` and of ``pce_top``.
+
+Scan
+----
+
+Scan is full. Flip-flops are swapped to scan flops after the floorplan and
+stitched by location after global placement, into 8 chains in each partition
+and 8 segments in the spine. Top chain k starts at ``scan_in[k]`` on the north
+edge, runs through spine segment k, then through chain k of nw, ne, sw and se
+in that order, and ends at ``scan_out[k]`` on the south edge. Because the
+partition is one layout, its chain k is the same in all four instances.
+
+In ``shift`` the chains run at 100 MHz. There is one clock, since ``axi_clk``
+is replaced by ``clk``, so no lock-up latches are needed. Hold between chain
+segments is met by buffers.
+
+To be measured: the flops in each chain, from the scan stitching step of the
+first placement of each level.
+
+Clock gating
+------------
+
+Every clock gate is an instance of ``pce_clock_gate``, which wraps an ICG cell,
+and its test enable is tied to ``scan_en``. Gates are placed on:
+
+* the root node register,
+* the write data register of each partition and the staging registers,
+* the data registers of each pipeline stage, enabled by that stage's valid,
+  and the SRAM read data registers, enabled by a valid key or a row read,
+* ``axi_clk`` itself, in the clock divider.
+
+Valid bits and control state are never gated. A gated register that is reset
+(the staging registers) has its gate opened during the reset, because the
+reset is synchronous.
+
+Rule bank count
+---------------
+
+``NUM_RULE_BANKS`` sets the rule banks of every engine. It is 4 until the
+first synthesis is counted, and is then set within 3 to 6 to bring the placed
+total of the block nearest 94,000 cells. Each bank adds 256 rule slots to
+every engine at the same key rate, and two ``fakeram_256x128``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - rules per engine
+     - SRAMs in the block
+     - SRAM area per engine (um2)
+     - core side at 52% (um)
+   * - 3
+     - 768
+     - 32
+     - 11,539
+     - 173
+   * - 4
+     - 1,024
+     - 40
+     - 14,348
+     - 188
+   * - 5
+     - 1,280
+     - 48
+     - 17,157
+     - 202
+   * - 6
+     - 1,536
+     - 56
+     - 19,966
+     - 215
+
+The core sides hold the cell area at 4,100 um2, so they are a lower bound for
+5 and 6 banks. The top grows by twice any change of the partition side.
+
+To be measured: the cells of ``pce_engine`` and of the spine at 4 banks, from
+the first synthesis of each level, and the placed total, from the first
+placement of both levels.
+
+ECO provision
+-------------
+
+After sign-off, the leaf reads will check the even parity that software writes
+into the spare bit of each rule half. A rule with a failing half never
+matches, and the engine then returns a hit with priority and action 16'hFFFF
+on its existing result port. That is the highest priority, so the spine's
+merge passes it unchanged. The check is an ECO inside the partition, beside
+the leaf SRAMs, and keeps the outline, the pins and the macro placement.
+
+The bank channels keep room for it. Each half needs a 128-input XOR tree, 127
+two-input gates, so a bank needs 254, about 254 x 0.13 = 33 um2 of XOR2xp5.
+A bank channel is 20 x 84 = 1,680 um2 and its read register and match use a
+small part of it. The tree is seven gates deep and sits in parallel
+with the match in stage 12, which has margin for it.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification and
+the *Hackmanite-PCE interface*, and loads its tables over AXI4-Lite. Its
+sustained workload prints ``FIGURE keys_per_cycle`` and ``FIGURE
+max_latency_cycles``, which the sign-off limits hold to at least 1.0 and at
+most 18. Each partition is tested where it stands, through the top.
