@@ -1,0 +1,180 @@
+Hackmanite-PCE design review
+============================
+
+The plan of Hackmanite-PCE was reviewed before any design work, against the
+requirements only. Each fault was accepted only with a concrete failing case
+worked through the plan, and each was fixed in the plan, which is now the
+*Hackmanite-PCE specification*. Rows R1 to R11 come from that review. Rows R12
+to R14 come from a second reading of the fixed plan, in which nothing was run.
+
+Each row names the run that covers it. Bench runs are named by their plusarg
+(``test=NAME``). A case whose run has not been made yet says so (not run yet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - ``axi_clk`` took its phase from the edge on which ``rst_n`` was
+       released. After a release on the other parity, the outside master
+       launched on one set of ``clk`` edges and the slave sampled on the
+       other, so transfers were lost or taken twice.
+     - high
+     - The input ``clk_axi_phase`` carries the master's clock phase. The
+       divider follows it, has no reset and runs through both resets. The
+       SDC times the AXI ports against ``axi_clk``.
+     - ``test=reset_core``, with releases on odd and even cycles and the
+       master on the bench's phase (not run yet). flow: signoff run
+       pce_top (slack) (not run yet).
+   * - R2
+     - ``rst_n`` alone reset the AXI slave while the outside master ran on.
+       A row read already accepted never got its R beat, and the bus hung.
+     - high
+     - ``rst_n`` resets only the core domain and both ends of the command
+       crossing. While it is asserted the slave accepts nothing and ends an
+       outstanding row access with SLVERR.
+     - ``test=reset_core``, with a row read and a row write outstanding and
+       an access in the first cycle after release (not run yet).
+   * - R3
+     - ``axi_aresetn`` alone could reset one end of the command toggle. The
+       core then saw a new command and wrote a row from cleared staging
+       data, or the next read returned the previous read's word.
+     - high
+     - Only ``rst_n`` resets the toggles, the command fields and the
+       staging registers. After ``axi_aresetn`` the slave holds its readies
+       low until the acknowledge equals the request, and drops that
+       response.
+     - ``test=reset_axi``, after an odd number of commands (no row may
+       change) and with an AR in the first cycle after release while a read
+       is in flight (not run yet).
+   * - R4
+     - The tie rule put the bank index before the engine index, which the
+       merge cannot do, because a partition result carries no bank index.
+       On a tie across engines, engine nw's rule came out where the rule
+       called for engine ne's bank 0.
+     - medium
+     - Ties go to the lower engine index, and within an engine to the lower
+       bank index. That is the order the merge tree gives.
+     - ``test=ties``, with equal priorities across banks and across engines
+       (not run yet).
+   * - R5
+     - The spine ORed the four read returns, but gated ``row_rdata``
+       registers keep their last word. A read of ne after a read of nw gave
+       the OR of both words. The read data registers also loaded on a key
+       only, so a read slot did not load them.
+     - medium
+     - The spine ANDs each return with its ``row_rvalid`` before the OR. The
+       SRAM read data registers load on a valid key or a row read.
+     - ``test=reads``, reading the same row of different engines with
+       different contents, back to back and between lookups (not run yet).
+   * - R6
+     - Requests outside the tables aliased live rows or hung. A write to
+       level-1 row 64 landed on row 0, and a read of an unpopulated table
+       code got no ``row_rvalid``, so the crossing waited forever. Slice
+       select 7 named no slice.
+     - medium
+     - The slave decodes against the populated map and answers any other
+       address with SLVERR, issuing no command. Slice 7 is zero.
+     - ``test=axi_errors``, over every unmapped table code and row, checking
+       SLVERR and that no row changed (not run yet). It covers the bank
+       count of the build only, so each other count needs its own run.
+   * - R7
+     - The tables had no defined start state. Rule rows never written kept
+       their power-up bits and gave unknown results in four-state
+       simulation, and after the parity ECO they would fail the check and
+       return the error action for ordinary keys.
+     - medium
+     - After ``rst_n`` every engine clears every row of every table in 256
+       cycles, and ``key_ready`` stays low until then. A cleared rule row is
+       invalid with even parity.
+     - ``test=reset_both``, from a random start state in the four-state
+       simulator (not run yet). The parity ECO's own run, with partly filled
+       buckets (not written yet).
+   * - R8
+     - The IR split of 1% in a partition and 2% at the top left the top too
+       little. ASAP7 tops fed from bumps drop 1.3% to 2.7% depending on the
+       bump model, which the plan did not state, against about 0.2% inside a
+       block.
+     - medium
+     - The split is 0.75% in a partition and 2.25% at the top. The bump
+       model is stated: each rail on a 50 um grid, each bump as feed points
+       over a 16 um pad on M9.
+     - flow: signoff run pce_engine / pce_top (ir) (not run yet).
+   * - R9
+     - An SRAM clock lead of 60 ps set at SS shrinks to about 34 ps at FF,
+       against 55 ps hold plus 8 ps uncertainty. SRAM inputs driven straight
+       from a flop missed hold by up to 5 ps, and flat timing adds 4 to
+       6 ps. The plan also took a flop's clock-to-output as 45 ps, where a
+       scan flop takes about 100 ps at SS.
+     - medium
+     - The lead is sized at FF (about 45 ps there, 80 ps at SS). The leaf
+       address stage was rechecked at SS with it (about 790 ps of 970), and
+       buffers in the bank channels cover any hold still missing.
+     - flow: signoff run pce_engine (slack, hold at FF) (not run yet).
+       flow: flat timing across both levels (not run yet).
+   * - R10
+     - The limits did not hold the outline. A 160 x 230 um partition, or a
+       top wider than tall, would have signed off, and a cell ceiling of
+       twice the estimate lets synthesis reach three times it.
+     - medium
+     - Aspect goals were added at both levels, and the die area from 52%
+       utilization joins them at RTL freeze. Utilization is measured by the
+       floorplan check, because the sign-off figure counts the bounding box.
+       The cell ceiling stays at twice the estimate, since it only guards
+       against runaway synthesis. The size target is the placed total
+       nearest 94,000, set by ``NUM_RULE_BANKS``.
+     - signoff goals (not run yet). flow: floorplan check in CI (not run
+       yet).
+   * - R11
+     - The key layout was not given, and "slice 6 is the protocol byte"
+       only fits a protocol at bits 103:96. A model with the protocol at
+       7:0 disagreed with the RTL on every node that selects slice 6.
+     - low
+     - The key layout is given as a table, with the protocol at 103:96.
+     - ``test=rows``, with nodes on every slice 0 to 7 (not run yet).
+   * - R12
+     - A row write accepted on the bus right after ``rst_n`` ends could be
+       issued during the 256-cycle table clear, and erased by it or lost
+       against it, although its OKAY had been given.
+     - high
+     - The row scheduler issues no command until the clear has finished in
+       every engine, on the same condition that releases ``key_ready``. The
+       AXI access waits for it.
+     - ``test=reset_both``: a COMMAND written during the clear takes effect
+       (not run yet).
+   * - R13
+     - The 500 ps output budget of the results and ``key_ready`` seemed to
+       leave out the clock insertion delay, so the 470 ps inside looked too
+       small.
+     - low
+     - No change. The port budgets count from the mean clock arrival at the
+       registers (``at_mean_arrival`` in the SDC), so insertion delay is not
+       part of the 470 ps. The result registers sit in the south band beside
+       the result pins.
+     - flow: signoff run pce_top (slack), after the clock tree (not run
+       yet).
+   * - R14
+     - IR drop along a partition's M6 straps could be missed at both
+       levels. The partition run was fed over whole straps, and the top sees
+       only the partition's abstract.
+     - medium
+     - The M7 strap pitch and offset over the partitions are fixed and
+       valid for R0 and MY, and the partition's IR run is fed only at those
+       crossings, within the same 0.75%.
+     - flow: signoff run pce_engine (ir), fed at the M7 crossings (not run
+       yet).
+
+The reviews also worked through these parts of the plan and found them sound:
+the 16-cycle latency against 18 and one key per cycle, the write ordering
+against lookups at every table, one command in flight, the node and rule row
+fields, base plus index addressing, the merge order, the SRAM area of
+14,348 um2 at 4 banks, the 188 um partition at 52%, the 464 partition pins on
+the spine edge, the top of about 420 x 460 um with the keep-out inside the
+south band and clear of the result pins, the compare, address, fan-out and
+merge stage budgets, the routing layers, and the clocks, uncertainties and
+port budgets of the top.
