@@ -9,9 +9,9 @@ one for each 400 Gb/s pipe. Each copy runs at 1.0 GHz in ASAP7.
 
 The block contains four engine partitions (``pce_engine``) and the spine, which
 is the logic of the top level (``pce_top``). Every engine holds a quarter of
-the rules and searches every key. The spine feeds the keys to the engines,
-merges their four answers by priority, and gives software access to every
-table row over AXI4-Lite.
+the rules and searches each key. The spine feeds the keys to the engines,
+merges their four answers by priority, and gives software access to all
+table rows over AXI4-Lite.
 
 What you see at the ports and registers is defined in the *Hackmanite-PCE
 interface*, and is not repeated here. Figures in this document are estimates
@@ -63,8 +63,8 @@ here.
 Lookup pipeline
 ---------------
 
-Every stage ends in a register. Every partition input goes straight into a
-register and every partition output comes from one, and the spine registers
+Each stage ends in a register. Partition inputs go straight into a
+register and partition outputs come from one, and the spine registers
 both sides of each partition port. Because of this, one set of partition port
 budgets holds in all four placements (see Partition ports and budgets).
 
@@ -87,8 +87,8 @@ edge that accepts the key (edge 0).
      - Fan-out register between the two partitions of the latitude.
    * - 2
      - partition
-     - Port register. A row write's data is captured here in its own gated
-       register.
+     - Port register. A row write's data is captured here in a separate
+       gated register.
    * - 3
      - partition
      - Root compare: slice select and 15 boundary compares, stored as a
@@ -114,7 +114,7 @@ edge that accepts the key (edge 0).
      - Level-2 compare, thermometer register.
    * - 10
      - partition
-     - Bucket row, sampled by the lo and hi SRAMs of every rule bank.
+     - Bucket row, sampled by the lo and hi SRAMs of all rule banks.
    * - 11
      - partition
      - Rule read data registers, 256 bits per bank.
@@ -137,8 +137,8 @@ edge that accepts the key (edge 0).
 The latency is therefore L = 16 cycles, two under the limit of 18. The tag and
 the valid bit travel beside the lookup in a 16-stage delay line down the spine,
 and join the merged result at edge 16. No stage stalls, because results have
-no backpressure, so the block takes one key in every cycle that is not used by
-a row command.
+no backpressure, so the block takes one key per cycle, except in the cycles
+used by row commands.
 
 A partition port register samples a key at edge E = 2 and its result port
 register holds the answer after edge E + 11 = 13, as the *Hackmanite-PCE
@@ -183,7 +183,7 @@ macro, on M4. Rows 16 to 63 of the level-1 SRAM exist but are never addressed
 by a lookup, and the interface does not map them.
 
 The SRAM views are typical only. Their clock-to-output of 218 ps and their
-setup and hold of 50 ps are taken 10% worse at every corner (240 ps, and 55 ps
+setup and hold of 50 ps are taken 10% worse at all corners (240 ps, and 55 ps
 each), which is also how sign-off times instances that have only a typical
 view.
 
@@ -201,7 +201,7 @@ takes.
    acknowledge toggle. It holds ``key_ready`` low for one cycle and puts the
    command into the ingress register in place of a key.
 3. The command rides the key's slot through the fan-out register to the
-   partition port of its own engine only. There the partition stores the
+   partition port of the engine it names. There the partition stores the
    write data in its gated write data register, and carries only the command
    fields down the pipeline.
 4. Each table is written or read at the edge at which a key in the same slot
@@ -221,14 +221,14 @@ an older read of the other engine of the same latitude.
 
 The command fields, the staged row and the two toggles are held levels, and
 each side reads the other only while the levels are stable. No one-cycle pulse
-crosses between the clocks, because the AXI side sees only every second
-``clk`` edge. Both clocks come from one source, so every path between them is
+crosses between the clocks, because the AXI side sees only one ``clk``
+edge in two. Both clocks come from one source, so each path between them is
 an ordinary timed path of one ``clk`` period, and no exception is needed.
 
 Only one command is in flight. The scheduler takes the next command only after
 the acknowledge, and the slave takes the next request only after the response.
-Since a command uses exactly the slot of one key, a write is atomic for the
-lookups around it. A key ahead of the slot reads the old row at every level
+Since a command uses the slot of one key, a write is atomic for the
+lookups around it. A key ahead of the slot reads the old row at each level
 and a key behind it reads the new row. The outcome of each collision case is
 listed in the *Hackmanite-PCE interface*, section Ordering and collisions.
 
@@ -237,7 +237,7 @@ issued until the clear has finished in every engine. The engines have no port
 for this, so the spine counts the clear itself, from the same reset edge, and
 releases the commands and ``key_ready`` on one condition. A command written
 during the clear is accepted on the bus and waits in the crossing, so the
-clear can never erase it.
+clear cannot erase it.
 
 Clocks
 ------
@@ -266,17 +266,17 @@ cycle in two.
 
 The outside AXI4-Lite master runs on the chip's own 500 MHz clock, so you must
 tell the block which ``clk`` edges are AXI edges. The chip drives
-``clk_axi_phase`` high in every ``clk`` cycle that ends on a rising edge of the
+``clk_axi_phase`` high in each ``clk`` cycle that ends on a rising edge of the
 AXI clock, so the input alternates. The divider registers it. The registered
 phase is high in the cycle that follows an AXI edge, which ends on an edge
 that is not one, so the gate is enabled by its complement. The gate then
-passes exactly the edges on which the master's clock rises, whatever cycle a
+passes the edges on which the master's clock rises, whatever cycle a
 reset was released in. The divider has no reset. It runs through both resets,
 and in four-state simulation it is known one edge after power-up because its
 input is. The AXI port budgets count from ``axi_clk``.
 
-Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and every
-clock gate passes every edge, because the test enable of each gate is tied to
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and all
+clock gates pass all edges, because the test enable of each gate is tied to
 ``scan_en``. ``axi_clk`` is then not created, and the AXI-domain registers run
 on ``clk`` at 100 MHz like the rest.
 
@@ -287,21 +287,24 @@ Each clock domain has its own synchronous, active-low reset. Edge A is the
 first ``clk`` edge that samples ``rst_n`` low, and edge B the first that
 samples it high again.
 
-The ready of a port falls at least one edge before the logic behind that port
-is reset, and rises only after that logic has left reset. No port accepts a
-transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A port
+stops accepting before the reset reaches the logic behind it, and accepts
+again only after that logic has left reset. A transfer that still meets the
+reset on its handshake edge is refused with an error, never dropped in
+silence.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` is sampled by the reset register in the north band. From there it
 resets the spine directly, and reaches each engine through a register at its
-latitude and the partition's own port register. The spine is in reset from
-edge A + 1 and the engines from edge A + 3.
+latitude and the partition's port register. The spine's registers are reset
+at edge A + 1 and later, and the engines' at edge A + 3 and later.
 
-* ``key_ready`` is low from edge A on, so the last key is accepted at edge A
-  at the latest. Keys in flight are dropped where the reset meets them and
-  give no result. ``result_valid`` is low from edge A + 1.
+* ``key_ready`` is low after edge A, so edge A is the last edge that can
+  accept a key. The ingress is reset one edge later. A result that is in the
+  output register after edge A is given. Every later result of a key accepted
+  before the reset is dropped, and ``result_valid`` is low after edge A + 1.
 * The AXI4-Lite channel state is not reset, so the outside master, which is
   not in reset, always gets an answer. The slave's readies are low from the
   first ``axi_clk`` edge at which it sees the core reset. A request whose
@@ -310,10 +313,10 @@ edge A + 1 and the engines from edge A + 3.
   row may or may not have been written.
 * Both ends of the command crossing (the request and acknowledge toggles, the
   command fields and the staging registers) are reset together, so a
-  half-finished command can never be seen again after the reset.
+  half-finished command cannot be seen again after the reset.
 * After edge B every engine clears every row of every table, the root
   included, one row per cycle for 256 cycles. ``key_ready`` rises no earlier
-  than the clear has finished in every engine, and no later than edge
+  than the clear has finished in all engines, and no later than edge
   B + 264. Row commands wait for the same condition.
 
 ``axi_aresetn`` alone
@@ -325,12 +328,12 @@ registers, COMMAND and both toggles keep their values, and the core domain,
 lookups included, runs on undisturbed. A command that was already issued
 completes in the core. After release, the slave holds its readies low until
 the acknowledge equals the request, and drops that one response. A new command
-can therefore never be mistaken for the old one.
+can therefore not be mistaken for the old one.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must last long enough to clear every clock, pipeline and handshake
+A reset must last long enough to clear the clocks, pipelines and handshakes
 behind it, from any start state.
 
 .. list-table::
@@ -380,7 +383,7 @@ master's own reset sequence. A row command in flight is not part of the
 count, because the slave waits for its acknowledge after release.
 
 Both resets may be asserted apart or together, in any order and in any cycle,
-including every cycle of a command crossing between the clocks.
+including each cycle of a command crossing between the clocks.
 
 Partition ports and budgets
 ---------------------------
@@ -410,7 +413,7 @@ are each about 220 um.
 
 The budgets below count from the mean clock arrival at the registers, and the
 spine's port registers sit next to the pins in the spine. Each side of a port
-is one register and at most 18 um of spine wire, the same in every placement,
+is one register and at most 18 um of spine wire, the same in all placements,
 so one set of budgets holds for R0 and MY.
 
 .. list-table::
@@ -618,7 +621,7 @@ their derated 240 ps and 55 ps.
      - 320 ps
    * - bucket address (edge 10)
      - thermometer register 100 ps, index encode, 8-bit add, command mux,
-       wire to every bank's SRAM pins, 55 ps setup, 80 ps clock advance
+       wire to the SRAM pins of all banks, 55 ps setup, 80 ps clock advance
      - 790 ps
      - 180 ps
    * - north/south merge (edge 16)
@@ -656,7 +659,7 @@ middle of each partition's spine edge, and 18 um east or west to the pins. The
 same branches feed the spine registers of their half, the north band and the
 south band.
 
-The top's tree counts each partition's own insertion delay, from its timing
+The top's tree counts each partition's internal insertion delay, from its timing
 views, as part of the sink at its clock pin. Spine and partition registers then
 see the same mean arrival, and the registers on port paths stay within 30 ps
 of it. ``axi_clk`` is a branch of the same tree through its gate, so it is
@@ -665,7 +668,8 @@ balanced with ``clk``.
 The SRAM clock pins are taken from an earlier point of the partition's tree
 so that they lead the registers around them. The lead is sized at FF, where
 the hold is hardest. There the SRAM needs its 55 ps hold plus 8 ps of
-uncertainty, 63 ps, and clock buffers are about 0.55 times as slow as at SS.
+uncertainty, 63 ps, and a clock buffer's delay is about 0.55 times its delay
+at SS.
 A lead of about 45 ps at FF, which is about 45 / 0.55 = 80 ps at SS, leaves
 63 - 45 = 18 ps that the launching flop's clock-to-output covers when it
 drives an SRAM input directly. The 80 ps at SS is paid by the address stages
@@ -709,7 +713,7 @@ The SRAM power estimates are 3 mW per ``fakeram7_64x256`` and 5 mW per
 ``fakeram_256x128``. At 4 banks that is 2 x 3 + 8 x 5 = 46 mW per engine and
 184 mW for the block, before the cells.
 
-The top's feed points model the chip's bumps. Each rail has its own bumps on a
+The top's feed points model the chip's bumps. Each rail has bumps on a
 50 um grid, about 8 x 9 = 72 per rail over the die, and each bump is a set of
 feed points spread over a 16 um pad on M9, not a whole strap.
 
@@ -717,8 +721,8 @@ The partition's IR run is fed only where the top's M7 straps cross its M6
 straps, so that a drop along an M6 strap between crossings is counted inside
 the partition's 0.75%. The M7 straps have one pitch (10.8 um per rail) and are
 symmetric about the spine's centre line, with a VDD strap on that line. An MY
-partition is the mirror of an R0 partition about the same line, so every
-partition sees the same crossings in its own frame. One set of feed points
+partition is the mirror of an R0 partition about the same line, so all four
+partitions see the same crossings in their local coordinates. One set of feed points
 therefore holds for R0 and MY.
 
 To be measured: the IR drop of each level, from the ``ir`` check of the
@@ -753,17 +757,17 @@ and its test enable is tied to ``scan_en``. Gates are placed on:
   and the SRAM read data registers, enabled by a valid key or a row read,
 * ``axi_clk`` itself, in the clock divider.
 
-Valid bits and control state are never gated. A gated register that is reset
+Valid bits and control state are not gated. A gated register that is reset
 (the staging registers) has its gate opened during the reset, because the
 reset is synchronous.
 
 Rule bank count
 ---------------
 
-``NUM_RULE_BANKS`` sets the rule banks of every engine. It is 4 until the
+``NUM_RULE_BANKS`` sets the rule banks of each engine. It is 4 until the
 first synthesis is counted, and is then set within 3 to 6 to bring the placed
 total of the block nearest 94,000 cells. Each bank adds 256 rule slots to
-every engine at the same key rate, and two ``fakeram_256x128``.
+each engine at the same key rate, and two ``fakeram_256x128``.
 
 .. list-table::
    :header-rows: 1
