@@ -405,11 +405,13 @@ total                                                  464
 
 The 188 um edge gives 188 / 0.048 = 3,916 M4 tracks, about 8 tracks for each
 pin. The pins keep one north-to-south order in R0 and MY. From north to south
-it is: the read return, the key, the row command and write data, then
-``rst_n`` and the scan inputs, then the results and the scan outputs at the
-south end. The read return sits north and the results south so that, in both
-rows of partitions, the long spine paths (fan-out, read return and merge)
-are each about 220 um.
+it is: the read return, the scan inputs and ``rst_n``, the key, the row
+command, the write data around the clock pin, then the results and the scan
+outputs at the south end. The read return sits at the north end and the
+results at the south end so that, in both rows of partitions, the long spine
+paths (fan-out, read return and merge) are each about 220 um. With the read
+return beside the results instead, the south partitions' return would cross
+about 390 um of spine in one cycle.
 
 The budgets below count from the mean clock arrival at the registers, and the
 spine's port registers sit next to the pins in the spine. Each side of a port
@@ -540,9 +542,9 @@ SRAM is placed MY and the hi SRAM R0, so both pin edges face the 20 um channel
 between them. The channel holds the bank's read data register and its ternary
 match. Its width is set by the wiring of the 2 x 267 SRAM pins, not by cell
 area. The banks are 84 um tall, so the two rows of banks take 168 um of the
-188 um height. The remaining 20 um gives about 2 um at the north and south
-edges and a 16 um channel in the middle, which carries the bucket address
-west to the four bank channels.
+188 um height. They stand against the north and south edges, and the
+remaining 20 um is a channel between the rows, which carries the bucket
+address west to the four bank channels.
 
 The partition routes signals on M2 to M6.
 
