@@ -1,8 +1,8 @@
 // Hackmanite-PCE build constants
 package pce_pkg;
 
-  // rule banks per engine, 3 to 6
-  localparam int NUM_RULE_BANKS = 4;
+  // rule banks per engine, 3 to 6; 6 brings the placed total nearest 94,000 cells
+  localparam int NUM_RULE_BANKS = 6;
 
   // table codes of row commands
   localparam logic [3:0] TABLE_ROOT = 4'd0;
