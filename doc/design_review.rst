@@ -173,8 +173,9 @@ The reviews also worked through these parts of the plan and found them sound:
 the 16-cycle latency against 18 and one key per cycle, the write ordering
 against lookups at every table, one command in flight, the node and rule row
 fields, base plus index addressing, the merge order, the SRAM area of
-14,348 um2 at 4 banks, the 188 um partition at 52%, the 464 partition pins on
-the spine edge, the top of about 420 x 460 um with the keep-out inside the
-south band and clear of the result pins, the compare, address, fan-out and
+14,348 um2, the 188 um partition at 52% and the top of about 420 x 460 um
+(all at 4 banks, before the bank count was set to 6), the 464 partition pins
+on the spine edge, the keep-out inside the south band and clear of the result
+pins, the compare, address, fan-out and
 merge stage budgets, the routing layers, and the clocks, uncertainties and
 port budgets of the top.

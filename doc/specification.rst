@@ -27,19 +27,19 @@ Levels and instances
    * - level
      - module
      - instances
-     - planned size
+     - SRAMs
    * - partition
      - ``pce_engine``
      - ``u_engine_nw`` (engine 0, R0), ``u_engine_ne`` (engine 1, MY),
        ``u_engine_sw`` (engine 2, R0), ``u_engine_se`` (engine 3, MY)
-     - 21,000 cells and 2 + 2 x ``NUM_RULE_BANKS`` SRAMs each
+     - 2 + 2 x ``NUM_RULE_BANKS`` each, 14 at 6 banks
    * - top
      - ``pce_top``
      - the spine and the four partitions
-     - 10,000 cells of its own
+     - none of its own
 
-With 4 rule banks the block holds 4 x 21,000 + 10,000 = 94,000 cells and
-4 x (2 + 2 x 4) = 40 SRAMs. The partition is hardened once and placed four
+``NUM_RULE_BANKS`` is 6, so each engine holds 1,536 rules and the block 56
+SRAMs (see Rule bank count). The partition is hardened once and placed four
 times, so all four engines are the same netlist and layout.
 
 Lookup
@@ -403,15 +403,15 @@ group                                                 pins
 total                                                  464
 ====================================================  ====
 
-The 188 um edge gives 188 / 0.048 = 3,916 M4 tracks, about 8 tracks for each
+The 202 um edge gives 202 / 0.048 = 4,208 M4 tracks, about 9 tracks for each
 pin. The pins keep one north-to-south order in R0 and MY. From north to south
 it is: the read return, the scan inputs and ``rst_n``, the key, the row
 command, the write data around the clock pin, then the results and the scan
 outputs at the south end. The read return sits at the north end and the
 results at the south end so that, in both rows of partitions, the long spine
-paths (fan-out, read return and merge) are each about 220 um. With the read
+paths (fan-out, read return and merge) are each about 250 um. With the read
 return beside the results instead, the south partitions' return would cross
-about 390 um of spine in one cycle.
+about 420 um of spine in one cycle.
 
 The budgets below count from the mean clock arrival at the registers, and the
 spine's port registers sit next to the pins in the spine. Each side of a port
@@ -486,7 +486,7 @@ cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 27 27
 
    * - item
      - each (um2)
@@ -494,21 +494,17 @@ cells.
    * - 2 x ``fakeram7_64x256``, 33.25 x 46.80 um
      - 1,556.1
      - 3,112.2
-   * - 8 x ``fakeram_256x128``, 16.72 x 84.00 um
+   * - 12 x ``fakeram_256x128``, 16.72 x 84.00 um
      - 1,404.5
-     - 11,235.8
-   * - SRAMs at 4 banks
+     - 16,853.8
+   * - SRAMs at 6 banks
      -
-     - 14,348
-   * - 21,000 cells at about 0.2 um2
+     - 19,966
+   * - cells: about 10,700 at about 0.2 um2, with taps and buffers
      -
-     - about 4,100
+     - about 2,700
 
-At 52% utilization the core is (14,348 + 4,100) / 0.52 = 35,477 um2, a square
-of about 188 x 188 um. The outline is fixed at RTL freeze from the measured
-cell area.
-
-To be measured: the cell area of ``pce_engine``, from its first synthesis.
+At 52% utilization the core is (19,966 + 2,700) / 0.52 = 43,588 um2.
 
 The data enter on the east edge and flow west. In R0, from east to west:
 
@@ -520,31 +516,42 @@ The data enter on the east edge and flow west. In R0, from east to west:
      - width
      - contents
    * - port strip
-     - about 15 um
+     - about 16 um
      - port registers, the write data register, the result port register
    * - node SRAMs
      - 33.25 um
-     - level 1 north of the middle and level 2 south of it, R0, so their pin
-       edges face west
+     - level 1 in the north half and level 2 in the south half, R0, so their
+       pin edges face west
    * - node logic
-     - about 33 um
-     - the root node register, the three compare stages and the bucket
-       address, facing the node SRAM pins
+     - about 10 um
+     - the compare logic in front of the node SRAM pins
    * - rule banks
-     - 2 x 53.44 um
-     - two banks side by side in the north half and two in the south half
+     - 3 x 53.44 um
+     - three banks side by side in the north half and three in the south half
    * - total
-     - 188 um
-     - 15 + 33.25 + 33 + 106.9 = 188.2
+     - about 219 um
+     - 16 + 33.25 + 10 + 160.3 = 219.6
 
 Each bank is lo, channel and hi: 16.72 + 20 + 16.72 = 53.44 um wide. The lo
 SRAM is placed MY and the hi SRAM R0, so both pin edges face the 20 um channel
 between them. The channel holds the bank's read data register and its ternary
 match. Its width is set by the wiring of the 2 x 267 SRAM pins, not by cell
-area. The banks are 84 um tall, so the two rows of banks take 168 um of the
-188 um height. They stand against the north and south edges, and the
-remaining 20 um is a channel between the rows, which carries the bucket
-address west to the four bank channels.
+area.
+
+The columns set the width, and the utilization then sets the height:
+43,588 / 219 = 199 um. The banks are 84 um tall and stand against the north
+and south edges, so the two rows take 168 um and leave a channel of about
+31 um between them. That channel holds the root node, the compare stages and
+the bucket address, which it carries west to the six bank channels. The core
+is therefore about 219 x 200 um. With a margin of about 1 um at each edge the
+outline is about 221 x 202 um, an aspect of 1.09, near the edge of the
+sign-off goal of 0.9 to 1.1. More cell area adds height and brings the
+partition nearer square. Less cell area cannot take height away without
+breaking the aspect goal, so the utilization then falls a little below 52%.
+The outline is fixed at RTL freeze from the measured cell area.
+
+To be measured: the cell area of ``pce_engine`` at 6 banks, from its first
+synthesis and placement on record.
 
 The partition routes signals on M2 to M6.
 
@@ -563,7 +570,7 @@ Top
      - AXI4-Lite slave, staging registers, row scheduler, key ingress, reset
        register, clock divider, under the north pins
    * - partitions
-     - 188 x 188 um each
+     - about 221 x 202 um each
      - two columns of two, nw and sw in R0 west of the spine, ne and se in
        MY east of it
    * - spine
@@ -578,10 +585,13 @@ Top
      - final merge and output registers, with the result pins in the spine's
        width on the south edge
 
-The width is 2 x 188 + 36 = 412 um plus a margin of a few rows at the west
-and east edges, about 420 um. The height is 36 + 188 + 12 + 188 + 36 = 460 um.
-The top is taller than wide (460 / 420 = 1.10), and the floorplan is symmetric
-about the spine's centre line.
+The width is 2 x 221 + 36 = 478 um, plus a margin of about 1 um at the west
+and east edges, about 480 um. The height is 36 + 202 + 12 + 202 + 36 = 488 um
+at the widest channel, plus the same margins. The top is taller than wide, but
+only by about 2% (488 / 480 = 1.02), against the goal of at least 1.01,
+because the partition is wider than tall. If the partition grows wider, height
+must be added in the bands. The floorplan is symmetric about the spine's
+centre line.
 
 The spine's width is set by wiring, not cells. At the busiest cross-section,
 between the north band and the south latitude, about 470 signals run along it:
@@ -594,10 +604,10 @@ are a few percent of its area.
 The chip's sensor grid places a process and thermal monitor on the south edge.
 Its keep-out is a 20 x 20 um box for cells and for M1 to M7. Its east edge
 lies 35 um west of the spine's west edge and it rises 20 um from the south
-edge. With the spine's west edge at about 192 um, the box spans x = 137 to
-157 um and y = 0 to 20 um. It lies wholly inside the south band, 16 um below
-the south-west partition, and 35 um clear of the result pins. Power on M8 and
-M9 may cross it.
+edge. With the spine's west edge at about 1 + 221 = 222 um, the box spans
+x = 167 to 187 um and y = 0 to 20 um. It lies wholly inside the south band,
+16 um below the south-west partition, and 35 um clear of the result pins.
+Power on M8 and M9 may cross it.
 
 The top routes signals on M2 to M7.
 
@@ -628,20 +638,26 @@ their derated 240 ps and 55 ps.
      - 180 ps
    * - north/south merge (edge 16)
      - W/E merge register, priority compare and select, about 220 um of
-       spine to the output register
+       spine to the output register (4 banks)
      - 730 ps
      - 240 ps
 
 The bucket address is the worst stage inside the partition. After the flop,
 the setup and the clock advance, 790 - 100 - 55 - 80 = 555 ps is left for the
-encode, the add, the mux and the wire, which runs 100 to 150 um from the node
-logic to the far bank channel. The level-1 and level-2 address stages
-have the same logic with a shorter wire.
+encode, the add, the mux and the wire. The estimate was made for 4 banks,
+whose channels lie within about 110 um of the node logic. At 6 banks the wire
+also reaches a third column of banks, about 53 um further west, and drives 12
+SRAMs instead of 8, which takes part of the 180 ps margin. The level-1 and
+level-2 address stages have the same logic with a shorter wire.
+
+The merge estimate was also made for 4 banks. With the taller partitions of 6
+banks its wire grows to about 250 um, and the extra 30 um of buffered wire
+comes out of its 240 ps margin. The fan-out (edge 1) and the read return
+(edge 16) cross about the same length of spine as the merge but carry no
+compare, so they fit within its estimate.
 
 The SRAM read stages (edges 5, 8 and 11) take 240 ps, less the 80 ps by which
-the SRAM clock leads, plus a short wire into a register beside the pins. The
-fan-out (edge 1) and the read return (edge 16) cross about the same 220 um of
-spine as the merge but carry no compare, so they fit within its estimate.
+the SRAM clock leads, plus a short wire into a register beside the pins.
 
 Placed timing of ``pce_engine`` at SS, with scan flops, clock gates, 5% OCV and
 30 ps uncertainty, must reach within 5% of the period (50 ps) before the RTL is
@@ -655,8 +671,8 @@ Clock tree
 
 The clock pin is on the north edge at the spine. The trunk runs down the
 spine to its middle, at the channel between the north and south partitions,
-about 230 um. There it branches north and south with equal length. Each branch
-runs about 100 um to the height of the partition clock pins, which sit in the
+about 245 um. There it branches north and south with equal length. Each branch
+runs about 105 um to the height of the partition clock pins, which sit in the
 middle of each partition's spine edge, and 18 um east or west to the pins. The
 same branches feed the spine registers of their half, the north band and the
 south band.
@@ -712,11 +728,11 @@ it takes the larger share.
      - 21.0 mV
 
 The SRAM power estimates are 3 mW per ``fakeram7_64x256`` and 5 mW per
-``fakeram_256x128``. At 4 banks that is 2 x 3 + 8 x 5 = 46 mW per engine and
-184 mW for the block, before the cells.
+``fakeram_256x128``. At 6 banks that is 2 x 3 + 12 x 5 = 66 mW per engine
+and 264 mW for the block, before the cells.
 
 The top's feed points model the chip's bumps. Each rail has bumps on a
-50 um grid, about 8 x 9 = 72 per rail over the die, and each bump is a set of
+50 um grid, about 90 per rail over the die, and each bump is a set of
 feed points spread over a 16 um pad on M9, not a whole strap.
 
 The partition's IR run is fed only where the top's M7 straps cross its M6
@@ -766,46 +782,48 @@ reset is synchronous.
 Rule bank count
 ---------------
 
-``NUM_RULE_BANKS`` sets the rule banks of each engine. It is 4 until the
-first synthesis is counted, and is then set within 3 to 6 to bring the placed
-total of the block nearest 94,000 cells. Each bank adds 256 rule slots to
-each engine at the same key rate, and two ``fakeram_256x128``.
+``NUM_RULE_BANKS`` sets the rule banks of each engine, within 3 to 6. It was
+4 until the first synthesis was counted, and was then set to bring the placed
+total of the block nearest 94,000 cells. Each bank adds 256 rule slots to each
+engine at the same key rate, and two ``fakeram_256x128``.
+
+The first synthesis of ``pce_engine`` at 4 banks counted 8,680 cells, 3,565 of
+them flops, against the 21,000 planned, and each bank adds about 1,000 cells.
+Even 6 banks leave the block far below 94,000 cells, so 6 is the value that
+comes nearest, and it is the value of the build. The size target is not met.
+No logic is added to reach it.
 
 .. list-table::
    :header-rows: 1
 
    * - banks
      - rules per engine
+     - SRAMs per engine
      - SRAMs in the block
      - SRAM area per engine (um2)
-     - core side at 52% (um)
    * - 3
      - 768
+     - 8
      - 32
      - 11,539
-     - 173
    * - 4
      - 1,024
+     - 10
      - 40
      - 14,348
-     - 188
    * - 5
      - 1,280
+     - 12
      - 48
      - 17,157
-     - 202
    * - 6
      - 1,536
+     - 14
      - 56
      - 19,966
-     - 215
 
-The core sides hold the cell area at 4,100 um2, so they are a lower bound for
-5 and 6 banks. The top grows by twice any change of the partition side.
-
-To be measured: the cells of ``pce_engine`` and of the spine at 4 banks, from
-the first synthesis of each level, and the placed total, from the first
-placement of both levels.
+To be measured: the cells of the spine, from its first synthesis, and the
+placed total of the block, from the first placement of both levels.
 
 ECO provision
 -------------
