@@ -68,8 +68,8 @@ register and partition outputs come from one, and the spine registers
 both sides of each partition port. Because of this, one set of partition port
 budgets holds in all four placements (see Partition ports and budgets).
 
-Cycle n in the table is the register loaded at rising edge n, counted from the
-edge that accepts the key (edge 0).
+Each row of the table names the register loaded at rising edge n, counted
+from the edge that accepts the key (edge 0).
 
 .. list-table::
    :header-rows: 1
