@@ -43,6 +43,9 @@ module pce_key_fanout
   assign write_here = row_here && row_write;
 
   // register the valids
+  // key_valid_q equals the other latitude's copy and the first tag delay
+  // stage. Each copy stands beside the pins it drives, and synthesis must
+  // keep them apart.
   logic key_valid_q;
   logic west_row_valid_q;
   logic east_row_valid_q;

@@ -36,6 +36,8 @@ module pce_reset_control (
     reset_n_q <= rst_n;
 
   // drive the partition resets per latitude
+  // The two copies are equal on purpose, one beside each W/E pair, and
+  // synthesis must keep both.
   always_ff @(posedge clk) begin
     engine_north_reset_n_q <= reset_n_q;
     engine_south_reset_n_q <= reset_n_q;
