@@ -1,0 +1,14 @@
+# Four-state reset check of the top level
+
+XCHECK_DIR = $(BUILD_DIR)/xcheck
+XCHECK_FAULTS = $(sort $(wildcard $(PROJECT_DIR)/tests/faults/xcheck_*.patch))
+
+.PHONY: xcheck xcheck-faults
+
+# run the RTL with both AXI clock phases
+xcheck:
+	bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/rtl
+
+# check that every deliberate fault makes it fail
+xcheck-faults:
+	bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/faults $(XCHECK_FAULTS)
