@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines:"
+    tail -40 "$log"
+  fi
+  grep -E "^(PASS|FAIL|SIGNOFF|NOTE|note)" "$log" | tail -40 || true
+}
+
+# Check that a sign-off run ends as expected
+signoff_step() {
+  local expect=$1
+  shift
+  signoff run "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $expect"
+}
+
+step cases make check-cases
+step front signoff_step PARTIAL signoff/pce_top.toml --only lock,design,bench
+step engine-place make engine-place NUM_CORES=8
+step engine-floorplan make engine-check
+step engine-equiv make engine-equiv NUM_CORES=8
+step engine-early signoff_step PARTIAL signoff/pce_engine.toml --early build/pce_engine/placed.def
+step top-early signoff_step PARTIAL signoff/pce_top.toml --early build/pce_top/synth.v
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
