@@ -1,0 +1,11 @@
+# Engine partition, for the layout flow
+
+# Take the functional constraints and free scan_en, so that layout buffers
+# its net and repairs hold on the shift paths. Sign-off holds it per mode.
+source [file join [file dirname [info script]] pce_engine.func.sdc]
+unset_case_analysis [get_ports scan_en]
+
+# scan_en moves only around shift, whose clock is 10 ns, so its tree gets
+# ten core cycles for setup; hold stays at the launching edge.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
