@@ -1,0 +1,121 @@
+# Layout flow of the engine partition, through placement
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(PROJECT_DIR)/build
+NUM_CORES ?= 4
+export PROJECT_DIR NUM_CORES
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_GROUPS = AO INVBUF OA SIMPLE SEQ
+
+# Engine partition sources, package first
+ENGINE_RTL = $(PROJECT_DIR)/rtl/pce_pkg.sv \
+             $(PROJECT_DIR)/rtl/pce_clock_gate.sv \
+             $(sort $(wildcard $(PROJECT_DIR)/rtl/pce_sram_*.sv)) \
+             $(sort $(wildcard $(PROJECT_DIR)/rtl/pce_engine*.sv))
+ENGINE_DIR = $(BUILD_DIR)/pce_engine
+ENGINE_WORK = $(ENGINE_DIR)/orfs
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pce_engine/base
+ENGINE_NETLIST = $(ENGINE_DIR)/synth.v
+export ENGINE_NETLIST
+
+# Cells that synthesis and layout leave alone: the platform's list, flops
+# without a scan twin, and the scan flops that only the swap puts in
+ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Slow-corner views, LVT and RVT, SRAM views last
+ENGINE_CELL_LIBS = $(foreach vt,L R,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))))
+ENGINE_MACRO_LIBS = $(LIBERTY_DIR)/fakeram7_64x256.lib $(LIBERTY_DIR)/fakeram_256x128.lib
+
+# Synthesis
+$(ENGINE_NETLIST): export DESIGN_NAME = pce_engine
+$(ENGINE_NETLIST): export SYNTH_RESULTS = $(ENGINE_DIR)
+$(ENGINE_NETLIST): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(ENGINE_NETLIST): export SYNTH_CELL_LIBS = $(ENGINE_CELL_LIBS)
+$(ENGINE_NETLIST): export SYNTH_MACRO_LIBS = $(ENGINE_MACRO_LIBS)
+$(ENGINE_NETLIST): export SYNTH_DONT_USE = $(filter-out ICG*,$(ENGINE_DONT_USE))
+$(ENGINE_NETLIST): export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(ENGINE_NETLIST): export SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+$(ENGINE_NETLIST): export SYNTH_RTL = $(ENGINE_RTL)
+$(ENGINE_NETLIST): export SYNTH_SDC = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
+$(ENGINE_NETLIST): export SYNTH_RESETS = rst_n
+$(ENGINE_NETLIST): export SIGNOFF_SDC_DIR = /opt/signoff
+$(ENGINE_NETLIST): $(ENGINE_RTL) $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(PROJECT_DIR)/constraints/pce_engine.flow.sdc $(TOOLS_DIR)/synth.tcl
+	@echo "== synthesis of pce_engine"
+	$(call run_synthesis,$(ENGINE_DIR),$(ENGINE_DIR)/synth.log)
+
+# The stock flow takes the netlist as its synthesis result
+ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/pce_engine/config.mk \
+  WORK_HOME=$(ENGINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  $(ORFS_TOOLS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" \
+  -o $(ENGINE_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
+	mkdir -p $(ENGINE_RESULTS)
+	cp $< $@
+	echo "source $(PROJECT_DIR)/constraints/pce_engine.flow.sdc" > $(ENGINE_RESULTS)/1_2_yosys.sdc
+
+# Placement through the stock flow, with the project's hooks. The stock flow
+# does not follow edits of the hooks, so every layout stage is redone.
+ENGINE_PLACE_ODB = $(ENGINE_RESULTS)/3_place.odb
+$(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(PROJECT_DIR)/flow/pce_engine/config.mk $(wildcard $(PROJECT_DIR)/flow/common/*.tcl $(PROJECT_DIR)/flow/pce_engine/*.tcl)
+	@echo "== layout of pce_engine through placement"
+	rm -f $(ENGINE_RESULTS)/2_* $(ENGINE_RESULTS)/3_*
+	$(ENGINE_FLOW) place
+
+# Checks of the placed layout, then a DEF and a netlist of it
+ENGINE_PLACED = $(ENGINE_DIR)/placed.def
+$(ENGINE_PLACED): export ODB_FILE = $(ENGINE_PLACE_ODB)
+$(ENGINE_PLACED): export DEF_FILE = $(ENGINE_PLACED)
+$(ENGINE_PLACED): export NETLIST_FILE = $(ENGINE_DIR)/placed.v
+$(ENGINE_PLACED): export LIB_FILES = $(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS)
+$(ENGINE_PLACED): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(ENGINE_PLACED): export SDC_FILE = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
+$(ENGINE_PLACED): export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(PROJECT_DIR)/constraints/pce_engine.shift.sdc
+$(ENGINE_PLACED): export REPORT_DIR = $(ENGINE_DIR)/reports
+$(ENGINE_PLACED): $(ENGINE_PLACE_ODB) $(wildcard $(PROJECT_DIR)/constraints/pce_engine.*.sdc)
+	@echo "== placed timing and layout checks"
+	mkdir -p $(REPORT_DIR)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/common/check_placed.tcl,$(ENGINE_DIR)/check_placed.log)
+	grep -E "^(FAIL|worst|tns|cells)" $(ENGINE_DIR)/check_placed.log
+	@echo "== placed DEF and netlist"
+	$(call run_layout_script,$(PROJECT_DIR)/flow/common/write_views.tcl,$(ENGINE_DIR)/write_views.log)
+
+.PHONY: engine-synth engine-place engine-check engine-equiv engine-ci engine-picture
+engine-synth: $(ENGINE_NETLIST)
+engine-place: $(ENGINE_PLACED)
+
+engine-check: $(ENGINE_PLACED)
+	@echo "== floorplan and scan targets of pce_engine"
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(ENGINE_PLACED) \
+	  --config $(PROJECT_DIR)/flow/pce_engine/config.mk \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+engine-equiv: export DESIGN_NAME = pce_engine
+engine-equiv: export EQUIV_RTL = $(ENGINE_RTL)
+engine-equiv: export EQUIV_LIBS = $(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS)
+engine-equiv: export EQUIV_STAGES = $(ENGINE_DIR)/stages
+engine-equiv: export EQUIV_SCAN_OUT = scan_out
+engine-equiv: export EQUIV_SCAN_ENABLE = scan_en
+engine-equiv: $(ENGINE_PLACED)
+	@echo "== equivalence of the placed netlist with the RTL"
+	$(call run_equivalence,$(ENGINE_DIR)/equiv,$(ENGINE_DIR)/placed.v)
+
+engine-ci: engine-place engine-check engine-equiv
+
+# Picture of the placed partition, drawn by OpenROAD
+engine-picture: export LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+engine-picture: export DEF_FILE = $(ENGINE_PLACED)
+engine-picture: export PICTURE_FILE = $(ENGINE_DIR)/placed.png
+engine-picture: export PICTURE_WIDTH = 1000
+engine-picture: export QT_QPA_PLATFORM = offscreen
+engine-picture: $(ENGINE_PLACED)
+	openroad -exit -no_splash $(PROJECT_DIR)/flow/common/picture.tcl > $(ENGINE_DIR)/picture.log 2>&1
+	test -s $(PICTURE_FILE)
+	@echo "picture in $(PICTURE_FILE)"
