@@ -2,6 +2,7 @@
 module pce_row_scheduler (
   input  logic clk,
   input  logic reset_n,
+  input  logic port_reset_n,
   input  logic scan_en,
   input  logic tables_ready,
   input  logic request_toggle,
@@ -41,11 +42,9 @@ module pce_row_scheduler (
       acknowledge_toggle_q <= 1'b0;
       issued_q <= 1'b0;
       slot_q <= 1'b0;
-      key_ready_q <= 1'b0;
       return_count_q <= '0;
     end else begin
       slot_q <= issue;
-      key_ready_q <= tables_ready && !issue;
       if (issue) begin
         issued_q <= 1'b1;
         return_count_q <= 5'(COMMAND_RETURN_CYCLES);
@@ -56,6 +55,15 @@ module pce_row_scheduler (
         acknowledge_toggle_q <= !acknowledge_toggle_q;
       end
     end
+
+  // drop key_ready on the first edge that samples rst_n low
+  // The registered reset arrives one edge later, and a key accepted in that
+  // cycle would be lost in the pipeline reset.
+  always_ff @(posedge clk)
+    if (!reset_n || !port_reset_n)
+      key_ready_q <= 1'b0;
+    else
+      key_ready_q <= tables_ready && !issue;
 
   // capture the read word for the AXI side
   logic return_load;

@@ -123,6 +123,7 @@ module pce_top
   pce_row_scheduler u_row_scheduler (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(rst_n),
     .scan_en(scan_en),
     .tables_ready(tables_ready),
     .request_toggle(request_toggle),
