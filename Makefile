@@ -8,6 +8,7 @@ export BUILD_DIR NUM_CORES
 include $(PROJECT_DIR)/flow/flow.mk
 -include $(PROJECT_DIR)/flow/pce_top/top.mk
 -include $(PROJECT_DIR)/tools/xcheck.mk
+-include $(PROJECT_DIR)/tools/scan_shift.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early
@@ -28,7 +29,7 @@ check-cases:
 	@echo "== generated cases match their generator"
 	rm -rf $(BUILD_DIR)/cases
 	python3 model/gen_cases.py --out $(BUILD_DIR)/cases
-	diff -r -x '*.py' $(BUILD_DIR)/cases tests/cases > /dev/null || { echo "tests/cases differs from model/gen_cases.py output"; exit 1; }
+	diff -r -x '*.py' -x 'scan_*' $(BUILD_DIR)/cases tests/cases > /dev/null || { echo "tests/cases differs from model/gen_cases.py output"; exit 1; }
 	@echo "cases match"
 
 # Sign-off of the sources and the bench
