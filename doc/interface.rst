@@ -429,8 +429,12 @@ The block has one synchronous, active-low reset for each clock domain.
 ``rst_n`` resets the core domain: the key and result pipelines, the row
 scheduler, both ends of the command crossing (the request and acknowledge
 toggles, the command register and the staging registers), and the engines.
-While it is asserted, ``key_ready`` is low, ``result_valid`` is low, and the
-AXI4-Lite slave accepts no request (every ready is low). A row command that is
+From the cycle after the first edge that samples it low, ``key_ready`` is
+low, and one cycle later ``result_valid`` is low and the AXI4-Lite slave
+accepts no request (every ready is low). Keys and results in flight are
+discarded, including a key accepted on that first edge. An AXI4-Lite handshake
+in the cycle before the readies fall is answered with SLVERR and changes
+nothing. A row command that is
 outstanding when ``rst_n`` is asserted is answered with SLVERR, and the row it
 named may or may not have been written. After ``rst_n`` is released, every
 engine clears every row of every table, the root included, in 256 cycles. A
