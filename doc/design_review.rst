@@ -29,8 +29,10 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        divider follows it, has no reset and runs through both resets. The
        SDC times the AXI ports against ``axi_clk``.
      - ``test=reset_core``, with releases on odd and even cycles and the
-       master on the bench's phase (not run yet). flow: signoff run
-       pce_top (slack) (not run yet).
+       master on the bench's phase (not run yet). The four-state reset check
+       (``make xcheck``), which checks that ``axi_clk`` follows
+       ``clk_axi_phase`` on both phases: passes at commit 0a1c295. flow:
+       signoff run pce_top (slack) (not run yet).
    * - R2
      - ``rst_n`` alone reset the AXI slave while the outside master ran on.
        A row read already accepted never got its R beat, and the bus hung.
@@ -92,9 +94,11 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - After ``rst_n`` every engine clears every row of every table in 256
        cycles, and ``key_ready`` stays low until then. A cleared rule row is
        invalid with even parity.
-     - ``test=reset_both``, from a random start state in the four-state
-       simulator (not run yet). The parity ECO's own run, with partly filled
-       buckets (not written yet).
+     - ``test=reset_both``, from a random start state (not run yet). The
+       four-state reset check (``make xcheck``), which starts with every
+       register unknown and runs the clear, a row write and keys: passes at
+       commit 0a1c295. The parity ECO's own run, with partly filled buckets
+       (not written yet).
    * - R8
      - The IR split of 1% in a partition and 2% at the top left the top too
        little. ASAP7 tops fed from bumps drop 1.3% to 2.7% depending on the
