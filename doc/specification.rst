@@ -687,8 +687,7 @@ The SRAM clock pins are taken from an earlier point of the partition's tree
 so that they lead the registers around them. The lead is sized at FF, where
 the hold is hardest. There the SRAM needs its 55 ps hold plus 8 ps of
 uncertainty, 63 ps, and a clock buffer's delay is about 0.55 times its delay
-at SS.
-A lead of about 45 ps at FF, which is about 45 / 0.55 = 80 ps at SS, leaves
+at SS. A lead of about 45 ps at FF, which is about 45 / 0.55 = 80 ps at SS, leaves
 63 - 45 = 18 ps that the launching flop's clock-to-output covers when it
 drives an SRAM input directly. The 80 ps at SS is paid by the address stages
 and is part of their estimate above. Any hold still missing at an SRAM pin,
@@ -740,8 +739,8 @@ straps, so that a drop along an M6 strap between crossings is counted inside
 the partition's 0.75%. The M7 straps have one pitch (10.8 um per rail) and are
 symmetric about the spine's centre line, with a VDD strap on that line. An MY
 partition is the mirror of an R0 partition about the same line, so all four
-partitions see the same crossings in their local coordinates. One set of feed points
-therefore holds for R0 and MY.
+partitions see the same crossings in their local coordinates. One set of feed
+points therefore holds for R0 and MY.
 
 To be measured: the IR drop of each level, from the ``ir`` check of the
 sign-off run of ``pce_engine`` and of ``pce_top``.
@@ -838,8 +837,9 @@ the leaf SRAMs, and keeps the outline, the pins and the macro placement.
 The bank channels keep room for it. Each half needs a 128-input XOR tree, 127
 two-input gates, so a bank needs 254, about 254 x 0.13 = 33 um2 of XOR2xp5.
 A bank channel is 20 x 84 = 1,680 um2 and its read register and match use a
-small part of it. The tree is seven gates deep and sits in parallel
-with the match in stage 12, which has margin for it.
+small part of it. The tree is seven gates deep and works in parallel with the
+match in stage 12, so it adds no stage. Its timing is checked by the ECO's own
+sign-off run.
 
 Verification
 ------------
