@@ -8,7 +8,8 @@ export DESIGN_NICKNAME = pce_engine
 export VERILOG_FILES = $(ENGINE_NETLIST)
 export SDC_FILE = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
 
-# Cells: LVT first for flops and clock buffers, RVT for the rest; no SLVT
+# Cells at the slow corner, LVT and RVT with no SLVT; LVT gives the taps,
+# ties and clock buffers
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
