@@ -1,0 +1,46 @@
+Run records
+===========
+
+Each row is one layout or synthesis run that decided something. The record
+file beside this table gives its cause, fix and report lines. Figures are at
+the SS corner with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty,
+unless the record says otherwise. WNS, TNS and hold are in ps. Overflow is the
+global router's, and DRC is the detailed router's count. A dash means the run
+did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 21eec1e
+     - pce_engine
+     - synthesis, 4 banks
+     - met
+     - 0
+     - -
+     - -
+     - -
+     - 15,583 with SRAMs
+     - r01_first_synthesis.rst
+   * - r02
+     - 8ccbc25
+     - pce_engine
+     - global placement, 6 banks
+     - +86.3
+     - 0
+     - +20.4
+     - -
+     - -
+     - 220.86 x 201.42 die
+     - r02_engine_placement.rst
