@@ -273,14 +273,17 @@ def build_priority(num_banks, seed=2002):
             boundaries = [rng.getrandbits(16) for _ in range(15)]
         else:
             boundaries = sorted(rng.getrandbits(16) for _ in range(count))
+        # unsorted, with a repeated boundary
         if row == 3:
             boundaries = [0x9000, 0x1000, 0x5000, 0x1000, 0xF000]
         if select == 6:
             boundaries = sorted(rng.sample([1, 6, 17, 47, 50, 132, 200], count))
         if select == 7:
             boundaries = [0, 0, 5][:count]
-        spare_count = rng.getrandbits(16)
-        words = boundaries + [spare_count] * (15 - len(boundaries))
+
+        # fill the slots past the count, which the lookup must ignore
+        filler = rng.getrandbits(16)
+        words = boundaries + [filler] * (15 - len(boundaries))
         case.load(0, TABLE_LEVEL1, row, node_row(words, select, count=count, base=(58 + 3 * row) % 64,
                                                  spare=row & 1))
 
@@ -303,8 +306,6 @@ def build_priority(num_banks, seed=2002):
         keys.append(make_key(6, rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(16), boundary))
     keys.append(make_key(0, 0, 0, 0, 0))
     keys.append(make_key(0xFF, MASK32, MASK32, MASK16, MASK16))
-    owned = set()
-    reserved = set()
 
     # level-2 nodes on every slice, some wrapping into low buckets
     selects = [0, 1, 2, 3, 4, 5, 6, 7]
@@ -389,8 +390,7 @@ def build_priority(num_banks, seed=2002):
 
     # a rule that differs from the key in one compared bit
     key, buckets = fresh_key(range(NUM_ENGINES))
-    for bit in (0, 63, 103):
-        bank = [0, 1, last_bank][[0, 63, 103].index(bit)]
+    for bit, bank in ((0, 0), (63, 1), (103, last_bank)):
         row = rule_row(key ^ (1 << bit), FULL_MASK, 0x7000, 0x1A00 + bit, 1)
         case.load(3, TABLE_RULE0 + bank, buckets[3], row)
     scenarios.append(("one bit off", key, None))
@@ -402,8 +402,8 @@ def build_priority(num_banks, seed=2002):
     scenarios.append(("masked bit", key, (2, last_bank)))
 
     # empty buckets in every engine
-    key, _ = fresh_key(range(NUM_ENGINES))
-    scenarios.append(("empty buckets", key, None))
+    empty_key, empty_buckets = fresh_key(range(NUM_ENGINES))
+    scenarios.append(("empty buckets", empty_key, None))
 
     # field masks over several keys, in buckets no scenario uses
     for key in keys[:120]:
@@ -422,6 +422,8 @@ def build_priority(num_banks, seed=2002):
     case.snapshot()
 
     # check that every scenario shows what it names
+    for engine, bucket in enumerate(empty_buckets):
+        assert all(not classifier.engines[engine].read_row(TABLE_RULE0 + bank, bucket) for bank in range(num_banks))
     for name, key, winner in scenarios:
         result = classifier.lookup(key)
         if winner is None:
