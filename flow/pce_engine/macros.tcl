@@ -43,8 +43,10 @@ proc snap_up {value origin step} {
   expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
 }
 
+# Let place_macro nudge each SRAM onto the M4 tracks: its pins have no
+# access point off them.
 proc place {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -54,7 +56,10 @@ proc place {inst x y orientation} {
 # row is also flipped top to bottom, so that the address and clock pins of
 # every rule SRAM (at the top of the view) face the channel between the rows
 # that carries the bucket address, and the read data leave at the die edges.
+# Neighbouring columns stand a little apart, since the obstructions of two
+# abutting SRAMs break the M4 spacing rule.
 set channel 20.0
+set column_gap 1.08
 set bank_list [lsort -integer [dict keys $banks]]
 set columns [expr {([llength $bank_list] + 1) / 2}]
 set edges {}
@@ -65,7 +70,7 @@ foreach bank $bank_list {
   set width [ord::dbu_to_microns [[$lo getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$lo getMaster] getHeight]]
   set column [expr {$bank % $columns}]
-  set x [expr {$column == 0 ? $west : [lindex $edges [expr {$column - 1}]]}]
+  set x [expr {$column == 0 ? $west : [lindex $edges [expr {$column - 1}]] + $column_gap}]
   set x [snap_up $x $west $site_width]
   if {$bank < $columns} {
     set y [snap [expr {$north - $height}] $south $row_height]
