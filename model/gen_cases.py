@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from pce_model import (  # noqa: E402
-    ADDRESS_COMMAND, ADDRESS_STAGE, ADDRESS_STATUS, MASK16, MASK32, MASK104, NUM_ENGINES,
+    ADDRESS_COMMAND, ADDRESS_STAGE, ADDRESS_STATUS, BOUNDARY_SLOTS, MASK16, MASK32, MASK104, NUM_ENGINES,
     NODE_TABLE_ROWS, OKAY, RESERVED, ROW_WORDS, RULE_TABLE_ROWS, SLVERR, TABLE_LEVEL1, TABLE_LEVEL2,
     TABLE_ROOT, TABLE_RULE0, Access, RegisterFile, bits, command_word, decode_node, decode_rule,
     key_slice, make_key, node_row, package_rule_banks, row_window_address, rule_matches, rule_row,
@@ -541,6 +541,43 @@ def build_update(num_banks, seed=3003):
     return case
 
 
+# Every boundary count at every level of every engine
+
+def build_nodes(num_banks, seed=7007):
+    """Rows on one path per count, and root rewrites that step through the counts"""
+    rng = random.Random(seed)
+    case = Case("nodes", num_banks)
+    boundaries = [0x1000 * (slot + 1) for slot in range(BOUNDARY_SLOTS)]
+    protocols = [6, 17, 1, 47]
+
+    # level-1 row r and level-2 row 5r hold r boundaries; a key above them all ends in bucket 17r
+    for engine in range(NUM_ENGINES):
+        case.load(engine, TABLE_ROOT, 0, node_row(boundaries, 0, count=0, base=0))
+        for count in range(16):
+            case.load(engine, TABLE_LEVEL1, count, node_row(boundaries, 1, count=count, base=4 * count))
+            case.load(engine, TABLE_LEVEL2, 5 * count % 64, node_row(boundaries, 2, count=count, base=16 * count))
+            case.load(engine, TABLE_RULE0 + count % num_banks, 17 * count,
+                      rule_row(make_key(protocols[engine]), 0xFF << 96, 0x100 + count, (engine << 8) | count))
+    case.snapshot()
+
+    # keys above every boundary, and on and just under some root boundaries
+    for engine in range(NUM_ENGINES):
+        ports = [MASK16] + [boundaries[slot] - offset for slot in (0, 3, 7, 11, 14) for offset in (0, 1)]
+        for port in ports:
+            key = make_key(protocols[engine], rng.getrandbits(32), rng.getrandbits(16) << 16 | MASK16, MASK16, port)
+            case.keys.append(key)
+
+    # step every root through the counts; each step moves the key above all boundaries of that engine
+    for count in range(1, 16):
+        for engine in range(NUM_ENGINES):
+            case.script_row(engine, TABLE_ROOT, 0, node_row(boundaries, 0, count=count, base=0))
+    results = case.expectations()
+    for state in range(1, len(results)):
+        above = 11 * ((state - 1) % NUM_ENGINES)
+        assert results[state][above] != results[state - 1][above], state
+    return case
+
+
 # Reads of one row in several engines
 
 def build_reads(num_banks, seed=4004):
@@ -620,6 +657,10 @@ def build_errors(num_banks, seed=5005):
     for strobe in range(16):
         case.write(ADDRESS_STAGE + 12 + (strobe & 3), rng.getrandbits(32), strobe)
         case.read(ADDRESS_STAGE + 12)
+    for word in range(ROW_WORDS):
+        for strobe in (0x1, 0x2, 0x4, 0x8, 0xE, 0xD, 0xB, 0x7):
+            case.write(ADDRESS_STAGE + 4 * word, rng.getrandbits(32), strobe)
+            case.read(ADDRESS_STAGE + 4 * word)
     for word in range(ROW_WORDS):
         case.read(ADDRESS_STAGE + 4 * word + (word & 3))
 
@@ -758,7 +799,8 @@ def main():
     if missing:
         raise SystemExit(f"priority case misses node corners: {missing}")
     print(f"priority: {len(scenarios)} scenarios hold, node corners covered")
-    cases = [workload, priority, build_update(banks), build_reads(banks), build_errors(banks), build_reset(banks)]
+    cases = [workload, priority, build_update(banks), build_nodes(banks), build_reads(banks), build_errors(banks),
+             build_reset(banks)]
 
     for case in cases:
         results = case.write_files(options.out)

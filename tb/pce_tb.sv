@@ -28,7 +28,6 @@ module pce_tb;
   localparam int NO_STATE = 255;
 
   // Bench limits
-  localparam int WATCHDOG_CYCLES = 600000;
   localparam int ERROR_PRINT_LIMIT = 30;
 
   // Top-level ports
@@ -111,6 +110,7 @@ module pce_tb;
   string test_name = "";
   int errors = 0;
   bit finished = 0;
+  longint watchdog_cycles = 200000;
   longint keys_accepted = 0;
   longint keys_checked = 0;
   longint keys_lost = 0;
@@ -161,9 +161,9 @@ module pce_tb;
     $finish;
   endtask
 
-  // Stop a run that hangs.
+  // Stop a run that hangs, at about twice its own length.
   initial begin
-    wait (cycle >= WATCHDOG_CYCLES);
+    wait (cycle >= watchdog_cycles);
     if (!finished) begin
       fail($sformatf("watchdog after %0d cycles", cycle));
       finish_test();
@@ -1134,17 +1134,18 @@ module pce_tb;
     load_case("priority");
     start_up();
     load_rows(0);
-    read_loaded(1);
+    read_loaded(3);
     start_stream(2 * key_count, 20);
     drain();
   endtask
 
-  // Row writes at every table against a full key stream.
-  task automatic test_update();
-    load_case("update");
+  // Row writes against a key stream: writes at every table (update), and root rewrites that step every
+  // engine through the boundary counts (nodes).
+  task automatic test_rewrites(string name, int gap_percent);
+    load_case(name);
     start_up();
     load_rows(0);
-    start_stream(-1, 0);
+    start_stream(-1, gap_percent);
     wait_clks(20);
     play_script();
     wait_clks(40);
@@ -1569,9 +1570,22 @@ module pce_tb;
       test_name = "workload";
     $display("test %s, clk period %0.3f ns, NUM_RULE_BANKS %0d", test_name, period_ns, NUM_RULE_BANKS);
     case (test_name)
+      "workload": watchdog_cycles = 100000;
+      "priority": watchdog_cycles = 80000;
+      "update": watchdog_cycles = 10000;
+      "nodes": watchdog_cycles = 40000;
+      "reads": watchdog_cycles = 30000;
+      "errors": watchdog_cycles = 120000;
+      "core_reset": watchdog_cycles = 90000;
+      "axi_reset": watchdog_cycles = 50000;
+      "both_resets": watchdog_cycles = 90000;
+      default: ;
+    endcase
+    case (test_name)
       "workload": test_workload();
       "priority": test_priority();
-      "update": test_update();
+      "update": test_rewrites("update", 0);
+      "nodes": test_rewrites("nodes", 10);
       "reads": test_reads();
       "errors": test_errors();
       "core_reset": test_core_reset();
