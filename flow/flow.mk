@@ -1,4 +1,4 @@
-# Layout flow of the engine partition, through placement
+# Layout flow of the engine partition
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_DIR)/tools/tools.mk
@@ -62,8 +62,9 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
 
 # Placement through the stock flow, with the project's hooks. The stock flow
 # does not follow edits of the hooks, so every layout stage is redone.
+ENGINE_HOOKS = $(PROJECT_DIR)/flow/pce_engine/config.mk $(filter-out %/abstract.tcl %/picture.tcl,$(wildcard $(PROJECT_DIR)/flow/common/*.tcl $(PROJECT_DIR)/flow/pce_engine/*.tcl))
 ENGINE_PLACE_ODB = $(ENGINE_RESULTS)/3_place.odb
-$(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(PROJECT_DIR)/flow/pce_engine/config.mk $(wildcard $(PROJECT_DIR)/flow/common/*.tcl $(PROJECT_DIR)/flow/pce_engine/*.tcl)
+$(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS)
 	@echo "== layout of pce_engine through placement"
 	rm -f $(ENGINE_RESULTS)/2_* $(ENGINE_RESULTS)/3_*
 	$(ENGINE_FLOW) place
@@ -86,7 +87,67 @@ $(ENGINE_PLACED): $(ENGINE_PLACE_ODB) $(wildcard $(PROJECT_DIR)/constraints/pce_
 	@echo "== placed DEF and netlist"
 	$(call run_layout_script,$(PROJECT_DIR)/flow/common/write_views.tcl,$(ENGINE_DIR)/write_views.log)
 
-.PHONY: engine-synth engine-place engine-check engine-equiv engine-ci engine-picture
+# Clock tree, routing and the final layout through the stock flow. Each
+# stage starts again when the one before it or any hook has changed.
+ENGINE_CTS_ODB = $(ENGINE_RESULTS)/4_cts.odb
+ENGINE_GRT_ODB = $(ENGINE_RESULTS)/5_1_grt.odb
+ENGINE_ROUTE_ODB = $(ENGINE_RESULTS)/5_route.odb
+ENGINE_FINAL_GDS = $(ENGINE_RESULTS)/6_final.gds
+
+$(ENGINE_CTS_ODB): $(ENGINE_PLACE_ODB) $(ENGINE_HOOKS)
+	@echo "== clock tree of pce_engine"
+	rm -f $(ENGINE_RESULTS)/4_* $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
+	$(ENGINE_FLOW) cts
+
+$(ENGINE_GRT_ODB): $(ENGINE_CTS_ODB)
+	@echo "== global route of pce_engine"
+	rm -f $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
+	$(ENGINE_FLOW) grt
+
+$(ENGINE_ROUTE_ODB): $(ENGINE_GRT_ODB)
+	@echo "== detailed route and fill of pce_engine"
+	rm -f $(ENGINE_RESULTS)/5_2_* $(ENGINE_RESULTS)/5_3_* $(ENGINE_RESULTS)/5_route.* $(ENGINE_RESULTS)/6_*
+	$(ENGINE_FLOW) route
+
+$(ENGINE_FINAL_GDS): $(ENGINE_ROUTE_ODB)
+	@echo "== final DEF, netlist and GDS of pce_engine"
+	rm -f $(ENGINE_RESULTS)/6_*
+	$(ENGINE_FLOW) finish
+
+# The layout as sign-off reads it
+ENGINE_FINAL = $(ENGINE_DIR)/final.gds
+$(ENGINE_FINAL): $(ENGINE_FINAL_GDS)
+	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_DIR)/final.def
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_DIR)/final.v
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_DIR)/final.odb
+	cp $< $@
+
+# Views of the partition for the top: the LEF, and a timing view for each
+# corner, each written in a session of its own
+ENGINE_ABSTRACT = $(ENGINE_DIR)/abstract
+ENGINE_VIEWS = $(ENGINE_ABSTRACT)/pce_engine.lef $(foreach corner,slow typical fast,$(ENGINE_ABSTRACT)/pce_engine_$(corner).lib)
+ENGINE_CORNER_slow = SS
+ENGINE_CORNER_typical = TT
+ENGINE_CORNER_fast = FF
+engine_corner_libs = $(foreach vt,L R,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*)))) $(ENGINE_MACRO_LIBS)
+
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export DESIGN_NAME = pce_engine
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export ODB_FILE = $(ENGINE_DIR)/final.odb
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_SDC = $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_LIBS = $(call engine_corner_libs,$(ENGINE_CORNER_$*))
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_NAME = pce_engine_$*
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_LIB = $@
+$(ENGINE_ABSTRACT)/pce_engine_typical.lib: export ABSTRACT_LEF = $(ENGINE_ABSTRACT)/pce_engine.lef
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: $(ENGINE_FINAL) $(PROJECT_DIR)/flow/common/abstract.tcl $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+	@echo "== timing view of pce_engine, $* corner"
+	mkdir -p $(ENGINE_ABSTRACT)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/common/abstract.tcl,$(ENGINE_ABSTRACT)/$*.log)
+
+$(ENGINE_ABSTRACT)/pce_engine.lef: $(ENGINE_ABSTRACT)/pce_engine_typical.lib
+
+.PHONY: engine-synth engine-place engine-check engine-equiv engine-ci engine-picture engine-cts engine-grt engine-route
 engine-synth: $(ENGINE_NETLIST)
 engine-place: $(ENGINE_PLACED)
 
@@ -108,6 +169,10 @@ engine-equiv: $(ENGINE_PLACED)
 	$(call run_equivalence,$(ENGINE_DIR)/equiv,$(ENGINE_DIR)/placed.v)
 
 engine-ci: engine-place engine-check engine-equiv
+
+engine-cts: $(ENGINE_CTS_ODB)
+engine-grt: $(ENGINE_GRT_ODB)
+engine-route: $(ENGINE_FINAL) $(ENGINE_VIEWS)
 
 # Picture of the placed partition, drawn by OpenROAD
 engine-picture: export LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -58,3 +58,34 @@ export PLACE_DENSITY = 0.60
 # Routing layers of the partition
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Timing corners, SRAM views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
+
+# Clock tree. Leaves aim at 50 ps of slew at SS, which keeps the clock pins
+# under the 60 ps that sign-off allows at TT.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -sink_clustering_max_diameter 20 -max_skew 30 -max_slew 50
+
+# SRAM clocks lead the registers by about 80 ps at SS and 45 ps at FF, for
+# the SRAMs' 50 ps hold (55 ps derated) and 8 ps of uncertainty. Their own
+# tree starts at the clock port; a looser slew keeps it shallow.
+export MACRO_CLOCK_LEAD = 80
+export MACRO_CLOCK_ROOT = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_DELAY = BUFx16f_ASAP7_75t_L
+export MACRO_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_slew 100
+
+# Timing repair after the tree, against port budgets that follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
+# GDS. The platform ships no layout of the fakeram SRAMs, so they stay
+# empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*
