@@ -1,0 +1,58 @@
+# Top floorplan geometry
+
+# Read the partition outline
+set engine_master [[ord::get_db] findMaster pce_engine]
+if { $engine_master == "NULL" } {
+  error "pce_engine is not in the libraries: check ADDITIONAL_LEFS"
+}
+set engine_width [$engine_master getWidth]
+set engine_height [$engine_master getHeight]
+
+# Grid and targets in database units
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width [expr { round(0.054 * $dbu) }]
+set row_height [expr { round(0.270 * $dbu) }]
+set margin [expr { 4 * $row_height }]
+set spine_target [expr { round(36.0 * $dbu) }]
+set band_target [expr { round(36.0 * $dbu) }]
+set channel_target [expr { round(10.8 * $dbu) }]
+set channel_limit [expr { round(12.0 * $dbu) }]
+
+proc round_up { value step } {
+  return [expr { (($value + $step - 1) / $step) * $step }]
+}
+
+# Size the columns and the spine
+set core_width [round_up [expr { 2 * $engine_width + $spine_target }] [expr { 2 * $site_width }]]
+set die_width [expr { $core_width + 2 * $margin }]
+set west_x $margin
+set east_x [expr { $die_width - $margin - $engine_width }]
+set spine_west [expr { $west_x + $engine_width }]
+set spine_east $east_x
+
+# Stack the south band, the two rows of partitions and the north band
+set south_y [expr { $margin + [round_up $band_target $row_height] }]
+set north_y [expr { $margin + [round_up [expr { $south_y - $margin + $engine_height + $channel_target }] $row_height] }]
+set channel [expr { $north_y - $south_y - $engine_height }]
+set core_height [round_up [expr { $north_y - $margin + $engine_height + $band_target }] $row_height]
+set die_height [expr { $core_height + 2 * $margin }]
+if { $channel > $channel_limit } {
+  error "channel between north and south partitions is [expr { double($channel) / $dbu }] um"
+}
+
+# Place the sensor keep-out from the die's south edge
+set keepout_x2 [expr { $spine_west - round(35.0 * $dbu) }]
+set keepout_x1 [expr { $keepout_x2 - round(20.0 * $dbu) }]
+set keepout_y1 0
+set keepout_y2 [expr { round(20.0 * $dbu) }]
+
+# Name the partitions by position
+set engine_places [list \
+  u_engine_nw [list $west_x $north_y R0] \
+  u_engine_ne [list $east_x $north_y MY] \
+  u_engine_sw [list $west_x $south_y R0] \
+  u_engine_se [list $east_x $south_y MY]]
+
+proc microns { value } {
+  return [format %.3f [expr { double($value) / [[ord::get_db_tech] getDbUnitsPerMicron] }]]
+}
