@@ -1,0 +1,165 @@
+# Faults for the top floorplan check
+#
+# Run inside OpenROAD's Python on a placed top that passes the check:
+#   openroad -python -exit tests/cases/top_floorplan_faults.py --work DIR \
+#     --config CONFIG.mk --def TOP.def --lef TECH.lef CELLS.lef ... PARTITION.lef
+# Each case writes a copy with one fault and expects the check to fail on it.
+
+import argparse
+import os
+import subprocess
+import sys
+
+import odb
+
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_top_floorplan.py")
+
+
+def keepout(block):
+    nw = block.findInst("u_engine_nw").getBBox()
+    dbu = block.getDbUnitsPerMicron()
+    x2 = nw.xMax() - 35 * dbu
+    return x2 - 20 * dbu, block.getDieArea().yMin(), x2, block.getDieArea().yMin() + 20 * dbu
+
+
+def flip_partition(block):
+    inst = block.findInst("u_engine_ne")
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient("R0")
+    inst.setPlacementStatus(status)
+
+
+def widen_channel(block):
+    inst = block.findInst("u_engine_nw")
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    x, y = inst.getLocation()
+    inst.setLocation(x, y + 3 * block.getDbUnitsPerMicron())
+    inst.setPlacementStatus(status)
+
+
+def cell_in_keepout(block):
+    x1, y1, x2, y2 = keepout(block)
+    for inst in block.getInsts():
+        if inst.getMaster().isCore() and not inst.getMaster().getName().startswith("TAPCELL"):
+            inst.setPlacementStatus("PLACED")
+            inst.setLocation(x1 + 2000, y1 + 2160)
+            return
+    raise RuntimeError("no standard cell to move")
+
+
+def drop_m5_obstruction(block):
+    for obstruction in block.getObstructions():
+        if obstruction.getBBox().getTechLayer().getName() == "M5":
+            odb.dbObstruction.destroy(obstruction)
+            return
+    raise RuntimeError("no M5 obstruction")
+
+
+def pin_on_east_edge(block):
+    bterm = block.findBTerm("result_valid")
+    die = block.getDieArea()
+    for pin in bterm.getBPins():
+        odb.dbBPin.destroy(pin)
+    pin = odb.dbBPin.create(bterm)
+    layer = block.getDb().getTech().findLayer("M4")
+    odb.dbBox.create(pin, layer, die.xMax() - 100, 100000, die.xMax(), 100024)
+    pin.setPlacementStatus("FIRM")
+
+
+def wire_through_keepout(block):
+    tech = block.getDb().getTech()
+    x1, y1, x2, y2 = keepout(block)
+    net = odb.dbNet.create(block, "fault_wire_m3")
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(tech.findLayer("M3"), "ROUTED")
+    encoder.addPoint((x1 + x2) // 2 + 18, y1 + 1000)
+    encoder.addPoint((x1 + x2) // 2 + 18, y2 + 5000)
+    encoder.end()
+
+
+def signal_on_m8(block):
+    tech = block.getDb().getTech()
+    die = block.getDieArea()
+    net = odb.dbNet.create(block, "fault_wire_m8")
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(tech.findLayer("M8"), "ROUTED")
+    encoder.addPoint(die.xMin() + 100000, die.yMax() - 100040)
+    encoder.addPoint(die.xMin() + 150000, die.yMax() - 100040)
+    encoder.end()
+
+
+def move_m7_strap(block):
+    box = block.findInst("u_engine_se").getBBox()
+    for swire in block.findNet("VDD").getSWires():
+        for shape in swire.getWires():
+            if not shape.isVia() and shape.getTechLayer().getName() == "M7" \
+                    and shape.xMin() > box.xMin() + 20000 and shape.xMax() < box.xMax():
+                odb.dbSBox.destroy(shape)
+                return
+    raise RuntimeError("no M7 strap over u_engine_se")
+
+
+def routing_to_m8(block):
+    return "export MAX_ROUTING_LAYER = M8\n"
+
+
+def square_die(block):
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMin() + die.dy(), die.yMax()))
+
+
+CASES = [
+    (flip_partition, "partition u_engine_ne orientation"),
+    (widen_channel, "channel west"),
+    (cell_in_keepout, "keep-out free of cells"),
+    (drop_m5_obstruction, "keep-out obstruction M5"),
+    (pin_on_east_edge, "pin sides"),
+    (wire_through_keepout, "keep-out free of signal routing on M1 to M7"),
+    (signal_on_m8, "signal wires on M2 to M7"),
+    (move_m7_strap, "M7 straps alike in every partition frame"),
+    (routing_to_m8, "signal routing layers"),
+    (square_die, "aspect"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Faults for the top floorplan check")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    settings = open(args.config).read()
+
+    caught = 0
+    for fault, expected in CASES:
+        db = odb.dbDatabase.create()
+        for path in args.lef:
+            odb.read_lef(db, path)
+        odb.read_def(db.getTech(), args.def_file)
+        changed = fault(db.getChip().getBlock())
+        layout = os.path.join(args.work, f"{fault.__name__}.def")
+        odb.write_def(db.getChip().getBlock(), layout)
+        odb.dbDatabase.destroy(db)
+        config = os.path.join(args.work, f"{fault.__name__}.mk")
+        with open(config, "w") as out:
+            out.write(settings + (changed or ""))
+        command = ["openroad", "-python", "-exit", CHECK, "--config", config, "--def", layout, "--lef", *args.lef]
+        run = subprocess.run(command, capture_output=True, text=True, timeout=900)
+        failed_items = [line[5:].split(":")[0] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
+        ok = run.returncode != 0 and expected in failed_items
+        caught += ok
+        print(f"{'PASS' if ok else 'FAIL'} {fault.__name__}: exit {run.returncode}, failed {failed_items}",
+              flush=True)
+    print(f"{caught} passed, {len(CASES) - caught} failed")
+    return 0 if caught == len(CASES) else 1
+
+
+sys.exit(main())
