@@ -53,15 +53,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rows",
-      "+test=ties",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both",
-      "+test=axi_errors",
-      "+test=reads"
+      "+test=update",
+      "+test=nodes",
+      "+test=priority",
+      "+test=reads",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7"
     ],
-    "instance": "dut.u_engine_nw"
+    "instance": "dut.u_engine_nw",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pce_model.py",

@@ -28,7 +28,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The input ``clk_axi_phase`` carries the master's clock phase. The
        divider follows it, has no reset and runs through both resets. The
        SDC times the AXI ports against ``axi_clk``.
-     - ``test=reset_core``, with releases on odd and even cycles and the
+     - ``test=core_reset``, with releases on odd and even cycles and the
        master on the bench's phase (not run yet). The four-state reset check
        (``make xcheck``), which checks that ``axi_clk`` follows
        ``clk_axi_phase`` on both phases: passes at commit 0a1c295. flow:
@@ -40,7 +40,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - ``rst_n`` resets only the core domain and both ends of the command
        crossing. While it is asserted the slave accepts nothing and ends an
        outstanding row access with SLVERR.
-     - ``test=reset_core``, with a row read and a row write outstanding and
+     - ``test=core_reset``, with a row read and a row write outstanding and
        an access in the first cycle after release (not run yet).
    * - R3
      - ``axi_aresetn`` alone could reset one end of the command toggle. The
@@ -51,7 +51,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        staging registers. After ``axi_aresetn`` the slave holds its readies
        low until the acknowledge equals the request, and drops that
        response.
-     - ``test=reset_axi``, after an odd number of commands (no row may
+     - ``test=axi_reset``, after an odd number of commands (no row may
        change) and with an AR in the first cycle after release while a read
        is in flight (not run yet).
    * - R4
@@ -62,7 +62,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - medium
      - Ties go to the lower engine index, and within an engine to the lower
        bank index. That is the order the merge tree gives.
-     - ``test=ties``, with equal priorities across banks and across engines
+     - ``test=priority``, with equal priorities across banks and across engines
        (not run yet).
    * - R5
      - The spine ORed the four read returns, but gated ``row_rdata``
@@ -82,7 +82,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - medium
      - The slave decodes against the populated map and answers any other
        address with SLVERR, issuing no command. Slice 7 is zero.
-     - ``test=axi_errors``, over every unmapped table code and row, checking
+     - ``test=errors``, over every unmapped table code and row, checking
        SLVERR and that no row changed (not run yet). It covers the bank
        count of the build only, so each other count needs its own run.
    * - R7
@@ -94,7 +94,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - After ``rst_n`` every engine clears every row of every table in 256
        cycles, and ``key_ready`` stays low until then. A cleared rule row is
        invalid with even parity.
-     - ``test=reset_both``, from a random start state (not run yet). The
+     - ``test=both_resets``, from a random start state (not run yet). The
        four-state reset check (``make xcheck``), which starts with every
        register unknown and runs the clear, a row write and keys: passes at
        commit 0a1c295. The parity ECO's own run, with partly filled buckets
@@ -140,7 +140,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        7:0 disagreed with the RTL on every node that selects slice 6.
      - low
      - The key layout is given as a table, with the protocol at 103:96.
-     - ``test=rows``, with nodes on every slice 0 to 7 (not run yet).
+     - ``test=priority``, with nodes on every slice 0 to 7 (not run yet).
    * - R12
      - A row write accepted on the bus right after ``rst_n`` ends could be
        issued during the 256-cycle table clear, and erased by it or lost
@@ -149,7 +149,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The row scheduler issues no command until the clear has finished in
        every engine, on the same condition that releases ``key_ready``. The
        AXI access waits for it.
-     - ``test=reset_both``: a COMMAND written during the clear takes effect
+     - ``test=both_resets``: a COMMAND written during the clear takes effect
        (not run yet).
    * - R13
      - The 500 ps output budget of the results and ``key_ready`` seemed to
