@@ -19,7 +19,9 @@ help:
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make engine-place  partition through global placement"
 	@echo "make engine-ci     placement, floorplan check and equivalence of the partition"
+	@echo "make engine-route  partition to GDS, LEF and timing views"
 	@echo "make early         early sign-off of both levels"
+	@echo "make signoff       every level from the sources to GDS, and its sign-off"
 
 # Generated test cases
 cases:
@@ -43,3 +45,14 @@ early: $(ENGINE_PLACED) $(TOP_EARLY_INPUT)
 
 ci:
 	bash scripts/ci.sh
+
+# Sign-off of every level from its sources
+.PHONY: signoff signoff-engine signoff-top engine-sources
+engine-sources: engine-route
+	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def --pitch 10.8 --first 1.296 > $(BUILD_DIR)/pce_engine/sources.toml
+	diff -I '^#' $(BUILD_DIR)/pce_engine/sources.toml signoff/pce_engine.sources.toml > /dev/null || { echo "signoff/pce_engine.sources.toml is stale: regenerate it"; exit 1; }
+
+signoff-engine: engine-route engine-sources
+	signoff run signoff/pce_engine.toml
+
+signoff: signoff-engine

@@ -1,4 +1,4 @@
-include = "signoff/pce_engine.limits.toml"
+include = ["signoff/pce_engine.limits.toml", "signoff/pce_engine.sources.toml"]
 design = "designs/pce_engine.json"
 
 [files]
