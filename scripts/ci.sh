@@ -42,6 +42,7 @@ step front signoff_step PARTIAL signoff/pce_top.toml --only lock,design,bench
 step engine-place make engine-place NUM_CORES=8
 step engine-floorplan make engine-check
 step engine-equiv make engine-equiv NUM_CORES=8
+step engine-scan-shift make scan-shift SCAN_TOP=pce_engine SCAN_NETLISTS=build/pce_engine/placed.v
 step engine-early signoff_step PARTIAL signoff/pce_engine.toml --early build/pce_engine/placed.def
 step top-early signoff_step PARTIAL signoff/pce_top.toml --early build/pce_top/synth.v
 
