@@ -13,8 +13,8 @@ export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
 # The partition abstract
-export ADDITIONAL_LEFS = $(ENGINE_ABSTRACT_LEF)
-export ADDITIONAL_LIBS = $(ENGINE_ABSTRACT_DIR)/pce_engine_slow.lib
+export ADDITIONAL_LEFS = $(TOP_ENGINE_ABSTRACT)/pce_engine.lef
+export ADDITIONAL_LIBS = $(TOP_ENGINE_ABSTRACT)/pce_engine_slow.lib
 
 # Floorplan: the die, partition places, pins and keep-out follow the
 # partition's LEF outline

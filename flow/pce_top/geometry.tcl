@@ -36,6 +36,13 @@ set north_y [expr { $margin + [round_up [expr { $south_y - $margin + $engine_hei
 set channel [expr { $north_y - $south_y - $engine_height }]
 set core_height [round_up [expr { $north_y - $margin + $engine_height + $band_target }] $row_height]
 set die_height [expr { $core_height + 2 * $margin }]
+
+# Grow the north band while the die is not 2% taller than wide. Wider
+# partitions would otherwise give a square die, which the outline forbids.
+while { 100 * $die_height < 102 * $die_width } {
+  incr core_height $row_height
+  incr die_height $row_height
+}
 if { $channel > $channel_limit } {
   error "channel between north and south partitions is [expr { double($channel) / $dbu }] um"
 }

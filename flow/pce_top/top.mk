@@ -13,45 +13,24 @@ TOP_RTL = $(PROJECT_DIR)/rtl/pce_pkg.sv \
           $(filter-out %/pce_pkg.sv %/pce_clock_gate.sv %/pce_top.sv $(ENGINE_RTL),$(sort $(wildcard $(PROJECT_DIR)/rtl/pce_*.sv))) \
           $(PROJECT_DIR)/rtl/pce_top.sv
 
-# Partition abstract: LEF and one timing view a corner, each written in a
-# session of its own from the placed partition
-TOP_ENGINE_DEF ?= $(ENGINE_PLACED)
-ENGINE_ABSTRACT_DIR ?= $(ENGINE_DIR)/abstract
-ENGINE_ABSTRACT_LEF = $(ENGINE_ABSTRACT_DIR)/pce_engine.lef
-export ENGINE_ABSTRACT_DIR ENGINE_ABSTRACT_LEF
+# The partition's views: its LEF and one timing view a corner. A trial can
+# name another folder of views in TOP_ENGINE_ABSTRACT.
+TOP_ENGINE_ABSTRACT ?= $(ENGINE_ABSTRACT)
+TOP_ABSTRACT = $(TOP_ENGINE_ABSTRACT)/pce_engine.lef $(foreach corner,slow typical fast,$(TOP_ENGINE_ABSTRACT)/pce_engine_$(corner).lib)
+export TOP_ENGINE_ABSTRACT
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-TOP_CORNER_slow = SS
-TOP_CORNER_typical = TT
-TOP_CORNER_fast = FF
-top_corner_libs = $(foreach vt,L R,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*))))
-
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export ENGINE_DEF = $(TOP_ENGINE_DEF)
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export ENGINE_LEFS = $(TOP_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export ENGINE_SDC = $(PROJECT_DIR)/constraints/pce_engine.func.sdc
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export ENGINE_CORNER = $*
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export ENGINE_LIBS = $(call top_corner_libs,$(TOP_CORNER_$*)) $(ENGINE_MACRO_LIBS)
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export MODEL_FILE = $@
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export ABSTRACT_LEF = $(if $(filter slow,$*),$(ENGINE_ABSTRACT_LEF))
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: export PLATFORM_DIR := $(PLATFORM_DIR)
-$(ENGINE_ABSTRACT_DIR)/pce_engine_%.lib: $(TOP_ENGINE_DEF) $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(PROJECT_DIR)/flow/pce_top/engine_abstract.tcl
-	@echo "== partition abstract, $* corner"
-	mkdir -p $(ENGINE_ABSTRACT_DIR)
-	$(call run_layout_script,$(PROJECT_DIR)/flow/pce_top/engine_abstract.tcl,$(ENGINE_ABSTRACT_DIR)/abstract_$*.log)
-
-$(ENGINE_ABSTRACT_LEF): $(ENGINE_ABSTRACT_DIR)/pce_engine_slow.lib
-TOP_ABSTRACT = $(ENGINE_ABSTRACT_LEF) $(foreach corner,slow typical fast,$(ENGINE_ABSTRACT_DIR)/pce_engine_$(corner).lib)
 
 # Synthesis of the spine around the partition views
 $(TOP_NETLIST): export DESIGN_NAME = pce_top
 $(TOP_NETLIST): export SYNTH_RESULTS = $(TOP_DIR)
 $(TOP_NETLIST): export PLATFORM_DIR := $(PLATFORM_DIR)
 $(TOP_NETLIST): export SYNTH_CELL_LIBS = $(ENGINE_CELL_LIBS)
-$(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(ENGINE_ABSTRACT_DIR)/pce_engine_slow.lib
+$(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(TOP_ENGINE_ABSTRACT)/pce_engine_slow.lib
 $(TOP_NETLIST): export SYNTH_DONT_USE = $(filter-out ICG*,$(ENGINE_DONT_USE))
 $(TOP_NETLIST): export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-$(TOP_NETLIST): export SYNTH_LEFS = $(filter-out %tech_1x_201209.lef,$(TOP_LEFS)) $(ENGINE_ABSTRACT_LEF)
+$(TOP_NETLIST): export SYNTH_LEFS = $(filter-out %tech_1x_201209.lef,$(TOP_LEFS)) $(TOP_ENGINE_ABSTRACT)/pce_engine.lef
 $(TOP_NETLIST): export SYNTH_RTL = $(TOP_RTL)
 $(TOP_NETLIST): export SYNTH_SDC = $(PROJECT_DIR)/constraints/pce_top.func.sdc
 $(TOP_NETLIST): export SYNTH_RESETS = rst_n axi_aresetn
@@ -99,7 +78,7 @@ top-place: $(TOP_PLACED)
 # Placed timing at the slow corner and the layout checks of the placed top
 TOP_TIMING = $(TOP_DIR)/check_placed.log
 $(TOP_TIMING): export ODB_FILE = $(TOP_PLACE_ODB)
-$(TOP_TIMING): export LIB_FILES = $(ENGINE_CELL_LIBS) $(ENGINE_ABSTRACT_DIR)/pce_engine_slow.lib
+$(TOP_TIMING): export LIB_FILES = $(ENGINE_CELL_LIBS) $(TOP_ENGINE_ABSTRACT)/pce_engine_slow.lib
 $(TOP_TIMING): export PLATFORM_DIR := $(PLATFORM_DIR)
 $(TOP_TIMING): export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top.func.sdc
 $(TOP_TIMING): export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/pce_top.func.sdc $(PROJECT_DIR)/constraints/pce_top.shift.sdc
@@ -112,7 +91,7 @@ $(TOP_TIMING): $(TOP_PLACED) $(wildcard $(PROJECT_DIR)/constraints/pce_top.*.sdc
 top-timing: $(TOP_TIMING)
 
 # Floorplan targets of the placed top, and the faults that the check must catch
-TOP_CHECK_LEFS = $(TOP_LEFS) $(ENGINE_ABSTRACT_LEF)
+TOP_CHECK_LEFS = $(TOP_LEFS) $(TOP_ENGINE_ABSTRACT)/pce_engine.lef
 top-check: $(TOP_PLACED)
 	@echo "== floorplan targets of pce_top"
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_top_floorplan.py \
