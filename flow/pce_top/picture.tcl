@@ -19,4 +19,7 @@ save_image -resolution 0.3 \
 save_image -resolution 0.3 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
+  -display_option {Nets/Power true} \
+  -display_option {Nets/Ground true} \
+  -display_option {Misc/Instances/Blockages true} \
   [file rootname $::env(PICTURE_FILE)]_grid.png
