@@ -70,5 +70,10 @@ set_output_delay {*}$outside -min $output_min $result_ports
 # Scan
 set_input_delay {*}$outside -max $input_max [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min $input_min [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
+# The scan outputs are the only unregistered outputs: se's drive the top's
+# scan_out ports, whose budget is 500 ps, through a buffer and up to 60 um of
+# wire (about 70 ps at SS), so 600 ps here leaves 30 ps over. The others
+# feed the next partition's scan_in, which is timed inside that partition.
+set scan_output_max 600
+set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]

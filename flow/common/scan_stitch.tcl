@@ -19,6 +19,30 @@ if {$count < $chains} {
   utl::error FLW 921 "$count scan flops cannot fill $chains chains"
 }
 
+# Close each chain with the free scan flop nearest its scan_out pin
+# The scan outputs are not registered outside the partition, so the last flop
+# of a chain must sit beside its pin to meet the scan_out budget.
+set closers {}
+for {set k 0} {$k < $chains} {incr k} {
+  set pin_box [[lindex [[$block findBTerm "$::env(SCAN_OUT)\[$k\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry $flops {
+    set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  lappend closers [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+}
+set count [llength $flops]
+
 # Cut the core into bands of equal count, north first
 set flops [lsort -integer -decreasing -index 2 $flops]
 set bands {}
@@ -50,7 +74,7 @@ proc terminal_net {block iterm name} {
 # Stitch chain k from scan_in[k] to scan_out[k]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set k 0} {$k < $chains} {incr k} {
-  set order [serpentine [lindex $bands $k]]
+  set order [concat [serpentine [lindex $bands $k]] [list [lindex $closers $k]]]
 
   set input [$block findBTerm "$::env(SCAN_IN)\[$k\]"]
   set net [$input getNet]
