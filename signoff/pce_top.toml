@@ -1,4 +1,4 @@
-include = "signoff/pce_top.limits.toml"
+include = ["signoff/pce_top.limits.toml", "signoff/pce_top.sources.toml"]
 design = "design.json"
 
 [files]
