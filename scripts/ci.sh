@@ -44,7 +44,12 @@ step engine-floorplan make engine-check
 step engine-equiv make engine-equiv NUM_CORES=8
 step engine-scan-shift make scan-shift SCAN_TOP=pce_engine SCAN_NETLISTS=build/pce_engine/placed.v
 step engine-early signoff_step PARTIAL signoff/pce_engine.toml --early build/pce_engine/placed.def
-step top-early signoff_step PARTIAL signoff/pce_top.toml --early build/pce_top/synth.v
+step engine-route make engine-route NUM_CORES=8
+step engine-sources make engine-sources
+step top-place make top-place NUM_CORES=8
+step top-floorplan make top-check
+step top-floorplan-faults make top-check-faults
+step top-early signoff_step PARTIAL signoff/pce_top.toml --early build/pce_top/placed.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
