@@ -44,3 +44,25 @@ did not reach that stage.
      - -
      - 220.86 x 201.42 die
      - r02_engine_placement.rst
+   * - r03
+     - 094b26e
+     - pce_engine
+     - GDS, whole sign-off PASS
+     - +52.4
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 220.86 x 201.42 die
+     - r03_engine_signoff.rst
+   * - r04
+     - 094b26e
+     - pce_top
+     - global placement
+     - +23.0
+     - 0
+     - +17.5
+     - -
+     - -
+     - 479.95 x 489.78 die
+     - r04_top_placement.rst
