@@ -56,3 +56,13 @@ signoff-engine: engine-route engine-sources
 	signoff run signoff/pce_engine.toml
 
 signoff: signoff-engine
+
+# Pictures in the documentation, from the routed layouts
+.PHONY: doc-pictures
+doc-pictures: export LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+doc-pictures: export DEF_FILE = $(ENGINE_DIR)/final.def
+doc-pictures: export PICTURE_FILE = $(PROJECT_DIR)/doc/images/pce_engine_routed.png
+doc-pictures: export PICTURE_WIDTH = 560
+doc-pictures: export QT_QPA_PLATFORM = offscreen
+doc-pictures: engine-route
+	openroad -exit -no_splash $(PROJECT_DIR)/doc/images/picture_routed.tcl > $(ENGINE_DIR)/doc_picture.log 2>&1
