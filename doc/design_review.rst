@@ -29,10 +29,10 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        divider follows it, has no reset and runs through both resets. The
        SDC times the AXI ports against ``axi_clk``.
      - ``test=core_reset``, with releases on odd and even cycles and the
-       master on the bench's phase (not run yet). The four-state reset check
+       master on the bench's phase: passes in sign-off run r03 at commit 094b26e. The four-state reset check
        (``make xcheck``), which checks that ``axi_clk`` follows
        ``clk_axi_phase`` on both phases: passes at commit 0a1c295. flow:
-       signoff run pce_top (slack) (not run yet).
+       signoff run pce_top (slack) (not run yet, the top is not routed).
    * - R2
      - ``rst_n`` alone reset the AXI slave while the outside master ran on.
        A row read already accepted never got its R beat, and the bus hung.
@@ -41,7 +41,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        crossing. While it is asserted the slave accepts nothing and ends an
        outstanding row access with SLVERR.
      - ``test=core_reset``, with a row read and a row write outstanding and
-       an access in the first cycle after release (not run yet).
+       an access in the first cycle after release: passes in sign-off run r03 at commit 094b26e.
    * - R3
      - ``axi_aresetn`` alone could reset one end of the command toggle. The
        core then saw a new command and wrote a row from cleared staging
@@ -53,7 +53,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        response.
      - ``test=axi_reset``, after an odd number of commands (no row may
        change) and with an AR in the first cycle after release while a read
-       is in flight (not run yet).
+       is in flight: passes in sign-off run r03 at commit 094b26e.
    * - R4
      - The tie rule put the bank index before the engine index, which the
        merge cannot do, because a partition result carries no bank index.
@@ -62,8 +62,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - medium
      - Ties go to the lower engine index, and within an engine to the lower
        bank index. That is the order the merge tree gives.
-     - ``test=priority``, with equal priorities across banks and across engines
-       (not run yet).
+     - ``test=priority``, with equal priorities across banks and across engines:
+       passes in sign-off run r03 at commit 094b26e.
    * - R5
      - The spine ORed the four read returns, but gated ``row_rdata``
        registers keep their last word. A read of ne after a read of nw gave
@@ -73,7 +73,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The spine ANDs each return with its ``row_rvalid`` before the OR. The
        SRAM read data registers load on a valid key or a row read.
      - ``test=reads``, reading the same row of different engines with
-       different contents, back to back and between lookups (not run yet).
+       different contents, back to back and between lookups: passes in sign-off run r03 at commit 094b26e.
    * - R6
      - Requests outside the tables aliased live rows or hung. A write to
        level-1 row 64 landed on row 0, and a read of an unpopulated table
@@ -83,7 +83,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The slave decodes against the populated map and answers any other
        address with SLVERR, issuing no command. Slice 7 is zero.
      - ``test=errors``, over every unmapped table code and row, checking
-       SLVERR and that no row changed (not run yet). It covers the bank
+       SLVERR and that no row changed: passes in sign-off run r03 at commit 094b26e. It covers the bank
        count of the build only, so each other count needs its own run.
    * - R7
      - The tables had no defined start state. Rule rows never written kept
@@ -94,7 +94,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - After ``rst_n`` every engine clears every row of every table in 256
        cycles, and ``key_ready`` stays low until then. A cleared rule row is
        invalid with even parity.
-     - ``test=both_resets``, from a random start state (not run yet). The
+     - ``test=both_resets``, from a random start state: passes in sign-off run r03 at commit 094b26e. The
        four-state reset check (``make xcheck``), which starts with every
        register unknown and runs the clear, a row write and keys: passes at
        commit 0a1c295. The parity ECO's own run, with partly filled buckets
@@ -108,7 +108,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The split is 0.75% in a partition and 2.25% at the top. The bump
        model is stated: each rail on a 50 um grid, each bump as feed points
        over a 16 um pad on M9.
-     - flow: signoff run pce_engine / pce_top (ir) (not run yet).
+     - flow: signoff run pce_engine (ir): 0.359% against 0.75% in run r03.
+       flow: signoff run pce_top (ir) (not run yet).
    * - R9
      - An SRAM clock lead of 60 ps set at SS shrinks to about 34 ps at FF,
        against 55 ps hold plus 8 ps uncertainty. SRAM inputs driven straight
@@ -119,7 +120,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The lead is sized at FF (about 45 ps there, 80 ps at SS). The leaf
        address stage was rechecked at SS with it (about 790 ps of 970), and
        buffers in the bank channels cover any hold still missing.
-     - flow: signoff run pce_engine (slack, hold at FF) (not run yet).
+     - flow: signoff run pce_engine (slack, hold at FF): +11.4 ps in run r03,
+       with the SRAMs clocked 53 ps ahead of the registers at FF.
        flow: flat timing across both levels (not run yet).
    * - R10
      - The limits did not hold the outline. A 160 x 230 um partition, or a
@@ -132,15 +134,16 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        The cell ceiling stays at twice the estimate, since it only guards
        against runaway synthesis. The size target is the placed total
        nearest 94,000, set by ``NUM_RULE_BANKS``.
-     - signoff goals (not run yet). flow: floorplan check in CI (not run
-       yet).
+     - signoff goals: partition aspect 1.097 in run r03. flow: floorplan
+       checks in CI (``make engine-check``, ``make top-check``): pass at
+       commit 094b26e (runs r02 and r04).
    * - R11
      - The key layout was not given, and "slice 6 is the protocol byte"
        only fits a protocol at bits 103:96. A model with the protocol at
        7:0 disagreed with the RTL on every node that selects slice 6.
      - low
      - The key layout is given as a table, with the protocol at 103:96.
-     - ``test=priority``, with nodes on every slice 0 to 7 (not run yet).
+     - ``test=priority``, with nodes on every slice 0 to 7: passes in sign-off run r03 at commit 094b26e.
    * - R12
      - A row write accepted on the bus right after ``rst_n`` ends could be
        issued during the 256-cycle table clear, and erased by it or lost
@@ -149,8 +152,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The row scheduler issues no command until the clear has finished in
        every engine, on the same condition that releases ``key_ready``. The
        AXI access waits for it.
-     - ``test=both_resets``: a COMMAND written during the clear takes effect
-       (not run yet).
+     - ``test=both_resets``: a COMMAND written during the clear takes effect,
+       which passes in sign-off run r03 at commit 094b26e.
    * - R13
      - The 500 ps output budget of the results and ``key_ready`` seemed to
        leave out the clock insertion delay, so the 470 ps inside looked too
@@ -170,8 +173,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The M7 strap pitch and offset over the partitions are fixed and
        valid for R0 and MY, and the partition's IR run is fed only at those
        crossings, within the same 0.75%.
-     - flow: signoff run pce_engine (ir), fed at the M7 crossings (not run
-       yet).
+     - flow: signoff run pce_engine (ir), fed at the M7 crossings: 0.359%
+       against 0.75% in run r03.
 
 The reviews also worked through these parts of the plan and found them sound:
 the 16-cycle latency against 18 and one key per cycle, the write ordering
