@@ -66,3 +66,14 @@ doc-pictures: export PICTURE_WIDTH = 560
 doc-pictures: export QT_QPA_PLATFORM = offscreen
 doc-pictures: engine-route
 	openroad -exit -no_splash $(PROJECT_DIR)/doc/images/picture_routed.tcl > $(ENGINE_DIR)/doc_picture.log 2>&1
+
+# Hand-off views of every level
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: engine-route
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/pce_engine
+	cp $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.v $(ENGINE_DIR)/abstract/pce_engine.lef $(ENGINE_DIR)/abstract/pce_engine_*.lib $(HANDOFF_DIR)/pce_engine/
+	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF_DIR)/pce_engine/pce_engine.spef
+	cp constraints/pce_engine.func.sdc constraints/pce_engine.shift.sdc $(HANDOFF_DIR)/pce_engine/
+	@echo "hand-off views in $(HANDOFF_DIR)"
