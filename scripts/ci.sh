@@ -38,7 +38,7 @@ step cases make check-cases
 step xcheck make xcheck
 step xcheck-faults make xcheck-faults
 step scan-shift-cases make scan-shift-cases
-step front signoff_step PARTIAL signoff/pce_top.toml --only lock,design,bench
+step front signoff_step PARTIAL signoff/pce_top.toml --only lock,design,bench,coverage,mutants
 step engine-place make engine-place NUM_CORES=8
 step engine-floorplan make engine-check
 step engine-equiv make engine-equiv NUM_CORES=8
