@@ -1,0 +1,78 @@
+# Checks across the levels
+
+# Each level's final netlist and SPEFs, as sign-off writes them. The top's
+# can be read from another clone with FLAT_TOP_OUT=DIR.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+FLAT_ENGINE_OUT ?= $(SIGNOFF_OUT)/pce_engine
+FLAT_TOP_OUT ?= $(SIGNOFF_OUT)/pce_top
+FLAT_DIR = $(BUILD_DIR)/flat_timing
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+ENGINE_INSTANCES = u_engine_nw u_engine_ne u_engine_sw u_engine_se
+
+# Cell views of a corner in every threshold voltage, and the SRAM views
+flat_libs = $(foreach vt,L R SL,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*)))) $(ENGINE_MACRO_LIBS)
+flat_mode = $(word 1,$(subst _, ,$(notdir $(1))))
+flat_corner = $(word 2,$(subst _, ,$(notdir $(1))))
+
+# One session a level, mode and corner, in FLAT_DIR/LEVEL/MODE_CORNER. The
+# verdict file holds the exit status, so that every session runs.
+.PHONY: flat-force
+$(FLAT_DIR)/%/verdict: export FLAT_MODE = $(call flat_mode,$*)
+$(FLAT_DIR)/%/verdict: export FLAT_CORNER = $(call flat_corner,$*)
+$(FLAT_DIR)/%/verdict: export FLAT_LIBS = $(call flat_libs,$(call flat_corner,$*))
+$(FLAT_DIR)/%/verdict: export FLAT_REPORT_DIR = $(@D)
+$(FLAT_DIR)/%/verdict: flat-force
+	@echo "== flat timing, $*"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@bash $(TOOLS_DIR)/flat_timing.sh $(PROJECT_DIR)/scripts/flat_timing.tcl $(@D)/flat_timing.log; echo $$? > $@
+
+# The partition alone, on its own netlist and SPEF
+$(FLAT_DIR)/pce_engine/%/verdict: export FLAT_DESIGN = pce_engine
+$(FLAT_DIR)/pce_engine/%/verdict: export FLAT_NETLISTS = $(FLAT_ENGINE_OUT)/layout/final.v
+$(FLAT_DIR)/pce_engine/%/verdict: export FLAT_SPEF = $(FLAT_ENGINE_OUT)/parasitics/$(call flat_corner,$*).spef
+$(FLAT_DIR)/pce_engine/%/verdict: export FLAT_BLOCK_SPEFS =
+$(FLAT_DIR)/pce_engine/%/verdict: export FLAT_SDC = $(PROJECT_DIR)/constraints/pce_engine.$(call flat_mode,$*).sdc
+
+# The top with its four partition copies, each with the partition's SPEF
+$(FLAT_DIR)/pce_top/%/verdict: export FLAT_DESIGN = pce_top
+$(FLAT_DIR)/pce_top/%/verdict: export FLAT_NETLISTS = $(FLAT_TOP_OUT)/layout/final.v $(FLAT_ENGINE_OUT)/layout/final.v
+$(FLAT_DIR)/pce_top/%/verdict: export FLAT_SPEF = $(FLAT_TOP_OUT)/parasitics/$(call flat_corner,$*).spef
+$(FLAT_DIR)/pce_top/%/verdict: export FLAT_BLOCK_SPEFS = $(foreach instance,$(ENGINE_INSTANCES),$(instance) $(FLAT_ENGINE_OUT)/parasitics/$(call flat_corner,$*).spef)
+$(FLAT_DIR)/pce_top/%/verdict: export FLAT_SDC = $(PROJECT_DIR)/constraints/pce_top.$(call flat_mode,$*).sdc
+
+# Summary lines of a level's sessions, failing if any session failed: $(1) level
+define flat_verdicts
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  cat $(FLAT_DIR)/$(1)/$$run/summary.txt 2> /dev/null || echo "flat $(1) $$run: no summary"; \
+	  [ "$$(cat $(FLAT_DIR)/$(1)/$$run/verdict)" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "flat timing of $(1): $$(($(words $(FLAT_RUNS)) - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: flat-timing flat-timing-engine flat-timing-faults
+
+# Four sessions a level; make -j4 runs them side by side
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/pce_top/$(run)/verdict)
+	$(call flat_verdicts,pce_top)
+
+flat-timing-engine: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/pce_engine/$(run)/verdict)
+	$(call flat_verdicts,pce_engine)
+
+# Deliberate faults on the partition alone, in functional mode at SS
+flat-timing-faults: export FLAT_DESIGN = pce_engine
+flat-timing-faults: export FLAT_MODE = func
+flat-timing-faults: export FLAT_CORNER = SS
+flat-timing-faults: export FLAT_LIBS = $(call flat_libs,SS)
+flat-timing-faults: export FLAT_NETLISTS = $(FLAT_ENGINE_OUT)/layout/final.v
+flat-timing-faults: export FLAT_SPEF = $(FLAT_ENGINE_OUT)/parasitics/SS.spef
+flat-timing-faults: export FLAT_BLOCK_SPEFS =
+flat-timing-faults: export FLAT_SDC = $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+flat-timing-faults:
+	@echo "== faults that flat timing must catch"
+	python3 $(PROJECT_DIR)/tests/faults/flat_timing_faults.py --work $(FLAT_DIR)/faults \
+	  --runner $(TOOLS_DIR)/flat_timing.sh --script $(PROJECT_DIR)/scripts/flat_timing.tcl
