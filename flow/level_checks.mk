@@ -1,4 +1,4 @@
-# Checks across the levels
+# Checks across the levels: flat timing and the SLVT share
 
 # Each level's final netlist and SPEFs, as sign-off writes them. The top's
 # can be read from another clone with FLAT_TOP_OUT=DIR.
@@ -54,7 +54,7 @@ define flat_verdicts
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: flat-timing flat-timing-engine flat-timing-faults
+.PHONY: flat-timing flat-timing-engine flat-timing-faults vt-share vt-share-cases
 
 # Four sessions a level; make -j4 runs them side by side
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/pce_top/$(run)/verdict)
@@ -76,3 +76,38 @@ flat-timing-faults:
 	@echo "== faults that flat timing must catch"
 	python3 $(PROJECT_DIR)/tests/faults/flat_timing_faults.py --work $(FLAT_DIR)/faults \
 	  --runner $(TOOLS_DIR)/flat_timing.sh --script $(PROJECT_DIR)/scripts/flat_timing.tcl
+
+# SLVT share of each level and of the whole, from netlists or DEFs. Until the
+# top is routed, VT_TOP can name its placed DEF.
+VT_TOP ?= $(FLAT_TOP_OUT)/layout/final.v
+VT_ENGINE ?= $(FLAT_ENGINE_OUT)/layout/final.v
+VT_DIR = $(BUILD_DIR)/vt_share
+VT_CASES = $(PROJECT_DIR)/tests/cases
+
+vt-share:
+	@echo "== SLVT share of every level"
+	python3 $(PROJECT_DIR)/scripts/vt_share.py --level pce_top $(VT_TOP) --level pce_engine $(VT_ENGINE)
+
+# Run the check on a small case: $(1) case, $(2) expected exit status,
+# $(3) a line the output must hold, $(4) levels
+define vt_case
+	@python3 $(PROJECT_DIR)/scripts/vt_share.py $(4) > $(VT_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq $(2) ] && grep -q "$(3)" $(VT_DIR)/$(1).log; then \
+	  echo "PASS $(1): exit $$status, \"$(3)\"" | tee -a $(VT_DIR)/verdicts; \
+	else \
+	  echo "FAIL $(1): exit $$status, expected $(2) with \"$(3)\"" | tee -a $(VT_DIR)/verdicts; \
+	  cat $(VT_DIR)/$(1).log; \
+	fi
+endef
+
+vt-share-cases:
+	@echo "== SLVT share check on its small cases"
+	@rm -rf $(VT_DIR)
+	@mkdir -p $(VT_DIR)
+	$(call vt_case,partition_alone,0,PASS  vt_partition: SLVT 20.0%,--level vt_partition $(VT_CASES)/vt_partition.v)
+	$(call vt_case,too_many_slvt,1,FAIL  vt_slvt_heavy: SLVT 40.0%,--level vt_slvt_heavy $(VT_CASES)/vt_slvt_heavy.v)
+	$(call vt_case,top_over_total_under,1,FAIL  vt_top: SLVT 50.0%,--level vt_top $(VT_CASES)/vt_top.v --level vt_partition $(VT_CASES)/vt_partition.v)
+	$(call vt_case,unknown_cell,1,unknown masters,--level vt_unknown_cell $(VT_CASES)/vt_unknown_cell.v)
+	$(call vt_case,unparsed_statement,1,not understood,--level vt_unparsed $(VT_CASES)/vt_unparsed.v)
+	@passed=$$(grep -c "^PASS" $(VT_DIR)/verdicts); failed=$$(grep -c "^FAIL" $(VT_DIR)/verdicts); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
