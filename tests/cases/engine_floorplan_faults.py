@@ -1,0 +1,162 @@
+# Faults for the partition floorplan check
+#
+# Run inside OpenROAD's Python on a placed partition that passes the check:
+#   openroad -python -exit tests/cases/engine_floorplan_faults.py --work DIR \
+#     --config CONFIG.mk --def PLACED.def --tech-lef TECH.lef --lef CELLS.lef ... SRAM.lef
+# Each case writes a copy with one fault and expects the check to fail on
+# the named line. The original and an unchanged copy must pass.
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_floorplan.py")
+
+
+def find_inst(block, pattern):
+    for inst in block.getInsts():
+        if re.search(pattern, inst.getName()):
+            return inst
+    raise RuntimeError(f"no instance matches {pattern}")
+
+
+def move_pin(block, name, dx, layer_name=None):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        raise RuntimeError(f"no pin {name}")
+    boxes = [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+             for pin in bterm.getBPins() for box in pin.getBoxes()]
+    for pin in bterm.getBPins():
+        odb.dbBPin.destroy(pin)
+    pin = odb.dbBPin.create(bterm)
+    layer = block.getDb().getTech().findLayer(layer_name) if layer_name else boxes[0][0]
+    _, x1, y1, x2, y2 = boxes[0]
+    odb.dbBox.create(pin, layer, x1 + dx, y1, x2 + dx, y2)
+    pin.setPlacementStatus("FIRM")
+
+
+def reorient(inst, orientation):
+    x, y = inst.getLocation()
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient(orientation)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus(status)
+
+
+def pin_off_edge(block, settings):
+    move_pin(block, "key_data[50]", -5 * block.getDbUnitsPerMicron())
+
+
+def pin_on_m5(block, settings):
+    move_pin(block, "result_hit", 0, "M5")
+
+
+def node_sram_flipped(block, settings):
+    reorient(find_inst(block, r"^u_level1\..*u_macro$"), "MX")
+
+
+def rule_sram_flipped(block, settings):
+    reorient(find_inst(block, r"bank\\?\[3\\?\].*u_sram_low"), "R0")
+
+
+def scan_chain_broken(block, settings):
+    # Cut the chain at a flop whose scan input comes straight from another flop
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith("SDFH"):
+            continue
+        scan_in = inst.findITerm("SI")
+        net = scan_in.getNet() if scan_in else None
+        driver = net and next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver and driver.getInst().getMaster().getName().startswith("SDFH"):
+            scan_in.disconnect()
+            return
+    raise RuntimeError("no flop fed by another flop's scan output")
+
+
+def die_taller(block, settings):
+    # Grow the die and the core by 8 um at the north and the south, which
+    # keeps the aspect, the pin edge and its middle and lowers the utilization
+    grow = 8
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin() - grow * dbu, die.xMax(), die.yMax() + grow * dbu))
+    lines = ""
+    for name in ("DIE_AREA", "CORE_AREA"):
+        match = re.search(r"export\s+" + name + r"\s*\??=\s*(.*)", settings)
+        x1, y1, x2, y2 = [float(value) for value in match.group(1).split()]
+        lines += f"export {name} = {x1} {y1 - grow} {x2} {y2 + grow}\n"
+    return lines
+
+
+def routing_to_m7(block, settings):
+    return "export MAX_ROUTING_LAYER = M7\n"
+
+
+CASES = [
+    (pin_off_edge, "(not: key_data[50])"),
+    (pin_on_m5, "(not: result_hit)"),
+    (node_sram_flipped, "macro orientations as planned"),
+    (rule_sram_flipped, "macro orientations as planned"),
+    (scan_chain_broken, "to scan_out["),
+    (die_taller, "utilization"),
+    (routing_to_m7, "routing layers"),
+]
+
+
+def check(config, layout, lefs):
+    command = ["python3", CHECK, "--config", config, "--def", layout, "--lef", *lefs]
+    run = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    failed = [line[6:] for line in run.stdout.splitlines() if line.startswith("FAIL  ")]
+    return run.returncode, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Faults for the partition floorplan check")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    settings = open(args.config).read()
+    total = len(CASES) + 2
+    caught = 0
+
+    # The original and an unchanged copy must pass
+    status, failed = check(args.config, args.def_file, args.lef)
+    caught += status == 0 and not failed
+    print(f"{'PASS' if status == 0 and not failed else 'FAIL'} original: exit {status}, failed {failed}", flush=True)
+
+    for fault, expected in [(None, None)] + CASES:
+        name = fault.__name__ if fault else "unchanged"
+        db = odb.dbDatabase.create()
+        odb.read_lef(db, args.tech_lef)
+        for path in args.lef:
+            odb.read_lef(db, path)
+        odb.read_def(db.getTech(), args.def_file)
+        changed = fault(db.getChip().getBlock(), settings) if fault else None
+        layout = os.path.join(args.work, f"{name}.def")
+        odb.write_def(db.getChip().getBlock(), layout)
+        odb.dbDatabase.destroy(db)
+        config = os.path.join(args.work, f"{name}.mk")
+        with open(config, "w") as out:
+            out.write(settings + (changed or ""))
+        status, failed = check(config, layout, args.lef)
+        if fault:
+            ok = status != 0 and any(expected in line for line in failed)
+        else:
+            ok = status == 0 and not failed
+        caught += ok
+        print(f"{'PASS' if ok else 'FAIL'} {name}: exit {status}, failed {failed}", flush=True)
+
+    print(f"{caught} passed, {total - caught} failed")
+    return 0 if caught == total else 1
+
+
+sys.exit(main())
