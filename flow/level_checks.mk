@@ -1,8 +1,8 @@
-# Checks across the levels: flat timing and the SLVT share
+# Flat timing and SLVT share of both levels
 
 # Each level's final netlist and SPEFs, as sign-off writes them. The top's
 # can be read from another clone with FLAT_TOP_OUT=DIR.
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff
 FLAT_ENGINE_OUT ?= $(SIGNOFF_OUT)/pce_engine
 FLAT_TOP_OUT ?= $(SIGNOFF_OUT)/pce_top
 FLAT_DIR = $(BUILD_DIR)/flat_timing
