@@ -22,6 +22,13 @@ proc round_up { value step } {
   return [expr { (($value + $step - 1) / $step) * $step }]
 }
 
+proc gcd { a b } {
+  while { $b } {
+    lassign [list $b [expr { $a % $b }]] a b
+  }
+  return $a
+}
+
 # Size the columns and the spine
 set core_width [round_up [expr { 2 * $engine_width + $spine_target }] [expr { 2 * $site_width }]]
 set die_width [expr { $core_width + 2 * $margin }]
@@ -30,9 +37,14 @@ set east_x [expr { $die_width - $margin - $engine_width }]
 set spine_west [expr { $west_x + $engine_width }]
 set spine_east $east_x
 
-# Stack the south band, the two rows of partitions and the north band
-set south_y [expr { $margin + [round_up $band_target $row_height] }]
-set north_y [expr { $margin + [round_up [expr { $south_y - $margin + $engine_height + $channel_target }] $row_height] }]
+# Stack the south band, the two rows of partitions and the north band. A
+# partition's M4 pins lie on its own M4 tracks, so each partition stands on
+# a whole number of rows and of M4 pitches from the die origin, or the
+# router finds no access to its pins.
+set pin_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set partition_step [expr { $row_height * $pin_pitch / [gcd $row_height $pin_pitch] }]
+set south_y [round_up [expr { $margin + $band_target }] $partition_step]
+set north_y [expr { $south_y + (($engine_height + $channel_limit) / $partition_step) * $partition_step }]
 set channel [expr { $north_y - $south_y - $engine_height }]
 set core_height [round_up [expr { $north_y - $margin + $engine_height + $band_target }] $row_height]
 set die_height [expr { $core_height + 2 * $margin }]
@@ -43,7 +55,7 @@ while { 100 * $die_height < 102 * $die_width } {
   incr core_height $row_height
   incr die_height $row_height
 }
-if { $channel > $channel_limit } {
+if { $channel > $channel_limit || $channel < $channel_target / 2 } {
   error "channel between north and south partitions is [expr { double($channel) / $dbu }] um"
 }
 
