@@ -1,4 +1,4 @@
-# Layout flow of the top level, through placement
+# Layout flow of the top level
 
 TOP_DIR = $(BUILD_DIR)/pce_top
 TOP_WORK = $(TOP_DIR)/orfs
@@ -18,6 +18,13 @@ TOP_RTL = $(PROJECT_DIR)/rtl/pce_pkg.sv \
 TOP_ENGINE_ABSTRACT ?= $(ENGINE_ABSTRACT)
 TOP_ABSTRACT = $(TOP_ENGINE_ABSTRACT)/pce_engine.lef $(foreach corner,slow typical fast,$(TOP_ENGINE_ABSTRACT)/pce_engine_$(corner).lib)
 export TOP_ENGINE_ABSTRACT
+
+# The partition's routed layout, which the top's GDS takes in, and its mean
+# register clock latency at each corner, which the top's tree allows for
+TOP_ENGINE_GDS ?= $(ENGINE_FINAL)
+TOP_ENGINE_DB ?= $(ENGINE_DIR)/final.odb
+TOP_ENGINE_LATENCY = $(TOP_DIR)/engine_latency
+export TOP_ENGINE_GDS TOP_ENGINE_LATENCY
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -49,7 +56,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
 	cp $< $@
-	echo "source $(PROJECT_DIR)/constraints/pce_top.func.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+	echo "source $(PROJECT_DIR)/constraints/pce_top.flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Floorplan, grid and placement through the stock flow with the top's hooks;
 # every layout stage is redone, as for the partition
@@ -119,3 +126,78 @@ top-sources: export SOURCES_TOML = $(TOP_DIR)/power_sources.toml
 top-sources: $(TOP_PLACED)
 	openroad -exit -no_splash $(PROJECT_DIR)/flow/pce_top/bump_sources.tcl > $(TOP_DIR)/sources.log 2>&1 || { tail -20 $(TOP_DIR)/sources.log; exit 1; }
 	grep "^#" $(SOURCES_TOML)
+
+# Mean register clock latency of the partition, one corner a session
+$(TOP_ENGINE_LATENCY)/%.txt: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(TOP_ENGINE_LATENCY)/%.txt: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(TOP_ENGINE_LATENCY)/%.txt: export ODB_FILE = $(TOP_ENGINE_DB)
+$(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_LIBS = $(call engine_corner_libs,$(ENGINE_CORNER_$*))
+$(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_SDC = $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+$(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_CLOCK = clk
+$(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_SLEWS = 0 40
+$(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_FILE = $@
+$(TOP_ENGINE_LATENCY)/%.txt: $(ENGINE_FINAL) $(PROJECT_DIR)/flow/common/clock_latency.tcl $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+	@echo "== clock latency of pce_engine, $* corner"
+	mkdir -p $(TOP_ENGINE_LATENCY)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/common/clock_latency.tcl,$(TOP_ENGINE_LATENCY)/$*.log)
+	cat $@
+
+# Clock tree, routing and the final layout through the stock flow. Each
+# stage starts again when the one before it or one of its hooks has changed.
+TOP_CTS_HOOKS = $(addprefix $(PROJECT_DIR)/flow/pce_top/,config.mk geometry.tcl clock_trunk.tcl cts_post.tcl) \
+                $(PROJECT_DIR)/flow/common/rc.tcl $(PROJECT_DIR)/constraints/pce_top.flow.sdc $(PROJECT_DIR)/constraints/pce_top.func.sdc
+TOP_CTS_ODB = $(TOP_RESULTS)/4_cts.odb
+TOP_GRT_ODB = $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE_ODB = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL_GDS = $(TOP_RESULTS)/6_final.gds
+
+$(TOP_CTS_ODB): $(TOP_PLACE_ODB) $(TOP_CTS_HOOKS) $(TOP_ENGINE_LATENCY)/slow.txt $(TOP_ENGINE_LATENCY)/fast.txt
+	@echo "== clock tree of pce_top"
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) cts
+
+$(TOP_GRT_ODB): $(TOP_CTS_ODB)
+	@echo "== global route of pce_top"
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) grt
+
+$(TOP_ROUTE_ODB): $(TOP_GRT_ODB)
+	@echo "== detailed route and fill of pce_top"
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) route
+
+$(TOP_FINAL_GDS): $(TOP_ROUTE_ODB) $(TOP_ENGINE_GDS) $(PROJECT_DIR)/flow/pce_top/final_report_pre.tcl
+	@echo "== final DEF, netlist and GDS of pce_top"
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) finish
+
+# The layout as sign-off reads it. The stock merge doubles the shapes of
+# every cell that the top and the partition's GDS both hold, so those cells
+# get their single library layout back.
+TOP_FINAL = $(TOP_DIR)/final.gds
+$(TOP_FINAL): $(TOP_FINAL_GDS) $(PROJECT_DIR)/flow/pce_top/single_cells.py
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
+	klayout -zz -r $(PROJECT_DIR)/flow/pce_top/single_cells.py -rd input=$< \
+	  -rd partition_gds=$(TOP_ENGINE_GDS) -rd keep=pce_top,pce_engine -rd output=$@
+
+.PHONY: top-cts top-grt top-route top-clock
+top-cts: $(TOP_CTS_ODB)
+top-grt: $(TOP_GRT_ODB)
+top-route: $(TOP_FINAL)
+
+# Partition and spine register arrivals on the routed, extracted top. The
+# limit is the 30 ps within which sign-off holds registers on port paths.
+TOP_CLOCK_LIMIT ?= 30
+top-clock: export PLATFORM_DIR := $(PLATFORM_DIR)
+top-clock: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+top-clock: export ODB_FILE = $(TOP_RESULTS)/6_final.odb
+top-clock: export SLOW_LIB_FILES = $(call engine_corner_libs,SS) $(TOP_ENGINE_ABSTRACT)/pce_engine_slow.lib
+top-clock: export FAST_LIB_FILES = $(call engine_corner_libs,FF) $(TOP_ENGINE_ABSTRACT)/pce_engine_fast.lib
+top-clock: export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top.func.sdc
+top-clock: export ENGINE_LATENCY_DIR = $(TOP_ENGINE_LATENCY)
+top-clock: export ENGINE_CLOCK_LIMIT = $(TOP_CLOCK_LIMIT)
+top-clock: $(TOP_FINAL)
+	@echo "== clock arrivals of the routed pce_top"
+	$(call run_layout_script,$(PROJECT_DIR)/flow/pce_top/clock_report.tcl,$(TOP_DIR)/clock_report.log)
+	grep -E "FLW-0961|largest|within" $(TOP_DIR)/clock_report.log
