@@ -54,7 +54,7 @@ define flat_verdicts
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: flat-timing flat-timing-engine flat-timing-faults vt-share vt-share-cases
+.PHONY: flat-timing flat-timing-engine flat-timing-faults flat-timing-top-faults vt-share vt-share-cases
 
 # Four sessions a level; make -j4 runs them side by side
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/pce_top/$(run)/verdict)
@@ -63,18 +63,24 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/pce_top/$(run)/verdict)
 flat-timing-engine: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/pce_engine/$(run)/verdict)
 	$(call flat_verdicts,pce_engine)
 
-# Deliberate faults on the partition alone, in functional mode at SS
+# Deliberate faults in functional mode at SS, on the partition alone and on
+# the top with its partition copies
 flat-timing-faults: export FLAT_DESIGN = pce_engine
-flat-timing-faults: export FLAT_MODE = func
-flat-timing-faults: export FLAT_CORNER = SS
-flat-timing-faults: export FLAT_LIBS = $(call flat_libs,SS)
 flat-timing-faults: export FLAT_NETLISTS = $(FLAT_ENGINE_OUT)/layout/final.v
 flat-timing-faults: export FLAT_SPEF = $(FLAT_ENGINE_OUT)/parasitics/SS.spef
 flat-timing-faults: export FLAT_BLOCK_SPEFS =
 flat-timing-faults: export FLAT_SDC = $(PROJECT_DIR)/constraints/pce_engine.func.sdc
-flat-timing-faults:
-	@echo "== faults that flat timing must catch"
-	python3 $(PROJECT_DIR)/tests/faults/flat_timing_faults.py --work $(FLAT_DIR)/faults \
+flat-timing-top-faults: export FLAT_DESIGN = pce_top
+flat-timing-top-faults: export FLAT_NETLISTS = $(FLAT_TOP_OUT)/layout/final.v $(FLAT_ENGINE_OUT)/layout/final.v
+flat-timing-top-faults: export FLAT_SPEF = $(FLAT_TOP_OUT)/parasitics/SS.spef
+flat-timing-top-faults: export FLAT_BLOCK_SPEFS = $(foreach instance,$(ENGINE_INSTANCES),$(instance) $(FLAT_ENGINE_OUT)/parasitics/SS.spef)
+flat-timing-top-faults: export FLAT_SDC = $(PROJECT_DIR)/constraints/pce_top.func.sdc
+flat-timing-faults flat-timing-top-faults: export FLAT_MODE = func
+flat-timing-faults flat-timing-top-faults: export FLAT_CORNER = SS
+flat-timing-faults flat-timing-top-faults: export FLAT_LIBS = $(call flat_libs,SS)
+flat-timing-faults flat-timing-top-faults:
+	@echo "== faults that flat timing must catch, $(FLAT_DESIGN)"
+	python3 $(PROJECT_DIR)/tests/faults/flat_timing_faults.py --work $(FLAT_DIR)/faults/$(FLAT_DESIGN) \
 	  --runner $(TOOLS_DIR)/flat_timing.sh --script $(PROJECT_DIR)/scripts/flat_timing.tcl
 
 # SLVT share of each level and of the whole, from netlists or DEFs. Until the

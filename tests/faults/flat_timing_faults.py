@@ -1,8 +1,8 @@
 # Faults for the flat timing check
 #
-# Each case changes one input of a session that passes (the partition alone,
-# as the FLAT_* variables give it) and expects the check to fail with the
-# named line. The unchanged session must pass.
+# Each case changes one input of a session that passes, as the FLAT_*
+# variables give it, and expects the check to fail with the named line. The
+# unchanged session must pass.
 
 import argparse
 import concurrent.futures
@@ -12,27 +12,42 @@ import subprocess
 import sys
 
 
-def remove_loaded_net(spef, work):
-    """Copy of the SPEF without the first net from a cell output to a load."""
+def remove_net(spef, copy, wanted):
+    """Copy of the SPEF without the first net that wanted() accepts."""
     lines = open(spef).read().split("\n")
     names = dict(line.split(" ", 1) for line in lines[lines.index("*NAME_MAP") + 1:lines.index("*PORTS")] if line)
     start = None
-    driven = loaded = False
+    terminals = []
     for number, line in enumerate(lines):
         if line.startswith("*D_NET"):
-            start, driven, loaded = number, False, False
-        elif start is not None and line.startswith("*I "):
-            driven |= line.split()[2] == "O"
-            loaded |= line.split()[2] == "I"
-        elif start is not None and line.startswith("*CAP") and driven and loaded:
+            start, terminals = number, []
+        elif start is not None and line.startswith(("*I ", "*P ")):
+            kind, pin, direction = line.split()[:3]
+            instance = names.get(pin.split(":")[0], pin.split(":")[0]) if kind == "*I" else None
+            terminals.append((kind, instance, direction))
+        elif start is not None and line.startswith("*CAP") and wanted(terminals):
             end = lines.index("*END", number)
             name = lines[start].split()[1]
-            copy = os.path.join(work, "net_removed.spef")
             open(copy, "w").write("\n".join(lines[:start] + lines[end + 1:]))
             return copy, names.get(name, name)
         elif line.startswith("*END"):
             start = None
-    raise RuntimeError(f"no net from a cell output to a load in {spef}")
+    raise RuntimeError(f"no net in {spef} to take out")
+
+
+def from_cell_to_load(instances):
+    """A net from a cell output to a load, on one of the instances if any are named."""
+    def wanted(terminals):
+        driven = any(kind == "*I" and direction == "O" for kind, _, direction in terminals)
+        loads = [instance for kind, instance, direction in terminals if kind == "*I" and direction == "I"]
+        return driven and loads and (not instances or any(instance in instances for instance in loads))
+    return wanted
+
+
+def from_port_to_load(terminals):
+    """A net from an input port to a load."""
+    return (any(kind == "*P" and direction == "I" for kind, _, direction in terminals)
+            and any(kind == "*I" and direction == "I" for kind, _, direction in terminals))
 
 
 def edit_sdc(sdc, work, name, pattern, replacement):
@@ -48,16 +63,17 @@ def edit_sdc(sdc, work, name, pattern, replacement):
 
 def cases(work):
     """Name, changed variables and the failure line each case must give."""
-    spef, net = remove_loaded_net(os.environ["FLAT_SPEF"], work)
+    blocks = os.environ.get("FLAT_BLOCK_SPEFS", "").split()
+    instances = blocks[0::2]
     sdc = os.environ["FLAT_SDC"]
     libs = os.environ["FLAT_LIBS"].split()
+    spef, net = remove_net(os.environ["FLAT_SPEF"], os.path.join(work, "net_removed.spef"),
+                           from_cell_to_load(instances))
     print(f"net {net} taken out of the SPEF", flush=True)
-    return [
+    found = [
         ("unchanged", {}, None),
-        ("spef_net_removed", {"FLAT_SPEF": spef}, "nets without parasitics"),
+        ("spef_net_removed", {"FLAT_SPEF": spef}, "without parasitics"),
         ("spef_missing", {"FLAT_SPEF": os.path.join(work, "missing.spef")}, "missing input"),
-        ("spef_at_missing_instance", {"FLAT_BLOCK_SPEFS": "u_engine_nw " + os.environ["FLAT_SPEF"]},
-         "no instance u_engine_nw"),
         ("period_tightened", {"FLAT_SDC": edit_sdc(sdc, work, "period_tightened",
                                                    r"-period 1000\b", "-period 900")}, "setup slack"),
         ("hold_uncertainty_raised", {"FLAT_SDC": edit_sdc(sdc, work, "hold_uncertainty_raised",
@@ -68,6 +84,20 @@ def cases(work):
         ("flop_views_missing", {"FLAT_LIBS": " ".join(lib for lib in libs if "_SEQ_" not in lib)},
          "does not link"),
     ]
+
+    # The partition alone takes no SPEF at an instance. A top takes the
+    # partition's at each copy: break its port nets, and lose one copy's.
+    if not instances:
+        found.append(("spef_at_missing_instance", {"FLAT_BLOCK_SPEFS": "u_engine_nw " + os.environ["FLAT_SPEF"]},
+                      "no instance u_engine_nw"))
+        return found
+    block_spef, port_net = remove_net(blocks[1], os.path.join(work, "port_net_removed.spef"), from_port_to_load)
+    print(f"port net {port_net} taken out of the partition SPEF", flush=True)
+    every_copy = " ".join(f"{instance} {block_spef}" for instance in instances)
+    one_lost = " ".join([instances[0], os.path.join(work, "missing_block.spef")] + blocks[2:])
+    found.append(("block_port_net_removed", {"FLAT_BLOCK_SPEFS": every_copy}, "without parasitics"))
+    found.append(("block_spef_missing", {"FLAT_BLOCK_SPEFS": one_lost}, "missing input"))
+    return found
 
 
 def run(case, runner, script, work):
