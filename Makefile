@@ -9,6 +9,8 @@ include $(PROJECT_DIR)/flow/flow.mk
 -include $(PROJECT_DIR)/flow/pce_top/top.mk
 -include $(PROJECT_DIR)/tools/xcheck.mk
 -include $(PROJECT_DIR)/tools/scan_shift.mk
+include $(PROJECT_DIR)/flow/engine_checks.mk
+include $(PROJECT_DIR)/flow/level_checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early

@@ -41,6 +41,7 @@ step scan-shift-cases make scan-shift-cases
 step front signoff_step PARTIAL signoff/pce_top.toml --only lock,design,bench,coverage,mutants
 step engine-place make engine-place NUM_CORES=8
 step engine-floorplan make engine-check
+step engine-floorplan-faults make engine-check-faults
 step engine-equiv make engine-equiv NUM_CORES=8
 step engine-scan-shift make scan-shift SCAN_TOP=pce_engine SCAN_NETLISTS=build/pce_engine/placed.v
 step engine-early signoff_step PARTIAL signoff/pce_engine.toml --early build/pce_engine/placed.def
@@ -49,6 +50,8 @@ step engine-sources make engine-sources
 step top-place make top-place NUM_CORES=8
 step top-floorplan make top-check
 step top-floorplan-faults make top-check-faults
+step vt-share make vt-share VT_TOP=build/pce_top/placed.def VT_ENGINE=build/pce_engine/placed.def
+step vt-share-cases make vt-share-cases
 step top-early signoff_step PARTIAL signoff/pce_top.toml --early build/pce_top/placed.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
