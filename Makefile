@@ -57,7 +57,21 @@ engine-sources: engine-route
 signoff-engine: engine-route engine-sources
 	signoff run signoff/pce_engine.toml
 
-signoff: signoff-engine
+# The top's sign-off reads the partition's passing run (check levels)
+signoff-top: signoff-engine top-route
+	signoff run signoff/pce_top.toml
+
+# The project's own checks of the signed-off layouts
+.PHONY: signoff-own
+signoff-own: signoff-top
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=pce_engine SCAN_NETLISTS=$(BUILD_DIR)/signoff/pce_engine/layout/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=pce_top SCAN_NETLISTS="$(BUILD_DIR)/signoff/pce_top/layout/final.v $(BUILD_DIR)/signoff/pce_engine/layout/final.v"
+	$(MAKE) --no-print-directory -j4 flat-timing
+	$(MAKE) --no-print-directory vt-share
+	$(MAKE) --no-print-directory engine-check top-check
+
+signoff: signoff-own
 
 # Pictures in the documentation, from the routed layouts
 .PHONY: doc-pictures
@@ -72,10 +86,13 @@ doc-pictures: engine-route
 # Hand-off views of every level
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 .PHONY: handoff
-handoff: engine-route
+handoff: engine-route top-route
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/pce_engine
+	mkdir -p $(HANDOFF_DIR)/pce_engine $(HANDOFF_DIR)/pce_top
 	cp $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.v $(ENGINE_DIR)/abstract/pce_engine.lef $(ENGINE_DIR)/abstract/pce_engine_*.lib $(HANDOFF_DIR)/pce_engine/
 	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF_DIR)/pce_engine/pce_engine.spef
 	cp constraints/pce_engine.func.sdc constraints/pce_engine.shift.sdc $(HANDOFF_DIR)/pce_engine/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(HANDOFF_DIR)/pce_top/
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/pce_top/pce_top.spef
+	cp constraints/pce_top.func.sdc constraints/pce_top.shift.sdc $(HANDOFF_DIR)/pce_top/
 	@echo "hand-off views in $(HANDOFF_DIR)"
