@@ -10,8 +10,10 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Pitch M7 so that the straps mirror about the spine middle. A VDD strap
 # lies on the middle line, so an MY partition sees the same crossings in its
-# own frame as an R0 one, and one partition grid serves all four.
-set m7_pitch [expr { round(10.8 * $dbu) }]
+# own frame as an R0 one, and one partition grid serves all four. Each rail
+# has a strap every 5.4 um, because a partition's current runs along its thin
+# M6 straps to the nearest crossing.
+set m7_pitch [expr { round(5.4 * $dbu) }]
 set m7_width [expr { round(0.544 * $dbu) }]
 set spine_middle [expr { $die_width / 2 }]
 set m7_offset [expr { ($spine_middle - $margin) % $m7_pitch }]
@@ -29,8 +31,12 @@ add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5
 add_pdn_stripe -grid {top} -layer {M7} -width [microns $m7_width] \
   -spacing [microns [expr { $m7_pitch / 2 - $m7_width }]] \
   -pitch [microns $m7_pitch] -offset [microns $m7_offset]
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {2.4} -pitch {8.0} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {2.4} -pitch {8.0} -offset {2.0}
+
+# Make M8 and M9 as wide as the rules allow, 2.0 um with the 1.0 um that
+# wide straps need between them, because sign-off reads 0.4 ohm a square
+# there.
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {2.0}
 
 # Connect the layers. The default via arrays from M6 to M7 and from M8 to
 # M9 break the cut spacing rules, so those get a wider cut pitch.
