@@ -51,7 +51,7 @@ ci:
 # Sign-off of every level from its sources
 .PHONY: signoff signoff-engine signoff-top engine-sources
 engine-sources: engine-route
-	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def --pitch 10.8 --first 1.296 > $(BUILD_DIR)/pce_engine/sources.toml
+	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def --pitch 5.4 --first 1.296 > $(BUILD_DIR)/pce_engine/sources.toml
 	diff -I '^#' $(BUILD_DIR)/pce_engine/sources.toml signoff/pce_engine.sources.toml > /dev/null || { echo "signoff/pce_engine.sources.toml is stale: regenerate it"; exit 1; }
 
 signoff-engine: engine-route engine-sources

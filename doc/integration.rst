@@ -100,8 +100,8 @@ Power
 -----
 
 The partition's supply pins are its M6 straps (VDD and VSS, 5.4 um pitch).
-The top crosses them with M7 straps 10.8 um apart for each rail, with VDD at
-1.296 + 10.8 k um from the partition's own west edge and VSS 5.4 um further.
+The top crosses them with M7 straps 5.4 um apart for each rail, with VDD at
+1.296 + 5.4 k um from the partition's own west edge and VSS 2.7 um further.
 Because a VDD strap lies on the die's middle line, the same crossings hold in
 R0 and MY. The partition's IR drop (0.75% of the 3% budget) is computed with
 current fed only at these crossings (``signoff/pce_engine.sources.toml``,

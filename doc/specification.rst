@@ -736,7 +736,7 @@ feed points spread over a 16 um pad on M9, not a whole strap.
 
 The partition's IR run is fed only where the top's M7 straps cross its M6
 straps, so that a drop along an M6 strap between crossings is counted inside
-the partition's 0.75%. The M7 straps have one pitch (10.8 um per rail) and are
+the partition's 0.75%. The M7 straps have one pitch (5.4 um per rail) and are
 symmetric about the spine's centre line, with a VDD strap on that line. An MY
 partition is the mirror of an R0 partition about the same line, so all four
 partitions see the same crossings in their local coordinates. One set of feed
