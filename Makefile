@@ -58,7 +58,7 @@ signoff-engine: engine-route engine-sources
 	signoff run signoff/pce_engine.toml
 
 # The top's sign-off reads the partition's passing run (check levels)
-signoff-top: signoff-engine top-route
+signoff-top: signoff-engine top-route top-sources-check
 	signoff run signoff/pce_top.toml
 
 # The project's own checks of the signed-off layouts
@@ -96,3 +96,11 @@ handoff: engine-route top-route
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/pce_top/pce_top.spef
 	cp constraints/pce_top.func.sdc constraints/pce_top.shift.sdc $(HANDOFF_DIR)/pce_top/
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# The committed bump feed points must match the placed top
+.PHONY: top-sources-check
+top-sources-check: top-sources
+	grep -v '^#' $(TOP_DIR)/power_sources.toml | grep -v '^\[power\]' > $(TOP_DIR)/sources.built
+	grep -v '^#' signoff/pce_top.sources.toml | grep -v '^\[power\]' > $(TOP_DIR)/sources.committed
+	diff -q $(TOP_DIR)/sources.built $(TOP_DIR)/sources.committed > /dev/null || { echo "signoff/pce_top.sources.toml is stale: copy build/pce_top/power_sources.toml"; exit 1; }
+	@echo "bump feed points match the placed top"

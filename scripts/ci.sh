@@ -49,6 +49,7 @@ step engine-route make engine-route NUM_CORES=8
 step engine-sources make engine-sources
 step top-place make top-place NUM_CORES=8
 step top-floorplan make top-check
+step top-sources make top-sources-check
 step top-floorplan-faults make top-check-faults
 step vt-share make vt-share VT_TOP=build/pce_top/placed.def VT_ENGINE=build/pce_engine/placed.def
 step vt-share-cases make vt-share-cases
