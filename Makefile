@@ -22,6 +22,8 @@ help:
 	@echo "make engine-place  partition through global placement"
 	@echo "make engine-ci     placement, floorplan check and equivalence of the partition"
 	@echo "make engine-route  partition to GDS, LEF and timing views"
+	@echo "make top-route     top to GDS: clock tree, routing, final DEF, netlist and GDS"
+	@echo "make top-clock     partition and spine clock arrivals on the routed top"
 	@echo "make early         early sign-off of both levels"
 	@echo "make signoff       every level from the sources to GDS, and its sign-off"
 

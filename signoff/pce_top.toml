@@ -32,10 +32,21 @@ lib = { slow = "build/pce_engine/abstract/pce_engine_slow.lib", typical = "build
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine_nw/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the spine segment of each chain is put in front of engine nw, so its scan_in pins are rewired"
+
+# AXI4-Lite fields that the interface fixes
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "accesses are 32 bits wide and the slave ignores address bits 1:0 (Hackmanite-PCE interface, Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response is always 0 (Hackmanite-PCE interface, Top-level ports)"
 
 # power from the sustained stream of the workload run
 [power]
