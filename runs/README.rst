@@ -66,3 +66,14 @@ did not reach that stage.
      - -
      - 479.95 x 489.78 die
      - r04_top_placement.rst
+   * - r05
+     - 6b6790c
+     - pce_top
+     - GDS, whole sign-off FAIL (equiv, rtl, record)
+     - +165.6
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 479.95 x 489.78 die
+     - r05_top_route.rst
