@@ -35,7 +35,10 @@ check-cases:
 	@echo "== generated cases match their generator"
 	rm -rf $(BUILD_DIR)/cases
 	python3 model/gen_cases.py --out $(BUILD_DIR)/cases
-	diff -r -x '*.py' -x 'scan_*' $(BUILD_DIR)/cases tests/cases > /dev/null || { echo "tests/cases differs from model/gen_cases.py output"; exit 1; }
+	cd tests/cases && ls *.hex > $(BUILD_DIR)/cases.committed
+	cd $(BUILD_DIR)/cases && ls *.hex > $(BUILD_DIR)/cases.built
+	diff $(BUILD_DIR)/cases.built $(BUILD_DIR)/cases.committed || { echo "tests/cases holds other generated files than model/gen_cases.py writes"; exit 1; }
+	for file in $$(cat $(BUILD_DIR)/cases.built); do cmp -s $(BUILD_DIR)/cases/$$file tests/cases/$$file || { echo "tests/cases/$$file differs from model/gen_cases.py output"; exit 1; }; done
 	@echo "cases match"
 
 # Sign-off of the sources and the bench
