@@ -77,3 +77,14 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r05_top_route.rst
+   * - r06
+     - 8342c9a
+     - both
+     - GDS, whole sign-off PASS at both levels
+     - +52.4 / +165.6
+     - 0
+     - +11.4 / +12.5 (FF)
+     - 0
+     - 0
+     - 479.95 x 489.78 die
+     - r06_signoff_both_levels.rst

@@ -16,3 +16,20 @@ pce_engine,setup_slack_ns,0.052381
 pce_engine,synth_cells,10231
 pce_engine,timed_endpoints,21242
 pce_engine,wire_length_um,395308
+pce_top,aspect,1.02048
+pce_top,bench_keys_per_cycle,1
+pce_top,bench_max_latency_cycles,16
+pce_top,bench_stream_end_ns,49153.5
+pce_top,bench_stream_start_ns,45041.5
+pce_top,cell_area_um2,1242.36
+pce_top,core_area_um2,232981
+pce_top,die_area_um2,235071
+pce_top,excepted_endpoints,0
+pce_top,exceptions,2
+pce_top,hold_slack_ns,0.012512
+pce_top,period_ns,1
+pce_top,power_mw,471.536
+pce_top,setup_slack_ns,0.165585
+pce_top,synth_cells,4398
+pce_top,timed_endpoints,11306
+pce_top,wire_length_um,195784
