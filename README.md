@@ -19,41 +19,40 @@ east (spine) edge where the pins are.*
 
 ## Status
 
-The figures below come from commit 094b26e, the sign-off run r03 of the
-partition and the placement run r04 of the top (runs/).
+Both levels are signed off: `signoff run` gave SIGNOFF PASS for `pce_engine`
+and for `pce_top` at commit 8342c9a (run r06 in runs/), and the project's own
+checks pass on those layouts. The RTL is frozen at commit 0f2f786. Later RTL
+changes need a reason from a report, a review or a failing test, named in the
+commit. The parity ECO has not been started.
 
-| target (the specification's) | limit | measured | where |
+| target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r03 |
-| sign-off of the top | SIGNOFF PASS | not run yet (top not routed) | |
-| setup at SS, func, partition | >= 0 | +52.4 ps | r03 |
-| hold at FF, partition | >= 0 | +11.4 ps | r03 |
-| setup at SS, top, placed, ideal clocks | >= -50 ps before freeze | +23.0 ps | r04 |
-| setup at SS, partition, placed | >= -50 ps before freeze | +90.6 ps | r03 (placed) |
-| key to result latency | <= 18 cycles | 16 cycles | bench `test=workload` |
-| throughput | 1 key per cycle | 1.000 | bench `test=workload` |
-| partition aspect | 0.9 to 1.1 | 1.097 (220.86 x 201.42 um) | r03 |
-| partition utilization | near 52% | 52.3% | r03 |
-| top height over width | >= 1.01 | 1.020 (479.95 x 489.78 um) | r04 |
-| channel between partitions | <= 12 um | 10.8 um | r04 |
-| SLVT share | <= 32% | 0% (partition and top) | r03, r04 |
-| IR drop, partition | <= 0.75% | 0.359% | r03 |
-| IR drop, top | <= 2.25% | not run yet | |
-| routing layers | partition M6, top M7 | partition M2 to M6 | r03 |
-| size | about 94,000 cells, 40 SRAMs | about 71,000 placed cells, 56 SRAMs at 6 banks | r01, r03, r04 |
-| bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30 and 20 of 20 | r03 |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels | r06 |
+| setup at SS, func | >= 0 | partition +52.4 ps, top +165.6 ps | r06 |
+| hold at SS and FF | >= 0 | partition +11.4 ps, top +12.5 ps (FF) | r06 |
+| flat timing across both levels | >= 0, both modes | setup +52.4 ps (SS), hold +11.4 ps (FF) | r06 |
+| key to result latency | <= 18 cycles | 16 cycles | bench `test=workload`, r06 |
+| throughput | 1 key per cycle | 1.000 | bench `test=workload`, r06 |
+| partition aspect | 0.9 to 1.1 | 1.097 (220.86 x 201.42 um) | r06 |
+| partition utilization | near 52% | 52.3% | r06 |
+| top height over width | >= 1.01 | 1.020 (479.95 x 489.78 um) | r06 |
+| channel between partitions | <= 12 um | 10.26 um | r05 |
+| SLVT share | <= 32% | 0% at each level and in total | r06 |
+| IR drop | partition <= 0.75%, top <= 2.25% | 0.359%, 2.149% (estimates) | r06 |
+| routing layers | partition M6, top M7, power M8 and M9 | as required | r06 |
+| scan | full scan, 8 chains | 18,611 flops on 8 chains, shift passes | r06 |
+| size | about 94,000 cells, 40 SRAMs | 72,739 placed cells, 56 SRAMs at 6 banks | r01, r06 |
+| bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 28 of 30 and 20 of 20 | r06 |
 
-Closed: the specification, interface and review table; the RTL and the bench
-(9 runs pass, coverage and mutants above their bars); the partition through GDS,
-views and a whole sign-off (SIGNOFF PASS); the top through placement.
-
-Open: the top's clock tree, routing, GDS and sign-off; flat timing across both
-levels; the scan shift simulation of the top; the RTL freeze; the parity ECO.
-The size target is not met: no value of `NUM_RULE_BANKS` from 3 to 6 reaches
-94,000 cells, so 6 was chosen as the nearest (runs/r01_first_synthesis.rst),
-and nothing was added to the logic to reach a size. Two mutants survive (the
-clock pin of a write data clock gate, and the zero word of an unmapped read
-that the slave never issues); see the bench notes in doc/design_review.rst.
+Open items stand in signoff/pending. The size target is not met: no value of
+`NUM_RULE_BANKS` from 3 to 6 reaches 94,000 cells, so 6 was chosen as the
+nearest (runs/r01_first_synthesis.rst), and nothing was added to the logic to
+reach a size. The IR and power figures rest on the SRAM power estimates, and
+the SRAMs have no layout in the GDS, so drc and lvs take them as black boxes.
+Two mutants survive and are above the bars: an inverted clock pin on the
+write data clock gate, which only loads the same data half a cycle early, and
+a constant in the root's zero word for an unmapped read, which the AXI4-Lite
+slave never issues. No test was found that reaches either.
 
 ## Building and testing
 
@@ -76,8 +75,10 @@ chains, its early sign-off, the routed partition's views, the top through
 placement with its floorplan check and faults, and the top's early sign-off.
 It ends with a line `N passed, N failed`.
 
-Other targets: `make signoff` rebuilds every level to GDS and runs the whole
-sign-off, `make engine-route` takes the partition to GDS and views,
+Other targets: `make signoff` rebuilds every level to GDS, runs the whole
+sign-off of both levels and the project's own checks (flat timing, scan
+shift, SLVT share, four-state reset check, floorplan checks), `make handoff`
+collects the hand-off views, `make engine-route` takes the partition to GDS and views,
 `make top-place` places the top, and `make help` lists the rest. Keep
 `build/` as a link to a folder outside the checkout.
 
