@@ -32,7 +32,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        master on the bench's phase: passes in sign-off run r03 at commit 094b26e. The four-state reset check
        (``make xcheck``), which checks that ``axi_clk`` follows
        ``clk_axi_phase`` on both phases: passes at commit 0a1c295. flow:
-       signoff run pce_top (slack) (not run yet, the top is not routed).
+       signoff run pce_top (slack): +165.6 ps at SS in run r06.
    * - R2
      - ``rst_n`` alone reset the AXI slave while the outside master ran on.
        A row read already accepted never got its R beat, and the bus hung.
@@ -109,7 +109,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        model is stated: each rail on a 50 um grid, each bump as feed points
        over a 16 um pad on M9.
      - flow: signoff run pce_engine (ir): 0.359% against 0.75% in run r03.
-       flow: signoff run pce_top (ir) (not run yet).
+       flow: signoff run pce_top (ir): 2.149% against 2.25% in run r06.
    * - R9
      - An SRAM clock lead of 60 ps set at SS shrinks to about 34 ps at FF,
        against 55 ps hold plus 8 ps uncertainty. SRAM inputs driven straight
@@ -122,7 +122,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        buffers in the bank channels cover any hold still missing.
      - flow: signoff run pce_engine (slack, hold at FF): +11.4 ps in run r03,
        with the SRAMs clocked 53 ps ahead of the registers at FF.
-       flow: flat timing across both levels (not run yet).
+       flow: flat timing across both levels: hold +11.4 ps at FF in run
+       r06.
    * - R10
      - The limits did not hold the outline. A 160 x 230 um partition, or a
        top wider than tall, would have signed off, and a cell ceiling of
@@ -163,8 +164,9 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        registers (``at_mean_arrival`` in the SDC), so insertion delay is not
        part of the 470 ps. The result registers sit in the south band beside
        the result pins.
-     - flow: signoff run pce_top (slack), after the clock tree (not run
-       yet).
+     - flow: signoff run pce_top (slack), after the clock tree: every
+       endpoint, the output ports included, at +165.6 ps or more at SS in
+       run r06.
    * - R14
      - IR drop along a partition's M6 straps could be missed at both
        levels. The partition run was fed over whole straps, and the top sees

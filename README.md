@@ -69,11 +69,12 @@ The test command is:
 It runs the landing checks (scripts/ci.sh): the generated cases against their
 generator, the four-state reset check and its faults, the scan shift cases,
 `signoff run signoff/pce_top.toml --only lock,design,bench,coverage,mutants`,
-the partition through placement with its floorplan and scan check, the
-equivalence of the placed partition with the RTL, a scan shift through its
-chains, its early sign-off, the routed partition's views, the top through
-placement with its floorplan check and faults, and the top's early sign-off.
-It ends with a line `N passed, N failed`.
+the partition through placement with its floorplan and scan check and the
+faults that check must catch, the equivalence of the placed partition with
+the RTL, a scan shift through its chains, its early sign-off, the routed
+partition's views and IR feed points, the top through placement with its
+floorplan check, its faults and its bump feed points, the SLVT share of both
+placed levels, and the top's early sign-off. It takes about 20 minutes. It ends with a line `N passed, N failed`.
 
 Other targets: `make signoff` rebuilds every level to GDS, runs the whole
 sign-off of both levels and the project's own checks (flat timing, scan
