@@ -550,8 +550,8 @@ partition nearer square. Less cell area cannot take height away without
 breaking the aspect goal, so the utilization then falls a little below 52%.
 The outline is fixed at RTL freeze from the measured cell area.
 
-To be measured: the cell area of ``pce_engine`` at 6 banks, from its first
-synthesis and placement on record.
+Measured at 6 banks: 10,231 cells after synthesis and 16,137 placed cells
+(2,633 um2 without fill and taps) at 52.3% utilization, in sign-off run r06.
 
 The partition routes signals on M2 to M6.
 
@@ -663,8 +663,9 @@ Placed timing of ``pce_engine`` at SS, with scan flops, clock gates, 5% OCV and
 30 ps uncertainty, must reach within 5% of the period (50 ps) before the RTL is
 frozen.
 
-To be measured: the stage slacks, from the sign-off run of ``pce_engine`` and
-the flat timing across both levels.
+Measured in run r06: the worst setup slack at SS is +52.4 ps in the partition
+(the root node compare) and +165.6 ps in the spine, and flat timing across
+both levels gives +52.4 ps of setup at SS and +11.4 ps of hold at FF.
 
 Clock tree
 ----------
@@ -742,8 +743,8 @@ partition is the mirror of an R0 partition about the same line, so all four
 partitions see the same crossings in their local coordinates. One set of feed
 points therefore holds for R0 and MY.
 
-To be measured: the IR drop of each level, from the ``ir`` check of the
-sign-off run of ``pce_engine`` and of ``pce_top``.
+Measured in run r06: 0.359% in the partition and 2.149% at the top. Both
+rest on the SRAM power estimates.
 
 Scan
 ----
@@ -759,8 +760,9 @@ In ``shift`` the chains run at 100 MHz. There is one clock, since ``axi_clk``
 is replaced by ``clk``, so no lock-up latches are needed. Hold between chain
 segments is met by buffers.
 
-To be measured: the flops in each chain, from the scan stitching step of the
-first placement of each level.
+Measured in run r06: 520 or 521 flops in each partition chain, and 18,611
+flops on the top's 8 chains in all, through which the scan shift simulation
+passes.
 
 Clock gating
 ------------
@@ -821,8 +823,9 @@ No logic is added to reach it.
      - 56
      - 19,966
 
-To be measured: the cells of the spine, from its first synthesis, and the
-placed total of the block, from the first placement of both levels.
+Measured in run r06: the spine has 4,398 cells after synthesis and 8,191
+placed, and the block 72,739 placed cells in all (four partitions of 16,137
+and the spine), against the 94,000 of the requirements.
 
 ECO provision
 -------------
