@@ -664,7 +664,7 @@ Placed timing of ``pce_engine`` at SS, with scan flops, clock gates, 5% OCV and
 frozen.
 
 Measured in run r06: the worst setup slack at SS is +52.4 ps in the partition
-(the root node compare) and +165.6 ps in the spine, and flat timing across
+(the level-1 node compare, from the slice select bits) and +165.6 ps in the spine, and flat timing across
 both levels gives +52.4 ps of setup at SS and +11.4 ps of hold at FF.
 
 Clock tree
