@@ -46,7 +46,7 @@ commit. The parity ECO has not been started.
 
 Open items stand in signoff/pending. The size target is not met: no value of
 `NUM_RULE_BANKS` from 3 to 6 reaches 94,000 cells, so 6 was chosen as the
-nearest (runs/r01_first_synthesis.rst), and nothing was added to the logic to
+nearest (run record r01 in runs/), and nothing was added to the logic to
 reach a size. The IR and power figures rest on the SRAM power estimates, and
 the SRAMs have no layout in the GDS, so drc and lvs take them as black boxes.
 Two mutants survive and are above the bars: an inverted clock pin on the
