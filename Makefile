@@ -59,12 +59,13 @@ engine-sources: engine-route
 	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def --pitch 5.4 --first 1.296 > $(BUILD_DIR)/pce_engine/sources.toml
 	diff -I '^#' $(BUILD_DIR)/pce_engine/sources.toml signoff/pce_engine.sources.toml > /dev/null || { echo "signoff/pce_engine.sources.toml is stale: regenerate it"; exit 1; }
 
+SIGNOFF_JOBS ?= 8
 signoff-engine: engine-route engine-sources
-	signoff run signoff/pce_engine.toml
+	signoff run signoff/pce_engine.toml -j $(SIGNOFF_JOBS)
 
 # The top's sign-off reads the partition's passing run (check levels)
 signoff-top: signoff-engine top-route top-sources-check
-	signoff run signoff/pce_top.toml
+	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS)
 
 # The project's own checks of the signed-off layouts
 .PHONY: signoff-own
