@@ -88,3 +88,14 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r06_signoff_both_levels.rst
+   * - r07
+     - 62cacc3
+     - both
+     - make signoff from a clean checkout, PASS at both levels
+     - +52.4 / +165.6
+     - 0
+     - +11.4 / +12.5 (FF)
+     - 0
+     - 0
+     - 479.95 x 489.78 die
+     - r07_make_signoff.rst

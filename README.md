@@ -21,7 +21,8 @@ east (spine) edge where the pins are.*
 
 Both levels are signed off: `signoff run` gave SIGNOFF PASS for `pce_engine`
 and for `pce_top` at commit 8342c9a (run r06 in runs/), and the project's own
-checks pass on those layouts. The RTL is frozen at commit 0f2f786. Later RTL
+checks pass on those layouts. `make signoff` repeated both passes from a
+clean checkout of commit 62cacc3 (run r07). The RTL is frozen at commit 0f2f786. Later RTL
 changes need a reason from a report, a review or a failing test, named in the
 commit. The parity ECO has not been started.
 
