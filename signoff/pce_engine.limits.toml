@@ -38,3 +38,9 @@ figure = "aspect"
 value = "die_width_um / die_height_um"
 min = 0.9
 max = 1.1
+
+# outline at 52% utilization, fixed at RTL freeze (220.86 x 201.42 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 43600
+max = 45400

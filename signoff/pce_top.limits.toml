@@ -92,3 +92,9 @@ max = 18
 figure = "aspect"
 value = "die_height_um / die_width_um"
 min = 1.01
+
+# outline of four partitions, the spine, the bands and a channel of at most
+# 12 um, fixed at RTL freeze (479.95 x 489.78 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 236000
