@@ -60,12 +60,14 @@ engine-sources: engine-route
 	diff -I '^#' $(BUILD_DIR)/pce_engine/sources.toml signoff/pce_engine.sources.toml > /dev/null || { echo "signoff/pce_engine.sources.toml is stale: regenerate it"; exit 1; }
 
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 signoff-engine: engine-route engine-sources
-	signoff run signoff/pce_engine.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pce_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's sign-off reads the partition's passing run (check levels)
 signoff-top: signoff-engine top-route top-sources-check
-	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks of the signed-off layouts
 .PHONY: signoff-own
