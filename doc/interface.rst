@@ -224,9 +224,9 @@ Where priorities are equal, the lower engine index wins (nw 0, ne 1, sw 2,
 se 3), and within an engine the lower bank index wins.
 
 On a miss ``result_hit``, ``result_priority`` and ``result_action`` are 0.
-Priority 16'hFFFF and action 16'hFFFF are reserved for the error result, and
-software must not write them into a rule. The frozen design matches such a
-rule like any other.
+Priority 16'hFFFF and action 16'hFFFF are reserved for the error result of
+the ECO build (see Parity check), and software must not write them into a
+rule. The frozen design matches such a rule like any other.
 
 Row formats
 -----------
@@ -278,6 +278,22 @@ and hi holds bits 255:128.
 
 The frozen design stores the parity bits and ignores them in the lookup. Every
 bit of every row, used or not, reads back as written.
+
+Parity check (ECO build)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO build checks both parity bits of every bank's row of the bucket at
+each lookup. A row fails when ``^row[127:0]`` or ``^row[255:128]`` is 1. Any
+failing row in an engine, valid or not and matching or not, makes that engine
+return ``result_hit`` = 1, ``result_priority`` = 16'hFFFF and
+``result_action`` = 16'hFFFF for the key, whatever its other banks hold. The
+spine's merge keeps the highest priority, so the block returns the same error
+result when any engine is in error. Latency and key rate are unchanged.
+
+Row reads return the stored bits without a check. A row write takes effect for
+the parity check exactly as for the match, so the key after a write of a row
+with good parity no longer sees the error. The cleared tables after ``rst_n``
+have even parity and give misses. Node rows are not checked.
 
 Latency and throughput
 ----------------------

@@ -827,22 +827,155 @@ Measured in run r06: the spine has 4,398 cells after synthesis and 8,191
 placed, and the block 72,739 placed cells in all (four partitions of 16,137
 and the spine), against the 94,000 of the requirements.
 
-ECO provision
--------------
+Parity ECO
+----------
 
-After sign-off, the leaf reads will check the even parity that software writes
-into the spare bit of each rule half. A rule with a failing half never
-matches, and the engine then returns a hit with priority and action 16'hFFFF
-on its existing result port. That is the highest priority, so the spine's
-merge passes it unchanged. The check is an ECO inside the partition, beside
-the leaf SRAMs, and keeps the outline, the pins and the macro placement.
+After sign-off, the leaf reads check the even parity that software writes into
+the spare bit of each rule half (bit 127 over bits 126:0, bit 255 over bits
+254:128). The check is an ECO inside the partition. It keeps the outline, the
+pins and the macro placement, and the frozen build stays as it is, so you can
+rebuild either version.
 
-The bank channels keep room for it. Each half needs a 128-input XOR tree, 127
-two-input gates, so a bank needs 254, about 254 x 0.13 = 33 um2 of XOR2xp5.
-A bank channel is 20 x 84 = 1,680 um2 and its read register and match use a
-small part of it. The tree is seven gates deep and works in parallel with the
-match in stage 12, so it adds no stage. Its timing is checked by the ECO's own
-sign-off run.
+Function
+~~~~~~~~
+
+At edge 12 each bank computes ``error = ^rule[127:0] | ^rule[255:128]`` on its
+rule read data register, beside the ternary match, and loads its match register
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank state at edge 12
+     - hit
+     - priority
+     - action
+   * - parity error, whatever the rule
+     - 1
+     - 16'hFFFF
+     - 16'hFFFF
+   * - good parity, rule matches
+     - 1
+     - rule priority
+     - rule action
+   * - good parity, no match
+     - 0
+     - 0
+     - 0
+
+The result stage at edge 13 and the spine's merges are unchanged. A bank in
+error scores the highest priority, so the engine returns hit with priority and
+action 16'hFFFF, and every merge passes it. The lookup keeps L = 16 cycles and
+one key per cycle, because the check adds no stage.
+
+The requirements leave the following cases open. The ECO settles them so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - case
+     - result
+     - reason
+   * - failing row whose rule is invalid
+     - error
+     - The valid bit is in the hi half and under its parity. A flipped valid
+       bit would otherwise hide the failing rule as a miss.
+   * - failing row whose rule would not have matched
+     - error
+     - The failing field is not known, so the stored value and mask can't say
+       whether the rule written would have matched.
+   * - failing row in one bank, matching rule in another bank of the engine
+     - error
+     - The failing row may have held the best rule of the bucket, so the
+       other bank's rule may be the wrong answer.
+   * - errors in several engines for one key
+     - error
+     - Each such engine returns the same error result, and the lowest engine
+       index wins the tie.
+   * - error in one engine, real hit in another
+     - error
+     - 16'hFFFF is above every priority that software may write.
+   * - row write in the slot before or after the key
+     - as the row that the key reads
+     - A row write is atomic at each table, as in the frozen build. The key
+       before the write checks the old row and the key after checks the new
+       one, so a failing row rewritten with good parity is cleared from the
+       next key on.
+   * - row read of a failing row
+     - the stored bits
+     - Reads return every bit as written, with no check, so that software can
+       find the failing row. A command slot carries no key, so it never gives a
+       result.
+   * - the cleared tables after ``rst_n``
+     - miss
+     - A cleared row is all zero, which has even parity.
+   * - node rows (root, level 1, level 2)
+     - not checked
+     - The requirement covers the leaf reads only. Node rows have no spare
+       bit for a parity.
+
+Software must keep 16'hFFFF out of the priority and action of every rule. A
+rule with priority 16'hFFFF in a lower bank or engine would tie with an error
+and could return its own action.
+
+Implementation and budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half needs a 128-input XOR tree of 127 two-input gates. The bank's error
+is one OR of the two tree outputs, and each of the 33 bits of the match
+register (hit, priority, action) gets one two-input OR with the error at its
+data input. The ECO stage adds these cells beside each bank's rule read data
+register, between the lo and hi SRAMs of the bank, and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - per bank
+     - per partition (6 banks)
+   * - XOR2 cells
+     - 254
+     - 1,524
+   * - OR2 cells
+     - 34
+     - 204
+   * - cells before repair
+     - 288
+     - 1,728
+   * - cell area before repair (um2)
+     - 36.3
+     - 218
+   * - cells added, budget with repair buffers
+     - 350
+     - 2,100
+
+The area is 254 x 0.131 um2 (XOR2xp5) plus 34 x 0.087 um2 (OR2x2) for each
+bank, under 0.5% of the partition's 44,486 um2 die, so the utilization of 52.3%
+moves by less than one point.
+
+The trees run from the rule read data register (edge 11) to the match register
+(edge 12) in parallel with the match, so the SRAM's clock-to-output is not on
+their path. Seven XOR levels and two OR levels take about 350 ps at SS, within
+the 1,000 ps cycle less the 30 ps uncertainty and the derates. Every new path
+ends at a match register and is longer than the match path it joins, so hold
+at the match registers can only improve. The existing hold margins (+11.4 ps
+in the partition and in flat timing, +12.5 ps at the top's scan inputs, run
+r06) are on paths that the ECO does not touch, and the ECO stage keeps every
+frozen cell in place.
+
+The rule read data registers load once for each key. With random rule data
+each XOR2 then switches about once every two cycles, about 0.9 uW a gate at
+1.0 GHz, so the ECO adds about 1.5 mW to a partition's 116.9 mW (run r06). The
+budget is 4 mW a partition. The top's drop was 2.149% of the 2.25% limit at the
+block's 471.5 mW (run r06). Scaled with the block's power, 16 mW more gives
+2.222%, so the budget leaves 0.03 points of margin, and the ECO's own sign-off
+run gives the measured figure.
+
+The ECO build has its own sign-off configuration at each level. Its limits are
+the frozen level's, its ``[frozen]`` table starts from the frozen routed
+database, and its goals are the parity run's error count and the cells added
+within the budget above.
 
 Verification
 ------------
