@@ -11,6 +11,9 @@ include $(PROJECT_DIR)/flow/flow.mk
 -include $(PROJECT_DIR)/tools/scan_shift.mk
 include $(PROJECT_DIR)/flow/engine_checks.mk
 include $(PROJECT_DIR)/flow/level_checks.mk
+include $(PROJECT_DIR)/flow/handoff.mk
+-include $(PROJECT_DIR)/flow/eco_tree.mk
+-include $(PROJECT_DIR)/flow/eco_layout.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early
@@ -90,20 +93,6 @@ doc-pictures: export PICTURE_WIDTH = 560
 doc-pictures: export QT_QPA_PLATFORM = offscreen
 doc-pictures: engine-route
 	openroad -exit -no_splash $(PROJECT_DIR)/doc/images/picture_routed.tcl > $(ENGINE_DIR)/doc_picture.log 2>&1
-
-# Hand-off views of every level
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-.PHONY: handoff
-handoff: engine-route top-route
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/pce_engine $(HANDOFF_DIR)/pce_top
-	cp $(ENGINE_DIR)/final.gds $(ENGINE_DIR)/final.v $(ENGINE_DIR)/abstract/pce_engine.lef $(ENGINE_DIR)/abstract/pce_engine_*.lib $(HANDOFF_DIR)/pce_engine/
-	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF_DIR)/pce_engine/pce_engine.spef
-	cp constraints/pce_engine.func.sdc constraints/pce_engine.shift.sdc $(HANDOFF_DIR)/pce_engine/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(HANDOFF_DIR)/pce_top/
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/pce_top/pce_top.spef
-	cp constraints/pce_top.func.sdc constraints/pce_top.shift.sdc $(HANDOFF_DIR)/pce_top/
-	@echo "hand-off views in $(HANDOFF_DIR)"
 
 # The committed bump feed points must match the placed top
 .PHONY: top-sources-check
