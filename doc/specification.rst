@@ -823,9 +823,36 @@ No logic is added to reach it.
      - 56
      - 19,966
 
-Measured in run r06: the spine has 4,398 cells after synthesis and 8,191
-placed, and the block 72,739 placed cells in all (four partitions of 16,137
-and the spine), against the 94,000 of the requirements.
+The planned size below replaces the requirements' estimate, which was made
+before the first synthesis and at 4 banks. Its figures were measured in run
+r06 at ``NUM_RULE_BANKS = 6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirements' estimate
+     - planned, 6 banks
+   * - ``pce_engine``, each
+     - 21,000 cells, 10 SRAMs
+     - 10,231 cells synthesized, 16,137 placed, 14 SRAMs
+   * - ``pce_top`` spine
+     - 10,000 cells
+     - 4,398 cells synthesized, 8,191 placed, no SRAM
+   * - block (four partitions and the spine)
+     - about 94,000 cells, 40 SRAMs
+     - 72,739 placed cells, 56 SRAMs
+
+The placed counts include tap cells, the clock tree, the scan ports' buffers
+and the timing and hold repair. The function needs fewer cells than estimated
+because every table row, node and rule alike, is in SRAM and only the root
+node is in registers. What remains is the pipeline between the SRAMs, in
+which most cells are flops (3,565 of 8,680 at 4 banks), and the compares. In
+ASAP7 the complex cells (AOI, OAI, XNOR) take several inputs each, so the
+boundary compares and the ternary matches need few cells for their width. The
+gap to 94,000
+cells stays open in the sign-off's pending list, because no logic is added to
+reach a size.
 
 Parity ECO
 ----------
