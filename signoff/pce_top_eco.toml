@@ -1,0 +1,67 @@
+include = ["signoff/pce_top.limits.toml", "signoff/pce_top.sources.toml"]
+design = "designs/pce_top_eco.json"
+
+[files]
+synth = "build/pce_top/synth.v"
+def = "build/pce_top/final.def"
+gds = "build/pce_top_eco/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_top.shift.sdc"]
+
+# memories and the hardened partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "pce_engine"
+lef = "build/pce_engine_eco/abstract/pce_engine.lef"
+gds = "build/pce_engine_eco/final.gds"
+lib = { slow = "build/pce_engine_eco/abstract/pce_engine_slow.lib", typical = "build/pce_engine_eco/abstract/pce_engine_typical.lib", fast = "build/pce_engine_eco/abstract/pce_engine_fast.lib" }
+report = "build/signoff/pce_engine_eco/report.json"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, "u_engine_nw/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the spine segment of each chain is put in front of engine nw, so its scan_in pins are rewired"
+
+# AXI4-Lite fields that the interface fixes
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "accesses are 32 bits wide and the slave ignores address bits 1:0 (Hackmanite-PCE interface, Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response is always 0 (Hackmanite-PCE interface, Top-level ports)"
+
+# power from the sustained stream of the workload run
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+# the top keeps its frozen layout and takes the ECO partition's views
+[frozen]
+start = "build/pce_top/final.def"
+keep = ["netlist", "placement", "pins", "pin_order", "outline"]
+reason = "the parity ECO is inside the partition, so the top's own cells, wires and pins stay as frozen"
+
+# ECO target: the parity run returns the error result
+[[goal]]
+figure = "bench_parity_errors"
+min = 1
