@@ -69,15 +69,18 @@ the AXI4-Lite ports, which belong to ``axi_clk``.
    * - ``result_hit``
      - out
      - ``clk``
-     - A rule matched.
+     - A rule matched, or the ECO build found a parity error (see Parity
+       check).
    * - ``result_priority[15:0]``
      - out
      - ``clk``
-     - Priority of the winning rule, 0 on a miss.
+     - Priority of the winning rule, 0 on a miss, 16'hFFFF on a parity error
+       of the ECO build.
    * - ``result_action[15:0]``
      - out
      - ``clk``
-     - Action of the winning rule, 0 on a miss.
+     - Action of the winning rule, 0 on a miss, 16'hFFFF on a parity error
+       of the ECO build.
    * - ``result_tag[15:0]``
      - out
      - ``clk``

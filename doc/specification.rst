@@ -890,7 +890,11 @@ as follows.
      - 0
      - 0
 
-The result stage at edge 13 and the spine's merges are unchanged. A bank in
+The match register loads only in key slots, because its clock gate opens on
+the key's valid at the match stage, and a row read takes its word from the
+rule read data register at edge 11, ahead of the check. A command slot
+therefore neither reports an error nor returns a changed word. The result
+stage at edge 13 and the spine's merges are unchanged. A bank in
 error scores the highest priority, so the engine returns hit with priority and
 action 16'hFFFF, and every merge passes it. The lookup keeps L = 16 cycles and
 one key per cycle, because the check adds no stage.
@@ -939,8 +943,8 @@ The requirements leave the following cases open. The ECO settles them so.
      - A cleared row is all zero, which has even parity.
    * - node rows (root, level 1, level 2)
      - not checked
-     - The requirement covers the leaf reads only. Node rows have no spare
-       bit for a parity.
+     - The requirement covers the leaf reads only, and software writes no
+       parity into node rows.
 
 Software must keep 16'hFFFF out of the priority and action of every rule. A
 rule with priority 16'hFFFF in a lower bank or engine would tie with an error
@@ -982,27 +986,38 @@ bank, under 0.5% of the partition's 44,486 um2 die, so the utilization of 52.3%
 moves by less than one point.
 
 The trees run from the rule read data register (edge 11) to the match register
-(edge 12) in parallel with the match, so the SRAM's clock-to-output is not on
-their path. Seven XOR levels and two OR levels take about 350 ps at SS, within
-the 1,000 ps cycle less the 30 ps uncertainty and the derates. Every new path
-ends at a match register and is longer than the match path it joins, so hold
-at the match registers can only improve. The existing hold margins (+11.4 ps
+(edge 12) beside the match, so the SRAM's clock-to-output is not on their
+path. At SS the tree path takes about 610 ps of the 970 ps that the cycle
+leaves after the setup uncertainty: 100 ps from clock to output of the scan
+flop, 350 ps in seven XOR levels and two OR levels, 50 ps to buffer the error
+to 33 loads, 75 ps of wire along the bank's 84 um edge and 35 ps of setup.
+The last OR sits in series on every match path too. The worst match path had
++121.8 ps at SS in run r08 (from the key pipeline's stage-11 register into a
+bank's action bit, timed on the sign-off parasitics), and the OR adds about 30
+ps to it. Every new path ends at a match register and is longer than the
+match path it joins, so hold at the match registers can only improve. The existing hold margins (+11.4 ps
 in the partition and in flat timing, +12.5 ps at the top's scan inputs, run
 r06) are on paths that the ECO does not touch, and the ECO stage keeps every
 frozen cell in place.
 
 The rule read data registers load once for each key. With random rule data
 each XOR2 then switches about once every two cycles, about 0.9 uW a gate at
-1.0 GHz, so the ECO adds about 1.5 mW to a partition's 116.9 mW (run r06). The
-budget is 4 mW a partition. The top's drop was 2.149% of the 2.25% limit at the
-block's 471.5 mW (run r06). Scaled with the block's power, 16 mW more gives
-2.222%, so the budget leaves 0.03 points of margin, and the ECO's own sign-off
-run gives the measured figure.
+1.0 GHz, so the ECO adds about 1.5 mW to a partition's 116.9 mW (runs r06 and
+r08). Glitches in the trees can double that, and the sign-off's power figure,
+from a run without cell delays, leaves them out. The budget is 2.5 mW a
+partition, held as a goal of the ECO partition's sign-off (at most 119.4 mW).
+
+The top's drop was 2.149% of the 2.25% limit at the block's 471.5 mW (run
+r06). Scaled with the block's power, 10 mW more gives 2.195%. The ECO's
+current is not spread evenly, though, since it flows only in the six bank
+channels. If each bank and its channel draw about 13.6 mW, 0.42 mW more in
+each bank raises the drop near it by 3.1%, to 2.215%. Both leave margin, and
+the ECO top's own IR run gives the measured figure.
 
 The ECO build has its own sign-off configuration at each level. Its limits are
 the frozen level's, its ``[frozen]`` table starts from the frozen routed
-database, and its goals are the parity run's error count and the cells added
-within the budget above.
+database, and its goals are the parity run's error count, the cells added and the
+partition's power within the budget above.
 
 Verification
 ------------
