@@ -6,6 +6,9 @@ requirements only. Each fault was accepted only with a concrete failing case
 worked through the plan, and each was fixed in the plan, which is now the
 *Hackmanite-PCE specification*. Rows R1 to R11 come from that review. Rows R12
 to R14 come from a second reading of the fixed plan, in which nothing was run.
+Rows E1 to E6 come from the review of the parity ECO's plan (the
+specification's Parity ECO section), against the requirements, the
+specification and the interface only.
 
 Each row names the run that covers it. Bench runs are named by their plusarg
 (``test=NAME``). A case whose run has not been made yet says so (not run yet).
@@ -177,6 +180,57 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        crossings, within the same 0.75%.
      - flow: signoff run pce_engine (ir), fed at the M7 crossings: 0.359%
        against 0.75% in run r03.
+   * - E1
+     - The ECO's power budget of 4 mW a partition could break the top's
+       2.25% IR limit. It was checked by scaling the whole block (2.222%),
+       but the ECO's current flows only in the bank channels, where about
+       4.9% more current gives about 2.254%.
+     - medium
+     - The budget is 2.5 mW a partition (2.195% scaled, 2.215% near a bank)
+       and a goal of the ECO partition's sign-off (power at most 119.4 mW).
+       The ECO top's IR run gives the measured drop.
+     - flow: signoff run pce_engine_eco (goals, power) and pce_top_eco
+       (ir), not run yet.
+   * - E2
+     - A rule that software writes with priority 16'hFFFF in bank 0 ties
+       with a parity error in bank 3, and the engine returns the rule's
+       action, not the error action. The same holds across engines.
+     - low
+     - No change. 16'hFFFF is reserved for the error result in priority and
+       action, and the interface bars software from writing it. Clamping a
+       rule's priority would change a lookup result that the frozen build
+       defines.
+     - none. No bench run writes a reserved priority.
+   * - E3
+     - The plan did not say which register holds the read word, so a read of
+       a failing row might return all ones, and a command slot might report
+       an error.
+     - low
+     - Plan fixed. A read takes its word from the rule read data register
+       at edge 11, ahead of the check, and the match register loads only in
+       key slots. No logic changed.
+     - test=parity reads a failing row back and compares every word.
+   * - E4
+     - The plan's 350 ps for the tree left out the flop's clock to output,
+       the error's fan-out, the wire and the setup, and the OR at the match
+       register's input sits in series on every match path.
+     - low
+     - Plan fixed. The tree path is about 610 ps of 970 ps, and the match
+       path had +121.8 ps at SS (run r08), about 30 ps of which the OR takes.
+     - flow: signoff run pce_engine_eco (slack), not run yet.
+   * - E5
+     - The plan said node rows have no spare bit, but bit 243 is unused.
+     - low
+     - Plan fixed. Node rows are not checked because the requirement
+       covers the leaf reads only.
+     - none needed.
+   * - E6
+     - The interface's port tables defined ``result_hit`` as a match and
+       ``result_priority`` as the winning rule's, which the error result
+       contradicts.
+     - low
+     - Both tables now give the error result of the ECO build.
+     - test=parity checks the error result at the top's ports.
 
 The reviews also worked through these parts of the plan and found them sound:
 the 16-cycle latency against 18 and one key per cycle, the write ordering
