@@ -64,3 +64,8 @@ reason = "the parity ECO adds cells in the bank channels of the frozen routed pa
 [[goal]]
 figure = "cells_added"
 max = 2100
+
+# ECO target: the partition's power within the budget of the Hackmanite-PCE specification, Parity ECO (116.9 mW frozen, 2.5 mW added)
+[[goal]]
+figure = "power_mw"
+max = 119.4
