@@ -1,0 +1,200 @@
+# Hand-off views of one version of both levels
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: views faults FORCE
+FORCE:
+
+CORNERS = slow typical fast
+MODES = func shift
+HANDOFF_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/handoff/*) $(PROJECT_DIR)/flow/common/abstract.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export PLATFORM_DIR RCX_RULES
+
+ENGINE_OUT = $(OUT)/pce_engine
+TOP_OUT = $(OUT)/pce_top
+ENGINE_LIBS = $(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine_$(corner).lib)
+TOP_LIBS = $(foreach corner,$(CORNERS),$(TOP_OUT)/pce_top_$(corner).lib)
+ENGINE_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine.$(mode).$(corner).sdc))
+TOP_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TOP_OUT)/pce_top.$(mode).$(corner).sdc))
+
+views: $(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.spef $(ENGINE_SDCS) \
+       $(ENGINE_OUT)/pce_engine_budgets.csv $(ENGINE_OUT)/pce_engine_pins.csv \
+       $(TOP_OUT)/pce_top.gds $(TOP_OUT)/pce_top.lef $(LOG_DIR)/pce_top_liberty.log \
+       $(TOP_OUT)/pce_top.spef $(TOP_SDCS) $(TOP_OUT)/pce_top_pins.csv
+	@echo "$(VERSION) hand-off views in $(OUT)"
+
+# Content of each level's inputs. A stamp is rewritten only when a hash
+# changes, so a rebuilt layout with the same content redoes nothing.
+ENGINE_INPUTS = $(addprefix $(ENGINE_IN)/,final.gds final.v final.odb final.def abstract/pce_engine.lef) \
+                $(foreach corner,$(CORNERS),$(ENGINE_IN)/abstract/pce_engine_$(corner).lib) \
+                $(PROJECT_DIR)/$(ENGINE_CONFIG) $(wildcard $(PROJECT_DIR)/constraints/pce_engine.*.sdc) $(HANDOFF_SCRIPTS)
+TOP_INPUTS = $(TOP_DB) $(TOP_DEF) $(TOP_NETLIST) $(TOP_GDS) $(ENGINE_IN)/abstract/pce_engine.lef \
+             $(foreach corner,$(CORNERS),$(ENGINE_IN)/abstract/pce_engine_$(corner).lib) \
+             $(wildcard $(PROJECT_DIR)/constraints/pce_top.*.sdc) $(HANDOFF_SCRIPTS)
+ENGINE_STAMP = $(LOG_DIR)/pce_engine.inputs
+TOP_STAMP = $(LOG_DIR)/pce_top.inputs
+
+$(ENGINE_STAMP): FORCE
+	@mkdir -p $(LOG_DIR)
+	@sha256sum $(ENGINE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(VERSION) pce_engine inputs changed"; fi
+
+$(TOP_STAMP): FORCE
+	@mkdir -p $(LOG_DIR)
+	@sha256sum $(TOP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(VERSION) pce_top inputs changed"; fi
+
+# Read a written SDC back onto the handed-off netlist in sta, into log
+# file $(1). Any warning after the libraries and the netlist, such as an
+# object that the SDC names and the netlist lacks, fails it.
+read_back = sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/readback.tcl > $(1) 2>&1 && \
+  ! sed -n '/^reading /,$$p' $(1) | grep -E 'Warning|Error' && grep '^read back' $(1)
+
+# Partition layout, netlist and abstract, as the partition flow wrote them
+$(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.v $(ENGINE_OUT)/pce_engine.lef $(ENGINE_LIBS) &: $(ENGINE_STAMP)
+	@echo "== $(VERSION) pce_engine layout, netlist and abstract"
+	mkdir -p $(ENGINE_OUT)
+	cp $(ENGINE_IN)/final.gds $(ENGINE_OUT)/pce_engine.gds
+	cp $(ENGINE_IN)/final.v $(ENGINE_OUT)/pce_engine.v
+	cp $(ENGINE_IN)/abstract/pce_engine.lef $(ENGINE_LIBS:$(ENGINE_OUT)/%=$(ENGINE_IN)/abstract/%) $(ENGINE_OUT)/
+	python3 $(PROJECT_DIR)/flow/handoff/check_liberty.py --slow $(ENGINE_OUT)/pce_engine_slow.lib \
+	  --typical $(ENGINE_OUT)/pce_engine_typical.lib --fast $(ENGINE_OUT)/pce_engine_fast.lib \
+	  > $(LOG_DIR)/pce_engine_liberty.log || { cat $(LOG_DIR)/pce_engine_liberty.log; rm -f $(ENGINE_LIBS); exit 1; }
+	tail -1 $(LOG_DIR)/pce_engine_liberty.log
+
+# Partition parasitics. The kit's extraction rules have one corner, so one
+# file serves slow, typical and fast.
+$(ENGINE_OUT)/pce_engine.spef: export ODB_FILE = $(ENGINE_IN)/final.odb
+$(ENGINE_OUT)/pce_engine.spef: export SPEF_FILE = $@
+$(ENGINE_OUT)/pce_engine.spef: $(ENGINE_STAMP)
+	@echo "== $(VERSION) pce_engine parasitics"
+	mkdir -p $(ENGINE_OUT)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/spef.tcl,$(LOG_DIR)/pce_engine_spef.log)
+
+# Partition constraints of each mode and corner, resolved on the layout
+$(ENGINE_SDCS): export ODB_FILE = $(ENGINE_IN)/final.odb
+$(ENGINE_SDCS): export SDC_CORNER = $(lastword $(subst ., ,$*))
+$(ENGINE_SDCS): export SDC_SOURCE = $(PROJECT_DIR)/constraints/pce_engine.$(firstword $(subst ., ,$*)).sdc
+$(ENGINE_SDCS): export SDC_LIBS = $(CELL_LIBS_$(lastword $(subst ., ,$*))) $(MACRO_LIBS)
+$(ENGINE_SDCS): export SDC_FILE = $@
+$(ENGINE_SDCS): export SDC_LAYOUT = final.odb of the $(VERSION) pce_engine
+$(ENGINE_SDCS): export SDC_UNITS = $(UNITS)
+$(ENGINE_SDCS): export READBACK_LIBS = $(CELL_LIBS_$(lastword $(subst ., ,$*))) $(MACRO_LIBS)
+$(ENGINE_SDCS): export READBACK_NETLIST = $(ENGINE_OUT)/pce_engine.v
+$(ENGINE_SDCS): export READBACK_TOP = pce_engine
+$(ENGINE_SDCS): export READBACK_SDC = $@
+$(ENGINE_SDCS): $(ENGINE_OUT)/pce_engine.%.sdc: $(ENGINE_STAMP) $(ENGINE_OUT)/pce_engine.v
+	@echo "== $(VERSION) pce_engine constraints, $*"
+	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/sdc.tcl,$(LOG_DIR)/pce_engine.$*.sdc.log)
+	@$(call read_back,$(LOG_DIR)/pce_engine.$*.readback.log) || { tail -5 $(LOG_DIR)/pce_engine.$*.readback.log; rm -f $@; exit 1; }
+
+# Port budgets by port group and mode, from the sign-off configuration and
+# the written constraints (the figures are the same at every corner)
+$(ENGINE_OUT)/pce_engine_budgets.csv: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_OUT)/pce_engine.shift.slow.sdc $(ENGINE_STAMP)
+	@echo "== $(VERSION) pce_engine port budgets"
+	python3 $(PROJECT_DIR)/flow/handoff/port_budgets.py --config $(PROJECT_DIR)/$(ENGINE_CONFIG) --root $(PROJECT_DIR) \
+	  --sdc func=$(ENGINE_OUT)/pce_engine.func.slow.sdc --sdc shift=$(ENGINE_OUT)/pce_engine.shift.slow.sdc \
+	  --time-unit-ns $(TIME_UNIT_NS) --out $@ \
+	  --label "$(ENGINE_CONFIG) and the $(VERSION) pce_engine.func.slow.sdc and pce_engine.shift.slow.sdc"
+
+# Partition pins in R0 and MY
+$(ENGINE_OUT)/pce_engine_pins.csv: $(ENGINE_STAMP)
+	@echo "== $(VERSION) pce_engine pin order"
+	mkdir -p $(ENGINE_OUT)
+	python3 $(PROJECT_DIR)/flow/handoff/pin_order.py --def $(ENGINE_IN)/final.def --mirror --out $@ \
+	  --label "final.def of the $(VERSION) pce_engine"
+
+# Top layout and netlist
+$(TOP_OUT)/pce_top.gds $(TOP_OUT)/pce_top.v &: $(TOP_STAMP)
+	@echo "== $(VERSION) pce_top layout and netlist"
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_GDS) $(TOP_OUT)/pce_top.gds
+	cp $(TOP_NETLIST) $(TOP_OUT)/pce_top.v
+
+# Top timing views, one corner a session with the partition's view of the
+# same corner, and the LEF from the typical session
+$(TOP_LIBS): export DESIGN_NAME = pce_top
+$(TOP_LIBS): export ODB_FILE = $(TOP_DB)
+$(TOP_LIBS): export ABSTRACT_SDC = $(PROJECT_DIR)/constraints/pce_top.func.sdc
+$(TOP_LIBS): export ABSTRACT_LIBS = $(CELL_LIBS_$*) $(ENGINE_OUT)/pce_engine_$*.lib
+$(TOP_LIBS): export ABSTRACT_NAME = pce_top_$*
+$(TOP_LIBS): export ABSTRACT_LIB = $@
+$(TOP_LIBS): export ABSTRACT_LEF =
+$(TOP_OUT)/pce_top_typical.lib: export ABSTRACT_LEF = $(TOP_OUT)/pce_top.lef
+$(TOP_LIBS): $(TOP_OUT)/pce_top_%.lib: $(TOP_STAMP) $(ENGINE_OUT)/pce_engine_%.lib
+	@echo "== $(VERSION) pce_top timing view, $* corner"
+	mkdir -p $(TOP_OUT)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/common/abstract.tcl,$(LOG_DIR)/pce_top_$*.lib.log)
+
+$(TOP_OUT)/pce_top.lef: $(TOP_OUT)/pce_top_typical.lib
+
+$(LOG_DIR)/pce_top_liberty.log: $(TOP_LIBS)
+	python3 $(PROJECT_DIR)/flow/handoff/check_liberty.py --slow $(TOP_OUT)/pce_top_slow.lib \
+	  --typical $(TOP_OUT)/pce_top_typical.lib --fast $(TOP_OUT)/pce_top_fast.lib \
+	  > $@.new || { cat $@.new; rm -f $(TOP_LIBS); exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+# Parasitics of the top's own wires
+$(TOP_OUT)/pce_top.spef: export ODB_FILE = $(TOP_DB)
+$(TOP_OUT)/pce_top.spef: export SPEF_FILE = $@
+$(TOP_OUT)/pce_top.spef: $(TOP_STAMP)
+	@echo "== $(VERSION) pce_top parasitics"
+	mkdir -p $(TOP_OUT)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/spef.tcl,$(LOG_DIR)/pce_top_spef.log)
+
+# Top constraints of each mode and corner, with the partition's view
+$(TOP_SDCS): export ODB_FILE = $(TOP_DB)
+$(TOP_SDCS): export SDC_CORNER = $(lastword $(subst ., ,$*))
+$(TOP_SDCS): export SDC_SOURCE = $(PROJECT_DIR)/constraints/pce_top.$(firstword $(subst ., ,$*)).sdc
+$(TOP_SDCS): export SDC_LIBS = $(CELL_LIBS_$(lastword $(subst ., ,$*))) $(ENGINE_OUT)/pce_engine_$(lastword $(subst ., ,$*)).lib
+$(TOP_SDCS): export SDC_FILE = $@
+$(TOP_SDCS): export SDC_LAYOUT = the routed pce_top with the $(VERSION) pce_engine views
+$(TOP_SDCS): export SDC_UNITS = $(UNITS)
+$(TOP_SDCS): export READBACK_LIBS = $(CELL_LIBS_$(lastword $(subst ., ,$*))) $(ENGINE_OUT)/pce_engine_$(lastword $(subst ., ,$*)).lib
+$(TOP_SDCS): export READBACK_NETLIST = $(TOP_OUT)/pce_top.v
+$(TOP_SDCS): export READBACK_TOP = pce_top
+$(TOP_SDCS): export READBACK_SDC = $@
+$(TOP_SDCS): $(TOP_OUT)/pce_top.%.sdc: $(TOP_STAMP) $(TOP_OUT)/pce_top.v $(ENGINE_LIBS)
+	@echo "== $(VERSION) pce_top constraints, $*"
+	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/sdc.tcl,$(LOG_DIR)/pce_top.$*.sdc.log)
+	@$(call read_back,$(LOG_DIR)/pce_top.$*.readback.log) || { tail -5 $(LOG_DIR)/pce_top.$*.readback.log; rm -f $@; exit 1; }
+
+# Top pins, and where the partitions stand
+$(TOP_OUT)/pce_top_pins.csv: $(TOP_STAMP)
+	@echo "== $(VERSION) pce_top pin order and partition places"
+	mkdir -p $(TOP_OUT)
+	python3 $(PROJECT_DIR)/flow/handoff/pin_order.py --def $(TOP_DEF) --out $@ \
+	  --block pce_engine --placements $(TOP_OUT)/pce_top_partitions.csv \
+	  --label "final.def of the $(VERSION) pce_top"
+
+# Faults that the two hand-off checks must catch: SDCs that name a port or
+# a reference pin that the netlist lacks, and a fast view that carries the
+# slow corner's delays
+FAULT_DIR = $(LOG_DIR)/faults
+faults: export READBACK_LIBS = $(CELL_LIBS_slow) $(MACRO_LIBS)
+faults: export READBACK_NETLIST = $(ENGINE_OUT)/pce_engine.v
+faults: export READBACK_TOP = pce_engine
+faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS)
+	@echo "== faults that the hand-off checks must catch"
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	cp $(ENGINE_OUT)/pce_engine.func.slow.sdc $(FAULT_DIR)/missing_port.sdc
+	echo 'set_load 8 [get_ports {missing_port}]' >> $(FAULT_DIR)/missing_port.sdc
+	@if READBACK_SDC=$(FAULT_DIR)/missing_port.sdc $(call read_back,$(FAULT_DIR)/missing_port.log); then \
+	  echo "FAIL the read-back check passed an SDC with a missing port"; exit 1; fi
+	sed -n '/^reading /,$$p' $(FAULT_DIR)/missing_port.log
+	cp $(ENGINE_OUT)/pce_engine.func.slow.sdc $(FAULT_DIR)/missing_pin.sdc
+	echo 'set_input_delay 5 -clock [get_clocks {clk}] -reference_pin [get_pins {u_missing/CLK}] [get_ports {key_valid}]' >> $(FAULT_DIR)/missing_pin.sdc
+	@if READBACK_SDC=$(FAULT_DIR)/missing_pin.sdc $(call read_back,$(FAULT_DIR)/missing_pin.log); then \
+	  echo "FAIL the read-back check passed an SDC with a missing reference pin"; exit 1; fi
+	sed -n '/^reading /,$$p' $(FAULT_DIR)/missing_pin.log
+	sed -e 's/nom_voltage : 0.63;/nom_voltage : 0.77;/' -e 's/nom_temperature : 100.0;/nom_temperature : 0.0;/' \
+	  $(ENGINE_OUT)/pce_engine_slow.lib > $(FAULT_DIR)/slow_as_fast.lib
+	if python3 $(PROJECT_DIR)/flow/handoff/check_liberty.py --slow $(ENGINE_OUT)/pce_engine_slow.lib \
+	  --typical $(ENGINE_OUT)/pce_engine_typical.lib --fast $(FAULT_DIR)/slow_as_fast.lib > $(FAULT_DIR)/slow_as_fast.log; then \
+	  echo "FAIL the corner check passed a fast view with the slow delays"; exit 1; fi
+	tail -1 $(FAULT_DIR)/slow_as_fast.log
+	@echo "both checks failed all three faults, as they must"
