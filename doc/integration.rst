@@ -6,45 +6,168 @@ top level around the engine partition. The ports and registers are given in
 the Hackmanite-PCE interface, and the plan in the Hackmanite-PCE
 specification.
 
-Views
------
+Hand-off views
+--------------
 
-``make engine-route`` writes the partition's views into
-``build/pce_engine/``, and ``make handoff`` collects the views of both levels
-into ``build/handoff/``.
+``make handoff`` writes the views of both levels into ``build/handoff/``, once
+for the frozen design (``frozen/``) and once for the parity ECO (``eco/``).
+Each version has a folder for the partition (``pce_engine/``) and one for the
+top (``pce_top/``), and every file name starts with the level's name.
+``make handoff-frozen`` and ``make handoff-eco`` write one version each, and
+``HANDOFF_DIR`` names another folder. The targets hash the content of what
+each level reads, so a view is written again only when a layout, a view, a
+constraint file, the sign-off configuration or a hand-off script has changed. Logs and hashes are kept in
+``build/handoff/logs/``.
+
+The partition views are these.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 34 52
 
    * - view
-     - partition (``pce_engine``)
-     - top (``pce_top``)
+     - file
+     - made by
    * - GDS
-     - ``final.gds``, SRAMs as empty cells named as the macros
-     - ``final.gds``, with the partition's layout streamed in
-   * - LEF
-     - ``abstract/pce_engine.lef``
-     - from the top's routed database
-   * - Liberty
-     - ``abstract/pce_engine_{slow,typical,fast}.lib``
-     - not written
+     - ``pce_engine.gds``
+     - copy of the partition layout, from ``make engine-route`` (frozen) or
+       ``make eco-route`` (ECO). The SRAMs are empty cells named as the
+       macros.
    * - netlist
-     - ``final.v``, scan stitched
-     - ``final.v``, scan stitched
+     - ``pce_engine.v``
+     - copy of the routed netlist, scan stitched
+   * - LEF
+     - ``pce_engine.lef``
+     - copy of the abstract from ``flow/common/abstract.tcl``, every occupied
+       layer blocked
+   * - Liberty
+     - ``pce_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - copies of the timing views from ``flow/common/abstract.tcl``, one
+       corner a session
    * - SPEF
-     - ``orfs/results/.../6_final.spef`` (the flow's extraction)
-     - the same for the top
+     - ``pce_engine.spef``
+     - ``flow/handoff/spef.tcl`` on the routed database
    * - SDC
-     - ``constraints/pce_engine.func.sdc``, ``.shift.sdc``
-     - ``constraints/pce_top.func.sdc``, ``.shift.sdc``
+     - ``pce_engine.MODE.CORNER.sdc``, for ``func`` and ``shift`` at
+       ``slow``, ``typical`` and ``fast``
+     - ``flow/handoff/sdc.tcl`` on the routed database
+   * - port budgets
+     - ``pce_engine_budgets.csv``
+     - ``flow/handoff/port_budgets.py``
+   * - pin order
+     - ``pce_engine_pins.csv``
+     - ``flow/handoff/pin_order.py`` on the routed DEF
 
-Each Liberty view is written in a session with only its own corner loaded,
-from the functional SDC without ``set_driving_cell`` and without case
-analysis. With several corners loaded, the fast view would carry the slow
-corner's clock-to-output and hide hold misses at the top. The SRAMs are the
-platform's fakeram macros, whose views are typical only, so the sign-off
-derates them by 10%. Their layout is not in any GDS, and their power is the
-specification's estimate (3 mW for each 64x256, 5 mW for each 256x128).
+The top views are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - view
+     - file
+     - made by
+   * - GDS
+     - ``pce_top.gds``
+     - copy of the top layout from ``make top-route`` (frozen) or
+       ``make eco-top-gds`` (ECO), with the partition layout of the same
+       version in each of the four instances
+   * - netlist
+     - ``pce_top.v``
+     - copy of the routed netlist, with the four ``pce_engine`` instances
+   * - LEF
+     - ``pce_top.lef``
+     - ``flow/common/abstract.tcl`` on the routed top, in the typical session
+   * - Liberty
+     - ``pce_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``flow/common/abstract.tcl`` on the routed top, one corner a session,
+       with the partition's Liberty view of the same corner and version
+   * - SPEF
+     - ``pce_top.spef``
+     - ``flow/handoff/spef.tcl`` on the routed top, its own wires only
+   * - SDC
+     - ``pce_top.MODE.CORNER.sdc``
+     - ``flow/handoff/sdc.tcl`` on the routed top, with the partition's
+       Liberty view of the same corner and version
+   * - pin order
+     - ``pce_top_pins.csv``, ``pce_top_partitions.csv``
+     - ``flow/handoff/pin_order.py`` on the routed DEF
+
+Every file that a hand-off script writes names that script in its first line.
+The kit's extraction rules have one corner, so one SPEF serves slow, typical
+and fast at each level. The SPEF has the routed wires of its own level only.
+For flat timing you read the partition's SPEF once for each instance
+(``read_spef -path u_engine_nw`` and so on) next to the top's.
+
+Frozen and ECO versions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO changes the partition only. The ECO top is the routed frozen top with
+the ECO partition's layout streamed in, so its netlist, LEF, SPEF and pin
+order are the frozen top's. Its Liberty and SDC files are written again with
+the ECO partition's Liberty views loaded.
+
+The ECO partition keeps the frozen outline, pins and SRAM places, so its LEF
+and pin order stand in for the frozen ones without change at the top.
+``make eco-check`` compares the ECO layout with the frozen one (die and core
+outline, the shape and layer of every pin, the place and orientation of every
+SRAM) and fails on any difference. ``make handoff-eco`` runs it before it
+writes a file.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view, at both levels, is written in a session with only its own
+corner loaded, from the functional SDC without ``set_driving_cell`` and
+without case analysis. With several corners loaded, the fast view would carry
+the slow corner's clock-to-output and hide hold misses at the top. Without
+case analysis the views keep the scan arcs for shift. The driving cell is
+left out because a writer that honours it counts the clock port's driver into
+every arc. A slow view of the frozen partition written with the driving cell
+kept came out byte-identical in the router used here, so with this router the
+removal changes nothing.
+
+``flow/handoff/check_liberty.py`` checks each level's three views as they are
+handed off. Each view must carry its own corner's nominal voltage and
+temperature (0.63 V and 100 C slow, 0.70 V and 25 C typical, 0.77 V and 0 C
+fast), and every clock-to-output arc must be slower at slow than at typical,
+and at typical than at fast.
+
+The SRAMs are the platform's fakeram macros, whose views are typical only, so
+the sign-off derates them by 10%. Their layout is not in any GDS, and their
+power is the specification's estimate (3 mW for each 64x256, 5 mW for each
+256x128). Figures that rest on these views are estimates.
+
+The top's views have one clock pin, ``clk``. ``axi_clk`` is divided from it
+inside the top, so the views give the AXI4-Lite arcs against ``clk``. A chip
+run that launches the AXI4-Lite inputs on its 500 MHz clock therefore sees
+them captured on the next ``clk`` edge, 1 ns after launch, where the slave
+captures them 2 ns after launch. The AXI4-Lite outputs are paired with the
+capturing edge in the same way. The views therefore leave these paths 1 ns
+less than the top's own constraints do. No chip-level run has used the top's
+views.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are the project's mode constraints (``constraints/NAME.func.sdc``
+and ``.shift.sdc``), read by the router on the routed layout with the clock
+tree built and the wires extracted, and written out again. Every figure is a
+number, and every port delay names its reference register
+(``-reference_pin``), so the files need no helper script. The reference
+register is the one whose clock arrival is nearest the mean of its clock at
+that corner, which is why there is a file for each corner. The files keep
+``set_driving_cell`` and ``set_load`` as the constraints give them.
+
+ASAP7's views count time in ps and capacitance in fF, and so do these files.
+Their second line is ``set_units -time ps -capacitance fF``, so a reader whose
+libraries use other units warns.
+
+Each file is read back in sta onto the handed-off netlist with the same
+corner's views, and the target fails on any warning or error from that read,
+such as an object that the file names and the netlist lacks. The sign-off
+picks its own reference register from its own extraction, and it can pick
+another register than the file names.
 
 Partition outline and pins
 --------------------------
@@ -65,6 +188,34 @@ north-to-south order that holds in R0 and MY alike:
 The read return stands at the north end, so that the south partitions'
 returns travel no further up the spine than the results travel down it. The
 order is set by ``PIN_ORDER`` in ``flow/pce_engine/config.mk``.
+
+``pce_engine_pins.csv`` gives every signal pin with its edge, its number
+along the edge from the north end, its direction and layer, and the centre of
+its shape in the partition's own frame. The supply pins are the M6 straps in
+the LEF. The table gives each pin in MY too. MY mirrors the partition about
+its vertical centre line, so a pin at (x, y) in R0 lies at (220.86 - x, y) on
+the west edge, and the north-to-south order stays the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``edge``, ``order``
+     - die edge in R0, and the pin's number along it (north to south on the
+       east and west edges, west to east on the north and south edges)
+   * - ``pin``, ``direction``, ``layer``
+     - port name, direction and pin layer
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape in R0
+   * - ``edge_my``, ``x_my_um``
+     - die edge and x of the same pin in MY (partition table only)
+
+``pce_top_pins.csv`` gives the top's pins in the same form (M5, on the north
+and south edges), and ``pce_top_partitions.csv`` gives each partition
+instance with its orientation and the lower left corner of its outline in the
+top. A pin at (x, y) of the partition table lies at (X + x, Y + y) in an R0
+instance at (X, Y), and at (X + 220.86 - x, Y + y) in an MY instance.
 
 Port budgets
 ------------
@@ -96,6 +247,26 @@ only partition output that the spine does not register. The last flop of
 each chain sits beside its ``scan_out`` pin, so that the top's own 500 ps
 output budget holds on ``scan_out`` after engine se.
 
+``pce_engine_budgets.csv`` gives the budgets for each port group (a port or
+the bits of a bus that share their figures) and mode, as the written slow
+corner SDC holds them, beside the specification's limits from the partition's
+sign-off configuration. All times are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``mode``, ``ports``, ``direction``, ``pins``, ``clock``
+     - mode, port group, direction, number of pins and clock
+   * - ``min_ns``, ``max_ns``
+     - the SDC's ``-min`` and ``-max`` delay
+   * - ``limit_min_ns``, ``limit_max_ns``
+     - the limits, where the ``-min`` delay must be at most the first and
+       the ``-max`` delay at least the second
+   * - ``driver``, ``load_ff``
+     - driving cell and load that the limits assume at each port
+
 Power
 -----
 
@@ -120,3 +291,19 @@ runs from ``scan_in[k]`` through its spine segment, then through chain k of
 nw, ne, sw and se, to ``scan_out[k]``. ASAP7's scan flop has only an inverted
 output, so every flop inverts the shifted data. ``make scan-shift`` shifts a
 pattern through every chain of a stitched netlist.
+
+Checks of the hand-off
+----------------------
+
+``make handoff-faults`` runs the two hand-off checks on faulty copies of the
+frozen views, and each must fail: the read-back on an SDC that names a port
+the netlist lacks and on one that names a missing reference register, and the
+corner check on a fast view that carries the slow view's delays.
+
+The hand-off checks no more than that. The GDS, netlists and partition
+views are copies of what the flows wrote, and the sign-off reads the same GDS
+files and, at the top, the same partition LEF and timing views. The top's LEF
+and timing views have not been used in a chip-level placement or timing run.
+The SPEF files of the frozen design were compared only with the flow's own
+extraction, whose total net capacitances they equal within the last printed
+digit, and not with the sign-off's extraction.
