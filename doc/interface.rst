@@ -492,3 +492,49 @@ In scan shift (``scan_en`` high) every clock gate passes every edge, and the
 registers of the AXI4-Lite slave are clocked by ``clk``. Each partition has 8
 chains. Top chain k runs from ``scan_in[k]`` through its spine segment, then
 through partition chain k of nw, ne, sw and se, to ``scan_out[k]``.
+
+Changing scan_en
+~~~~~~~~~~~~~~~~
+
+The layout constraints time ``scan_en`` as a multicycle path, so that one
+buffer tree can reach every scan flop and clock gate. Setup is checked ten
+periods of the capturing clock after the launching edge, and hold at the
+launching edge itself. You must change ``scan_en`` only as these constraints
+assume. Let L be a rising edge of ``clk``. ``scan_en`` may change after L, at
+most 500 ps after it at the top (200 ps at a partition port), and never
+before it. Each register sees the new value from the edge given below. An
+edge between L and that edge may find some registers shifting and others
+capturing, so the clock must give none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - registers
+     - first edge that sees the change
+     - ``clk`` at 1 GHz
+     - ``clk`` at 100 MHz
+   * - clocked by ``clk``: the partitions and the spine
+     - the tenth rising edge of ``clk`` after L, at L + 10 ns
+     - 10 cycles
+     - the next edge
+   * - clocked by ``axi_clk`` in ``func``: the AXI4-Lite slave (top only)
+     - the tenth rising edge of ``axi_clk`` after L, at L + 20 ns if L is an
+       ``axi_clk`` edge and at L + 19 ns if not
+     - 20 or 19 cycles
+     - the second edge
+
+To go from a capture to a shift, raise ``scan_en`` after the capture edge and
+give the first shift edge 10 ns later at a partition and 20 ns later at the
+top. At the top this leaves one shift period without an edge, because the
+AXI4-Lite registers are timed to ``axi_clk`` and may still see the old value
+10 ns after L. To go from a shift to a capture, lower ``scan_en`` after the
+last shift edge and give the first capturing edge of ``clk`` 10 ns later and
+the first of ``axi_clk`` 20 ns later. Sign-off times each mode with
+``scan_en`` held constant (0 in ``func``, 1 in ``shift``), so these windows
+are timed only in layout.
+
+The scan shift simulation holds its testbench to the same rule. It changes
+``scan_en`` 100 ps after an edge and waits out the window of the level
+(10 ns for ``pce_engine``, 20 ns for ``pce_top``), and it fails on a change
+later than the input delay after its edge or on an edge inside the window.
