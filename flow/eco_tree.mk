@@ -21,6 +21,7 @@ $(ECO_ENGINE_RTL): $(ECO_TREE_STAMP) ;
 
 $(ECO_TREE_STAMP): eco-tree-sources
 	@test -n "$(ECO_PATCHES)" || { echo "eco-tree: no patch in eco/"; exit 1; }
+	@mkdir -p $(dir $@)
 	@cd $(PROJECT_DIR) && { find $(ECO_TREE_DIRS) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum; \
 	  sha256sum $(ECO_PATCHES) flow/eco_tree.mk; } | sha256sum | cut -d' ' -f1 > $@.new
 	@if [ -d $(ECO_SRC) ] && cmp -s $@.new $@; then rm $@.new; echo "== ECO tree $(ECO_SRC) is up to date"; exit 0; fi; \
