@@ -497,9 +497,9 @@ Changing scan_en
 ~~~~~~~~~~~~~~~~
 
 The layout constraints time ``scan_en`` as a multicycle path, so that one
-buffer tree can reach every scan flop and clock gate. Setup is checked ten
-periods of the capturing clock after the launching edge, and hold at the
-launching edge itself. You must change ``scan_en`` only as these constraints
+buffer tree can reach every scan flop and clock gate. Setup is checked at
+the tenth rising edge of the capturing clock after the launching edge, and
+hold at the launching edge itself. You must change ``scan_en`` only as these constraints
 assume. Let L be a rising edge of ``clk``. ``scan_en`` may change after L, at
 most 500 ps after it at the top (200 ps at a partition port), and never
 before it. Each register sees the new value from the edge given below. An
