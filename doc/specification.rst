@@ -614,7 +614,7 @@ The top routes signals on M2 to M7.
 .. figure:: images/pce_top_routed.png
 
    The routed top of the ``make signoff`` run at commit f012b56, drawn by ``make top-routed-picture``.
-   The partitions show their M6 supply pins, the clock trunk is yellow, and the rulers give widths in um.
+   Each partition is its abstract, an M6 obstruction crossed by its M6 supply pins, and the clock trunk is yellow.
 
 Stage timing
 ------------
