@@ -7,6 +7,7 @@ export BUILD_DIR NUM_CORES
 
 include $(PROJECT_DIR)/flow/flow.mk
 -include $(PROJECT_DIR)/flow/pce_top/top.mk
+include $(PROJECT_DIR)/flow/pictures.mk
 -include $(PROJECT_DIR)/tools/xcheck.mk
 -include $(PROJECT_DIR)/tools/scan_shift.mk
 include $(PROJECT_DIR)/flow/engine_checks.mk
