@@ -99,3 +99,14 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r07_make_signoff.rst
+   * - r08
+     - f012b56
+     - both
+     - make signoff with the outline goals, PASS at both levels, recorded
+     - +52.4 / +165.6
+     - 0
+     - +11.4 / +12.5 (FF)
+     - 0
+     - 0
+     - 479.95 x 489.78 die
+     - r08_outline_goals.rst
