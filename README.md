@@ -19,41 +19,70 @@ east (spine) edge where the pins are.*
 
 ## Status
 
-Both levels are signed off: `signoff run` gave SIGNOFF PASS for `pce_engine`
-and for `pce_top` at commit 8342c9a (run r06 in runs/), and the project's own
-checks pass on those layouts. `make signoff` repeated both passes from a
-clean checkout of commit 62cacc3 (run r07). The RTL is frozen at commit 0f2f786. Later RTL
-changes need a reason from a report, a review or a failing test, named in the
-commit. The parity ECO has not been started.
+The frozen design is signed off at both levels. `make signoff`, with the
+outline goals of the RTL freeze in the limits, gave SIGNOFF PASS for
+`pce_engine` and `pce_top` at commit f012b56 (run r08 in runs/), and the
+project's own checks passed on those layouts. Runs r06 and r07 gave the same
+figures. The RTL is frozen at commit 0f2f786. Later RTL changes need a reason
+from a report, a review or a failing test, named in the commit. The parity
+ECO is specified in the specification's Parity ECO section and its build is
+open.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels | r06 |
-| setup at SS, func | >= 0 | partition +52.4 ps, top +165.6 ps | r06 |
-| hold at SS and FF | >= 0 | partition +11.4 ps, top +12.5 ps (FF) | r06 |
-| flat timing across both levels | >= 0, both modes | setup +52.4 ps (SS), hold +11.4 ps (FF) | r06 |
-| key to result latency | <= 18 cycles | 16 cycles | bench `test=workload`, r06 |
-| throughput | 1 key per cycle | 1.000 | bench `test=workload`, r06 |
-| partition aspect | 0.9 to 1.1 | 1.097 (220.86 x 201.42 um) | r06 |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels | r08 |
+| setup at SS, func | >= 0 | partition +52.4 ps, top +165.6 ps, TNS 0 | r08 |
+| hold at SS and FF | >= 0 | partition +11.4 ps, top +12.5 ps (FF), TNS 0 | r08 |
+| flat timing across both levels | >= 0, both modes | setup +52.4 ps (SS), hold +11.4 ps (FF) | r08 |
+| key to result latency | <= 18 cycles | 16 cycles | bench `test=workload`, r08 |
+| throughput | 1 key per cycle | 1.000 | bench `test=workload`, r08 |
+| partition die area | 43,600 to 45,400 um2 | 44,486 um2 | r08 |
+| top die area | <= 236,000 um2 | 235,071 um2 | r08 |
+| partition aspect | 0.9 to 1.1 | 1.097 (220.86 x 201.42 um) | r08 |
 | partition utilization | near 52% | 52.3% | r06 |
-| top height over width | >= 1.01 | 1.020 (479.95 x 489.78 um) | r06 |
+| top height over width | >= 1.01 | 1.020 (479.95 x 489.78 um) | r08 |
 | channel between partitions | <= 12 um | 10.26 um | r05 |
-| SLVT share | <= 32% | 0% at each level and in total | r06 |
-| IR drop | partition <= 0.75%, top <= 2.25% | 0.359%, 2.149% (estimates) | r06 |
-| routing layers | partition M6, top M7, power M8 and M9 | as required | r06 |
-| scan | full scan, 8 chains | 18,611 flops on 8 chains, shift passes | r06 |
+| SLVT share | <= 32% | 0% at each level and in total | r08 |
+| IR drop | partition <= 0.75%, top <= 2.25% | 0.359%, 2.149% (estimates) | r08 |
+| DRC | 0 | 0 on the sampled windows | r08 |
+| routing layers | partition M6, top M7, power M8 and M9 | as required | r08 |
+| scan | full scan, 8 chains | 18,611 flops on 8 chains, shift passes | r08 |
 | size | about 94,000 cells, 40 SRAMs | 72,739 placed cells, 56 SRAMs at 6 banks | r01, r06 |
-| bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 28 of 30 and 20 of 20 | r06 |
+| bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 28 of 30 and 20 of 20 | r08 |
 
 Open items stand in signoff/pending. The size target is not met: no value of
 `NUM_RULE_BANKS` from 3 to 6 reaches 94,000 cells, so 6 was chosen as the
 nearest (run record r01 in runs/), and nothing was added to the logic to
 reach a size. The IR and power figures rest on the SRAM power estimates, and
 the SRAMs have no layout in the GDS, so drc and lvs take them as black boxes.
-Two mutants survive and are above the bars: an inverted clock pin on the
-write data clock gate, which only loads the same data half a cycle early, and
-a constant in the root's zero word for an unmapped read, which the AXI4-Lite
-slave never issues. No test was found that reaches either.
+
+The sign-off did not judge everything in full. In run r08 the DRC deck ran on
+97 of the partition's 483 windows and 471 of the top's 2,352, drawn at
+random, and the markers of rules that stock blocks also break were not
+judged. The partition's rtl check proved 14,731 of its 14,748 compare points
+and rested the other 17 (the node SRAM address pins) on 20,000 random cycles.
+
+Three mutants survive, above the bars, and no test at the top's ports can
+reach them:
+
+- The inverted clock pin of the write data clock gate
+  (`u_row_control.u_write_gate`) loads the write data register at the falling
+  edge before the port edge E instead of at E, with the same `row_wdata`,
+  which the spine holds from the edge before. Its readers sample it one to
+  eight edges later (the root node register at E + 1, the level-1 SRAM at
+  E + 2, the level-2 SRAM at E + 5 and the rule bank SRAMs at E + 8), and the
+  row scheduler starts no command until 18 edges after the last, so no reader
+  samples the register at a load edge.
+- The constant zero in `pce_engine_root_node` is the word that a row read
+  carries from the stage-3 key register (edge E + 1) when it does not read the
+  root row. A read of level 1, level 2 or a rule bank replaces it at E + 4,
+  E + 7 or E + 10, so it reaches `row_rdata` only for a table or row that the
+  engine does not hold, and the AXI4-Lite slave answers such reads with
+  SLVERR without issuing a command.
+- In the partition's own mutant run, `u_result.result_valid` stuck at 1 only
+  opens the spine's capture gate in every cycle. The spine takes the key's
+  valid from its tag delay line, and the engine's result registers change only
+  after a key, so the capture register reloads the value it already holds.
 
 ## Building and testing
 
