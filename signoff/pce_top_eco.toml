@@ -61,7 +61,8 @@ start = "build/pce_top/final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]
 reason = "the parity ECO is inside the partition, so the top's own cells, wires and pins stay as frozen"
 
-# ECO target: the parity run returns the error result
+# ECO target: the parity run returns the error result for each of its 2,603
+# keys that meet a failing row
 [[goal]]
 figure = "bench_parity_errors"
-min = 1
+min = 2603
