@@ -1032,3 +1032,13 @@ the *Hackmanite-PCE interface*, and loads its tables over AXI4-Lite. Its
 sustained workload prints ``FIGURE keys_per_cycle`` and ``FIGURE
 max_latency_cycles``, which the sign-off limits hold to at least 1.0 and at
 most 18. Each partition is tested where it stands, through the top.
+
+The ECO build's testbench adds the run ``test=parity``. It loads rows that
+fail in the lo half and in the hi half in every bank, in rules that would and
+would not match and in invalid rules, errors in several engines for one key
+and beside a real hit of another engine, reads every failing row back and
+rewrites failing rows with good parity in mid-stream. Every result is
+compared with the reference model, and the run prints ``FIGURE
+parity_errors``, the count of error results, which the ECO top's sign-off
+holds to at least 2,603. Its case is generated into the ECO's source copy and
+found there with ``+cases``.
