@@ -9,6 +9,11 @@ XCHECK_FAULTS = $(sort $(wildcard $(PROJECT_DIR)/tests/faults/xcheck_*.patch))
 xcheck:
 	bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/rtl
 
+# the same on the ECO's patched sources
+.PHONY: xcheck-eco
+xcheck-eco: eco-tree
+	XCHECK_SOURCES=$(ECO_SRC) bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/eco
+
 # check that every deliberate fault makes it fail
 xcheck-faults:
 	bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/faults $(XCHECK_FAULTS)

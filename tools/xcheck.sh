@@ -8,6 +8,9 @@
 set -uo pipefail
 
 project=$(cd "$(dirname "$0")/.." && pwd)
+# XCHECK_SOURCES names another source tree, such as the ECO's patched copy
+sources=$(realpath -m "${XCHECK_SOURCES:-$project}")
+[ -d "$sources/rtl" ] && [ -f "$sources/tb/xcheck.f" ] || { echo "xcheck: no rtl/ or tb/xcheck.f in $sources"; exit 1; }
 work=$(realpath -m "$1")
 shift
 simulator=${XCHECK_SIM:-poppy}
@@ -20,8 +23,8 @@ command -v "$simulator" > /dev/null || { echo "xcheck: simulator $simulator not 
 copy_sources() {
   rm -rf "$1"
   mkdir -p "$1/sim"
-  cp -r "$project/rtl" "$project/tb" "$1/"
-  cp -r "$project/sim/models" "$1/sim/"
+  cp -r "$sources/rtl" "$sources/tb" "$1/"
+  cp -r "$sources/sim/models" "$1/sim/"
 }
 
 # Run the check in a run folder: $1 folder, $2 AXI parity; the log is $1/xcheck_$2.log
