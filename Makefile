@@ -29,7 +29,9 @@ help:
 	@echo "make top-route     top to GDS: clock tree, routing, final DEF, netlist and GDS"
 	@echo "make top-clock     partition and spine clock arrivals on the routed top"
 	@echo "make early         early sign-off of both levels"
-	@echo "make signoff       every level from the sources to GDS, and its sign-off"
+	@echo "make signoff       every level of the frozen design and the ECO to GDS, and its sign-off"
+	@echo "make eco-route     the parity ECO on the frozen routed partition"
+	@echo "make handoff       hand-off views of the frozen design and the ECO"
 
 # Generated test cases
 cases:
@@ -83,7 +85,26 @@ signoff-own: signoff-top
 	$(MAKE) --no-print-directory vt-share
 	$(MAKE) --no-print-directory engine-check top-check
 
-signoff: signoff-own
+# The parity ECO on the frozen routed partition, then its sign-off at both
+# levels and the project's own checks on its layouts
+ECO_SIGNOFF_ENGINE = $(BUILD_DIR)/signoff/pce_engine_eco
+ECO_SIGNOFF_TOP = $(BUILD_DIR)/signoff/pce_top_eco
+.PHONY: signoff-eco-engine signoff-eco-top signoff-eco-own
+signoff-eco-engine: signoff-own eco-route
+	signoff run signoff/pce_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco-top: signoff-eco-engine eco-top-gds
+	signoff run signoff/pce_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco-own: signoff-eco-top
+	$(MAKE) --no-print-directory xcheck-eco
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(BUILD_DIR)/scan_shift_eco SCAN_TOP=pce_engine SCAN_NETLISTS=$(ECO_SIGNOFF_ENGINE)/layout/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(BUILD_DIR)/scan_shift_eco SCAN_TOP=pce_top SCAN_NETLISTS="$(ECO_SIGNOFF_TOP)/layout/final.v $(ECO_SIGNOFF_ENGINE)/layout/final.v"
+	$(MAKE) --no-print-directory -j4 flat-timing FLAT_DIR=$(BUILD_DIR)/flat_timing_eco FLAT_ENGINE_OUT=$(ECO_SIGNOFF_ENGINE) FLAT_TOP_OUT=$(ECO_SIGNOFF_TOP)
+	$(MAKE) --no-print-directory vt-share VT_ENGINE=$(ECO_SIGNOFF_ENGINE)/layout/final.v VT_TOP=$(ECO_SIGNOFF_TOP)/layout/final.v
+	$(MAKE) --no-print-directory eco-check eco-check-faults
+
+signoff: signoff-eco-own
 
 # Pictures in the documentation, from the routed layouts
 .PHONY: doc-pictures
