@@ -45,7 +45,7 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.sha256
 	@echo "== register names of the patched and the frozen netlist"
 	grep -v -e '^#' -e '^$$' $(ENGINE_DIR)/synth_registers.tsv | cut -f3 | sort > $(ECO_DIR)/registers.frozen
 	grep -v -e '^#' -e '^$$' $(ECO_DIR)/synth_registers.tsv | cut -f3 | sort > $(ECO_DIR)/registers.patched
-	diff $(ECO_DIR)/registers.frozen $(ECO_DIR)/registers.patched > $(ECO_DIR)/registers.diff || { head -20 $(ECO_DIR)/registers.diff; echo "the patched netlist names its registers otherwise than the frozen one"; exit 1; }
+	diff $(ECO_DIR)/registers.frozen $(ECO_DIR)/registers.patched > $(ECO_DIR)/registers.diff || { head -20 $(ECO_DIR)/registers.diff; echo "the patched netlist names its registers otherwise than the frozen one"; rm -f $@; exit 1; }
 	@echo "$$(wc -l < $(ECO_DIR)/registers.patched) registers, named as in the frozen netlist"
 
 .PHONY: eco-synth

@@ -417,6 +417,12 @@ foreach line [concat [list \
 }
 close $report
 
+# Keep a failed route aside, where make does not take it for a result
+if {$violations || $antennas} {
+  write_db $out/failed.odb
+  utl::error FLW 967 "the ECO route leaves $violations violations and $antennas antenna violations, see $out/failed.odb"
+}
+
 # Write the database, DEF and netlist
 write_db $::env(ECO_ODB)
 write_def $::env(ECO_DEF)
@@ -435,7 +441,3 @@ foreach lib [$db getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(ECO_VERILOG)
-
-if {$violations || $antennas} {
-  utl::error FLW 967 "the ECO route leaves $violations violations and $antennas antenna violations"
-}
