@@ -57,7 +57,7 @@ to_ns = "stream_end_ns"
 # the frozen routed partition is the start of the ECO
 [frozen]
 start = "build/pce_engine/final.def"
-keep = ["outline", "pins", "pin_order", "placement"]
+keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 reason = "the parity ECO adds cells in the bank channels of the frozen routed partition and moves no frozen cell, macro, pin or edge"
 
 # ECO targets: the cells added stay within the budget of the Hackmanite-PCE specification, Parity ECO
