@@ -980,22 +980,28 @@ register, between the lo and hi SRAMs of the bank, and nowhere else.
      - 288
      - 1,728
    * - cell area before repair (um2)
-     - 36.3
-     - 218
+     - 47.4
+     - 284.5
    * - cells added, budget with repair buffers
      - 350
      - 2,100
 
-The area is 254 x 0.131 um2 (XOR2xp5) plus 34 x 0.087 um2 (OR2x2) for each
-bank, under 0.5% of the partition's 44,486 um2 die, so the utilization of 52.3%
-moves by less than one point.
+The area is 254 x 0.175 um2 (XOR2x1) plus 34 x 0.087 um2 (OR2x2) for each
+bank, under 0.7% of the partition's 44,486 um2 die, so the utilization of 52.3%
+moves by less than one point (53.0% after the ECO, run r09). The plan first
+took XOR2xp5 (0.131 um2), but the flow keeps every xp cell out of synthesis
+and repair, and trees of it missed setup by 44.8 ps at SS in the ECO's first
+trial, with 67 to 110 ps a level.
 
 The trees run from the rule read data register (edge 11) to the match register
 (edge 12) beside the match, so the SRAM's clock-to-output is not on their
-path. At SS the tree path takes about 610 ps of the 970 ps that the cycle
-leaves after the setup uncertainty: 100 ps from clock to output of the scan
-flop, 350 ps in seven XOR levels and two OR levels, 50 ps to buffer the error
-to 33 loads, 75 ps of wire along the bank's 84 um edge and 35 ps of setup.
+path. The plan gave the tree path about 610 ps at SS of the 970 ps that the
+cycle leaves after the setup uncertainty: 100 ps from clock to output of the
+scan flop, 350 ps in seven XOR levels and two OR levels, 50 ps to buffer the
+error to 33 loads, 75 ps of wire along the bank's 84 um edge and 35 ps of
+setup. On the ECO layout of run r09 the seven XOR2x1 levels take 439 ps and
+the error OR with its 33 loads 121 ps, and the worst tree path has +82.5 ps at
+SS on the ECO stage's own extraction.
 The last OR sits in series on every match path too. The worst match path had
 +121.8 ps at SS in run r08 (from the key pipeline's stage-11 register into a
 bank's action bit, timed on the sign-off parasitics), and the OR adds about 30
