@@ -110,3 +110,14 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r08_outline_goals.rst
+   * - r09
+     - 9b9926d
+     - pce_engine_eco
+     - parity ECO stage on the frozen routed partition, sign-off checks in part
+     - +52.4
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 220.86 x 201.42 die
+     - r09_parity_eco_stage.rst
