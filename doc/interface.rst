@@ -178,6 +178,12 @@ then. A partition that receives a table code or row that it does not hold
 writes nothing, and answers a read with ``row_rvalid`` and a zero word. The
 AXI4-Lite slave never issues such a command.
 
+Row commands at the partition ports must come at least 8 slots apart, because
+the partition holds a write's row in one register until the rule banks take
+it, 8 edges after the port. The spine's row scheduler issues the next command
+only after the previous one has passed the last table stage, so it always
+meets this.
+
 Key layout
 ----------
 

@@ -104,13 +104,19 @@ faults that check must catch, the equivalence of the placed partition with
 the RTL, a scan shift through its chains, its early sign-off, the routed
 partition's views and IR feed points, the top through placement with its
 floorplan check, its faults and its bump feed points, the SLVT share of both
-placed levels, and the top's early sign-off. It takes about 20 minutes. It ends with a line `N passed, N failed`.
+placed levels, the top's early sign-off, and the parity ECO's patched sources
+with `signoff run signoff/pce_top_eco.toml --only lock,design,bench`. It
+took 12 minutes on a clean clone. It ends with a line `N passed, N failed`.
 
-Other targets: `make signoff` rebuilds every level to GDS, runs the whole
-sign-off of both levels and the project's own checks (flat timing, scan
-shift, SLVT share, four-state reset check, floorplan checks), `make handoff`
-collects the hand-off views, `make engine-route` takes the partition to GDS and views,
-`make top-place` places the top, and `make help` lists the rest. Keep
+Other targets: `make signoff` rebuilds every level of the frozen design to
+GDS, runs the whole sign-off of both levels and the project's own checks
+(flat timing, scan shift, SLVT share, four-state reset check, floorplan
+checks), then does the same for the parity ECO, whose stage runs on the
+frozen routed partition. `make eco-route` runs that stage alone, and
+`make eco-tree` writes the ECO's patched sources (eco/*.patch applied to a
+copy) into `build/eco`. `make handoff` writes the hand-off views of both
+versions into `build/handoff` (doc/integration.rst), `make engine-route`
+takes the partition to GDS and views, and `make help` lists the rest. Keep
 `build/` as a link to a folder outside the checkout.
 
 ## Layout of the repository
@@ -122,9 +128,10 @@ collects the hand-off views, `make engine-route` takes the partition to GDS and 
 | model/ | the reference model and the case generator |
 | sim/models/ | simulation models of the SRAM macros and the clock gate cell |
 | constraints/ | SDC by level and mode |
-| flow/ | the layout flow and its hooks, by level |
+| flow/ | the layout flow and its hooks, by level, the ECO stage and the hand-off |
+| eco/ | the parity ECO's patches of the RTL, the model and the testbench |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, integration notes, review table |
 | runs/ | run table and records |
 | scripts/ | own checks and the landing script |
