@@ -166,8 +166,17 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/gds.sha256
 	klayout -zz -r $(PROJECT_DIR)/flow/pce_top/single_cells.py -rd input=$(TOP_ECO_RESULTS)/6_final.gds \
 	  -rd partition_gds=$(ECO_DIR)/final.gds -rd keep=pce_top,pce_engine -rd output=$@
 
+# The ECO top's layout: the frozen top read with the ECO partition's LEF and
+# written again, which the ECO sign-off compares with the frozen one
+$(TOP_ECO_DIR)/final.def: export TOP_ECO_LEFS = $(TOP_LEFS) $(ECO_ABSTRACT)/pce_engine.lef
+$(TOP_ECO_DIR)/final.def: export TOP_FROZEN_DEF = $(TOP_DIR)/final.def
+$(TOP_ECO_DIR)/final.def: export TOP_ECO_DEF = $@
+$(TOP_ECO_DIR)/final.def: $(TOP_ECO_DIR)/final.gds $(ECO_STAGE)/top_def.tcl
+	@echo "== layout of the frozen pce_top with the ECO partition"
+	$(call run_layout_script,$(ECO_STAGE)/top_def.tcl,$(TOP_ECO_DIR)/top_def.log)
+
 .PHONY: eco-top-gds
-eco-top-gds: $(TOP_ECO_DIR)/final.gds
+eco-top-gds: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/final.def
 
 # Floorplan of the ECO layout: the frozen outline, SRAMs and pins, and the
 # partition's own floorplan and scan targets

@@ -3,7 +3,7 @@ design = "designs/pce_top_eco.json"
 
 [files]
 synth = "build/pce_top/synth.v"
-def = "build/pce_top/final.def"
+def = "build/pce_top_eco/final.def"
 gds = "build/pce_top_eco/final.gds"
 
 # modes
