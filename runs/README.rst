@@ -121,3 +121,14 @@ did not reach that stage.
      - 0
      - 220.86 x 201.42 die
      - r09_parity_eco_stage.rst
+   * - r10
+     - 796289d
+     - ECO, both
+     - whole sign-off: pce_engine_eco PASS, pce_top_eco FAIL (frozen)
+     - +52.4 / +165.6
+     - 0
+     - +11.4 / +12.5 (FF)
+     - 0
+     - 0
+     - 479.95 x 489.78 die
+     - r10_eco_signoff.rst

@@ -16,6 +16,24 @@ pce_engine,setup_slack_ns,0.052381
 pce_engine,synth_cells,10231
 pce_engine,timed_endpoints,21242
 pce_engine,wire_length_um,395308
+pce_engine_eco,aspect,1.09651
+pce_engine_eco,bench_keys_per_cycle,1
+pce_engine_eco,bench_max_latency_cycles,16
+pce_engine_eco,bench_parity_errors,2603
+pce_engine_eco,bench_stream_end_ns,49153.5
+pce_engine_eco,bench_stream_start_ns,45041.5
+pce_engine_eco,cell_area_um2,2917.95
+pce_engine_eco,core_area_um2,43578.2
+pce_engine_eco,die_area_um2,44485.6
+pce_engine_eco,excepted_endpoints,0
+pce_engine_eco,exceptions,2
+pce_engine_eco,hold_slack_ns,0.011372
+pce_engine_eco,period_ns,1
+pce_engine_eco,power_mw,117.437
+pce_engine_eco,setup_slack_ns,0.052381
+pce_engine_eco,synth_cells,11502
+pce_engine_eco,timed_endpoints,21242
+pce_engine_eco,wire_length_um,408833
 pce_top,aspect,1.02048
 pce_top,bench_keys_per_cycle,1
 pce_top,bench_max_latency_cycles,16
@@ -33,3 +51,21 @@ pce_top,setup_slack_ns,0.165585
 pce_top,synth_cells,4398
 pce_top,timed_endpoints,11306
 pce_top,wire_length_um,195784
+pce_top_eco,aspect,1.02048
+pce_top_eco,bench_keys_per_cycle,1
+pce_top_eco,bench_max_latency_cycles,16
+pce_top_eco,bench_parity_errors,2603
+pce_top_eco,bench_stream_end_ns,49153.5
+pce_top_eco,bench_stream_start_ns,45041.5
+pce_top_eco,cell_area_um2,1242.36
+pce_top_eco,core_area_um2,232981
+pce_top_eco,die_area_um2,235071
+pce_top_eco,excepted_endpoints,0
+pce_top_eco,exceptions,2
+pce_top_eco,hold_slack_ns,0.012512
+pce_top_eco,period_ns,1
+pce_top_eco,power_mw,473.702
+pce_top_eco,setup_slack_ns,0.165585
+pce_top_eco,synth_cells,4398
+pce_top_eco,timed_endpoints,11306
+pce_top_eco,wire_length_um,195784
