@@ -132,3 +132,14 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r10_eco_signoff.rst
+   * - r11
+     - 44ae558
+     - all four
+     - release 1.0: make signoff from a clean checkout, --release, PASS at every level
+     - +52.4 / +165.6
+     - 0
+     - +11.4 / +12.5 (FF)
+     - 0
+     - 0
+     - 479.95 x 489.78 die
+     - r11_release_1_0.rst

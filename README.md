@@ -19,21 +19,25 @@ east (spine) edge where the pins are.*
 
 ## Status
 
-The frozen design is signed off at both levels. `make signoff`, with the
-outline goals of the RTL freeze in the limits, gave SIGNOFF PASS for
-`pce_engine` and `pce_top` at commit f012b56 (run r08 in runs/), and the
-project's own checks passed on those layouts. Runs r06 and r07 gave the same
-figures. The RTL is frozen at commit 0f2f786. Later RTL changes need a reason
-from a report, a review or a failing test, named in the commit. The parity
-ECO is specified in the specification's Parity ECO section. Its stage adds
-1,728 cells to the frozen routed partition and moves none (run r09). The ECO
-partition has SIGNOFF PASS (run r10). The ECO top passed every check but
-`[frozen]` in run r10, whose start was its own layout, and the fix is in the
-release run.
+Release 1.0 is commit 44ae558. Both versions are signed off at both levels.
+`make signoff`, run from a clean checkout of that commit with the release
+bars (run r11 in runs/), gave SIGNOFF PASS for `pce_engine`, `pce_top`,
+`pce_engine_eco` and `pce_top_eco`, and every own check passed on the layouts
+of both versions: flat timing, scan shift, the four-state reset check, the
+SLVT share and the floorplan checks. `make handoff` then wrote the views of
+both versions (doc/integration.rst).
+
+The frozen design is the RTL frozen at commit 0f2f786. The parity ECO of the
+specification's Parity ECO section is a patch of that RTL (eco/), and its stage
+adds 1,728 cells to the frozen routed partition, moves none, and keeps the
+partition's outline, pins, pin order and SRAM places (runs r09 to r11).
+
+The frozen design's figures below come from run r08, and run r11 repeated
+them.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels | r08 |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels, release bars | r08, r11 |
 | setup at SS, func | >= 0 | partition +52.4 ps, top +165.6 ps, TNS 0 | r08 |
 | hold at SS and FF | >= 0 | partition +11.4 ps, top +12.5 ps (FF), TNS 0 | r08 |
 | flat timing across both levels | >= 0, both modes | setup +52.4 ps (SS), hold +11.4 ps (FF) | r08 |
@@ -57,17 +61,17 @@ The parity ECO's own targets, against the frozen figures:
 
 | target | limit | frozen | ECO | run |
 |---|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS | PASS | r08, r10 |
-| sign-off, top | SIGNOFF PASS | PASS | all but `[frozen]` passed | r08, r10 |
-| outline, pins, pin order, SRAM places | equal to the frozen ones | | 0 changes (`[frozen]`, `make eco-check`) | r09, r10 |
-| parity run | error action returned | | 2,603 error results, all as the model | r10 |
-| cells added | <= 2,100 | | 1,728 added, 0 moved, 0 resized | r10 |
-| partition power | <= 119.4 mW | 116.9 mW | 117.4 mW | r10 |
-| setup at SS, partition and top | >= 0 | +52.4 ps, +165.6 ps | +52.4 ps, +165.6 ps | r10 |
-| hold at FF, partition and top | >= 0 | +11.4 ps, +12.5 ps | +11.4 ps, +12.5 ps | r10 |
-| IR drop, top | <= 2.25% | 2.149% | 2.159% (estimate) | r10 |
-| partition utilization | | 52.3% | 53.0% | r10 |
-| latency, throughput | <= 18 cycles, 1 key per cycle | 16, 1.000 | 16, 1.000 | r10 |
+| sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS | r11 |
+| outline, pins, pin order, SRAM places | equal to the frozen ones | | 0 changes (`[frozen]`, `make eco-check`) | r11 |
+| parity run | error action returned | | 2,603 error results, all as the model | r11 |
+| cells added | <= 2,100 | | 1,728 added, 0 moved, 0 resized | r11 |
+| partition power | <= 119.4 mW | 116.9 mW | 117.4 mW | r11 |
+| setup at SS, partition and top | >= 0 | +52.4 ps, +165.6 ps | +52.4 ps, +165.6 ps | r11 |
+| hold at FF, partition and top | >= 0 | +11.4 ps, +12.5 ps | +11.4 ps, +12.5 ps | r11 |
+| flat timing across both levels | >= 0, both modes | +52.4 ps, +11.4 ps (FF) | +52.4 ps, +11.4 ps (FF) | r11 |
+| IR drop, top | <= 2.25% | 2.149% | 2.159% (estimate) | r11 |
+| partition utilization | | 52.3% | 53.0% | r11 |
+| latency, throughput | <= 18 cycles, 1 key per cycle | 16, 1.000 | 16, 1.000 | r11 |
 
 Open items stand in signoff/pending. The size target is not met: no value of
 `NUM_RULE_BANKS` from 3 to 6 reaches 94,000 cells, so 6 was chosen as the
@@ -75,11 +79,30 @@ nearest (run record r01 in runs/), and nothing was added to the logic to
 reach a size. The IR and power figures rest on the SRAM power estimates, and
 the SRAMs have no layout in the GDS, so drc and lvs take them as black boxes.
 
-The sign-off did not judge everything in full. In run r08 the DRC deck ran on
-97 of the partition's 483 windows and 471 of the top's 2,352, drawn at
-random, and the markers of rules that stock blocks also break were not
+The sign-off did not judge everything in full. In runs r08 and r11 the DRC
+deck ran on 97 of the partition's 483 windows and 471 of the top's 2,352,
+drawn at random, and the markers of rules that stock blocks also break were not
 judged. The partition's rtl check proved 14,731 of its 14,748 compare points
 and rested the other 17 (the node SRAM address pins) on 20,000 random cycles.
+
+Other known weaknesses:
+
+- The ECO's equivalence proof rests on the trees pairing neighbouring bits
+  level by level as synthesis does. A synthesis that built the parity in
+  another order could leave the match registers undecided (run r09).
+- Four frozen hold endpoints lie under the flow's 15 ps repair margin, and
+  the ECO stage leaves frozen cells as they are, so the partition's hold
+  stays at +11.4 ps (FF) in both versions.
+- The top's Liberty view has one clock pin, so its AXI4-Lite arcs are timed
+  against `clk` and are 1 ns pessimistic for a chip-level run.
+- Mutant draws with other seeds than the sign-off's, run only as a probe on
+  the ECO bench, left survivors in frozen logic that were not analysed: a
+  shift constant in the level-1 read word, `!reset_n` in the AXI slave's
+  write response, a second clear of level 2 and the inverted write enable of
+  the south fan-out register.
+- The parity run does not flip every one of the 256 bits of a row in every
+  bank. A missing or swapped tree input would show only as a wrong error on
+  the good rows of random content that the run also loads.
 
 Three mutants survive, above the bars, and no test at the top's ports can
 reach them:
