@@ -21,6 +21,12 @@ with exit status 0 after 69 minutes.
    signoff run signoff/pce_top_eco.toml -j 8 --release
    SIGNOFF PASS pce_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+``make handoff`` then ended with exit status 0 after 3 minutes. It wrote 15
+views for each level of each version (GDS, netlist, LEF, Liberty at three
+corners, SPEF, SDC for two modes at three corners, and the budget or pin
+tables), and the ECO partition's LEF came out equal to the frozen one byte
+for byte.
+
 The release bars found nothing open at any level, and the record check
 compared every run with runs/signoff.csv (19, 19, 20 and 20 figures within
 2%). The ECO's ``[frozen]`` tables found 0 changes: outline, pins, pin order,
