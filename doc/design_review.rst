@@ -6,7 +6,8 @@ requirements only. Each fault was accepted only with a concrete failing case
 worked through the plan, and each was fixed in the plan, which is now the
 *Hackmanite-PCE specification*. Rows R1 to R11 come from that review. Rows R12
 to R14 come from a second reading of the fixed plan, in which nothing was run.
-Rows E1 to E6 come from the review of the parity ECO's plan (the
+Row R15 comes from a reading of the signed-off frozen design. Rows E1 to E6
+come from the review of the parity ECO's plan (the
 specification's Parity ECO section), against the requirements, the
 specification and the interface only.
 
@@ -180,6 +181,19 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        crossings, within the same 0.75%.
      - flow: signoff run pce_engine (ir), fed at the M7 crossings: 0.359%
        against 0.75% in run r03.
+   * - R15
+     - The layout constraints of both levels time ``scan_en`` as a
+       multicycle path (setup 10, hold 9), but nothing stated or tested the
+       protocol that this implies, so a tester that changed ``scan_en`` within
+       ten ``clk`` edges of a capture could capture a mix of shift and
+       functional data.
+     - medium
+     - The interface states when ``scan_en`` may change and which edge each
+       register first sees it at (10 ``clk`` edges, 19 or 20 for
+       ``axi_clk`` registers at the top). The scan shift simulation asserts
+       it and fails on a change inside the window.
+     - own: ``make scan-shift`` at both levels in runs r08 and r11, and
+       ``make scan-shift-cases`` with the two protocol faults it must catch.
    * - E1
      - The ECO's power budget of 4 mW a partition could break the top's
        2.25% IR limit. It was checked by scaling the whole block (2.222%),
