@@ -192,7 +192,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        register first sees it at (10 ``clk`` edges, 19 or 20 for
        ``axi_clk`` registers at the top). The scan shift simulation asserts
        it and fails on a change inside the window.
-     - own: ``make scan-shift`` at both levels in runs r08 and r11, and
+     - own: ``make scan-shift`` at both levels in run r11, and
        ``make scan-shift-cases`` with the two protocol faults it must catch.
    * - E1
      - The ECO's power budget of 4 mW a partition could break the top's
