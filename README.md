@@ -32,8 +32,8 @@ specification's Parity ECO section is a patch of that RTL (eco/), and its stage
 adds 1,728 cells to the frozen routed partition, moves none, and keeps the
 partition's outline, pins, pin order and SRAM places (runs r09 to r11).
 
-The frozen design's figures below come from run r08, and run r11 repeated
-them.
+The frozen design's figures below come from run r08 (commit f012b56), and
+run r11 (commit 44ae558) repeated them.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -57,7 +57,8 @@ them.
 | size | about 94,000 cells, 40 SRAMs | 72,739 placed cells, 56 SRAMs at 6 banks | r01, r06 |
 | bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 28 of 30 and 20 of 20 | r08 |
 
-The parity ECO's own targets, against the frozen figures:
+The parity ECO's own targets, against the frozen figures, from run r11
+(commit 44ae558):
 
 | target | limit | frozen | ECO | run |
 |---|---|---|---|---|
