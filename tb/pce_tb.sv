@@ -1596,4 +1596,43 @@ module pce_tb;
     finish_test();
   end
 
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite two-cycle paths
+
+  // The hand-off times every AXI4-Lite port as a two-cycle path of clk, which holds only while axi_clk rises on
+  // exactly the edges at which clk_axi_phase is high. Check that the phase alternates, and that neither the
+  // AXI4-Lite inputs nor the outputs change between the edge after an AXI edge and the next AXI edge.
+  // The reset tests assert axi_aresetn at any clk edge and clear the master's valids and readies with it, which a
+  // master on the AXI clock cannot do, so the inputs are not checked at an AXI edge that finds axi_aresetn low.
+  logic [81:0] axi_inputs_before;
+  logic [40:0] axi_outputs_before;
+  logic axi_phase_before;
+  int axi_phase_edges = 0;
+  longint axi_path_checks = 0;
+
+  // The divider is known one edge after a random start, so its first gated edge may fall anywhere: skip four edges.
+  always @(posedge clk) begin : axi_two_cycle_monitor
+    if (axi_phase_edges >= 4 && clk_axi_phase === axi_phase_before)
+      fail("clk_axi_phase did not alternate");
+    if (axi_phase_edges >= 4 && clk_axi_phase && !axi_phase_before) begin
+      axi_path_checks++;
+      if (axi_aresetn !== 1'b0 &&
+          {axi_aresetn, axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready, axi_arvalid, axi_araddr,
+           axi_rready} !== axi_inputs_before)
+        fail("AXI4-Lite input changed in the clk cycle before an AXI edge");
+      if ({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp} !==
+          axi_outputs_before)
+        fail("AXI4-Lite output changed in the clk cycle before an AXI edge");
+    end
+    axi_inputs_before = {axi_aresetn, axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready, axi_arvalid,
+                         axi_araddr, axi_rready};
+    axi_outputs_before = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+    axi_phase_before = clk_axi_phase;
+    if (axi_phase_edges < 4)
+      axi_phase_edges++;
+  end
+
+  final
+    $display("AXI4-Lite two-cycle paths checked at %0d AXI edges", axi_path_checks);
+
 endmodule
