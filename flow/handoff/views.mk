@@ -8,12 +8,14 @@ FORCE:
 
 CORNERS = slow typical fast
 MODES = func shift
-HANDOFF_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/handoff/*) $(PROJECT_DIR)/flow/common/abstract.tcl
+HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/view_%,$(wildcard $(PROJECT_DIR)/flow/handoff/*)) \
+                  $(PROJECT_DIR)/flow/common/abstract.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export PLATFORM_DIR RCX_RULES
 
 ENGINE_OUT = $(OUT)/pce_engine
 TOP_OUT = $(OUT)/pce_top
+VIEW_CHECK = $(LOG_DIR)/view_check
 ENGINE_LIBS = $(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine_$(corner).lib)
 TOP_LIBS = $(foreach corner,$(CORNERS),$(TOP_OUT)/pce_top_$(corner).lib)
 ENGINE_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine.$(mode).$(corner).sdc))
@@ -22,7 +24,8 @@ TOP_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TOP_OUT)/pce_to
 views: $(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.spef $(ENGINE_SDCS) \
        $(ENGINE_OUT)/pce_engine_budgets.csv $(ENGINE_OUT)/pce_engine_pins.csv \
        $(TOP_OUT)/pce_top.gds $(TOP_OUT)/pce_top.lef $(LOG_DIR)/pce_top_liberty.log \
-       $(TOP_OUT)/pce_top.spef $(TOP_SDCS) $(TOP_OUT)/pce_top_pins.csv
+       $(TOP_OUT)/pce_top.spef $(TOP_SDCS) $(TOP_OUT)/pce_top_pins.csv $(TOP_OUT)/pce_top_axi.sdc \
+       $(VIEW_CHECK).csv
 	@echo "$(VERSION) hand-off views in $(OUT)"
 
 # Content of each level's inputs. A stamp is rewritten only when a hash
@@ -170,14 +173,89 @@ $(TOP_OUT)/pce_top_pins.csv: $(TOP_STAMP)
 	  --block pce_engine --placements $(TOP_OUT)/pce_top_partitions.csv \
 	  --label "final.def of the $(VERSION) pce_top"
 
-# Faults that the two hand-off checks must catch: SDCs that name a port or
-# a reference pin that the netlist lacks, and a fast view that carries the
-# slow corner's delays
+# Chip-level AXI4-Lite constraints of the top's views
+$(TOP_OUT)/pce_top_axi.sdc: $(PROJECT_DIR)/flow/handoff/pce_top_axi.sdc
+	mkdir -p $(TOP_OUT)
+	{ echo "# Copied by flow/handoff/views.mk from flow/handoff/pce_top_axi.sdc"; cat $<; } > $@
+
+# Timing views against their layouts. Each level and corner is timed twice
+# in sta, one corner a session: on its netlist with its SPEF and its written
+# functional SDC, and as its Liberty view alone in a harness under the same
+# port constraints, translated by view_timing.tcl. Every port group's worst
+# setup and hold slack must agree within the tolerance.
+#
+# Tolerance: 15 ps, half the setup uncertainty. The views are written by the
+# router on its own extraction, on which the partition's clock-to-output
+# paths come out about 8 ps slower at the slow corner than on the SPEF in
+# sta. The rest is the views' table interpolation and the port drivers,
+# which see the view's pin capacitance where the layout has its port wire.
+# The worst difference seen on release 1.0 was 12 ps (run r14). A view of
+# another corner is off by 90 ps or more.
+VIEW_TOLERANCE_PS = 15
+VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/handoff/,view_timing.tcl view_harness.py view_check.py)
+ENGINE_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_engine.$(corner).txt)
+TOP_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_top.$(corner).txt)
+
+# Port group slack in sta: $(1) level, $(2) corner, $(3) role, $(4) libraries,
+# $(5) netlist, $(6) SDC, $(7) slack table name, $(8) chip-level SDC
+view_timing = VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ROLE=$(3) VIEW_LIBS="$(4)" VIEW_NETLIST=$(5) \
+  VIEW_SDC=$(6) VIEW_SPEF=$(OUT)/$(1)/$(1).spef VIEW_WORK=$(VIEW_CHECK)/$(1).$(2) \
+  VIEW_SLACKS=$(VIEW_CHECK)/$(1).$(2)/$(7).csv VIEW_HARNESS_SDC=$(VIEW_CHECK)/$(1).$(2)/harness_constraints.sdc \
+  VIEW_EXTRA_SDC=$(8) sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/view_timing.tcl \
+  > $(VIEW_CHECK)/$(1).$(2)/$(7).log 2>&1 || { grep -v '^Warning' $(VIEW_CHECK)/$(1).$(2)/$(7).log | tail -5; exit 1; }
+
+# Compare a harness table with the layout's: $(1) level, $(2) corner,
+# $(3) harness table name, $(4) label, $(5) expected setup shifts
+view_compare = python3 $(PROJECT_DIR)/flow/handoff/view_check.py --layout $(VIEW_CHECK)/$(1).$(2)/layout.csv \
+  --harness $(VIEW_CHECK)/$(1).$(2)/$(3).csv --tolerance-ps $(VIEW_TOLERANCE_PS) $(5) \
+  --label "$(VERSION),$(1),$(2),$(4)" --summary $(VIEW_CHECK)/$(1).$(2)/summary.csv
+
+$(ENGINE_VIEW_CHECKS): $(VIEW_CHECK)/pce_engine.%.txt: $(ENGINE_OUT)/pce_engine_%.lib $(ENGINE_OUT)/pce_engine.func.%.sdc \
+  $(ENGINE_OUT)/pce_engine.spef $(ENGINE_OUT)/pce_engine.v $(VIEW_SCRIPTS)
+	@echo "== $(VERSION) pce_engine timing view against the layout, $* corner"
+	rm -rf $(VIEW_CHECK)/pce_engine.$*
+	mkdir -p $(VIEW_CHECK)/pce_engine.$*
+	$(call view_timing,pce_engine,$*,layout,$(CELL_LIBS_$*) $(MACRO_LIBS),$(ENGINE_OUT)/pce_engine.v,$(ENGINE_OUT)/pce_engine.func.$*.sdc,layout,)
+	python3 $(PROJECT_DIR)/flow/handoff/view_harness.py --netlist $(ENGINE_OUT)/pce_engine.v --block pce_engine \
+	  --out $(VIEW_CHECK)/pce_engine.$*/harness.v
+	$(call view_timing,pce_engine,$*,harness,$(CELL_LIBS_$*) $(ENGINE_OUT)/pce_engine_$*.lib,$(VIEW_CHECK)/pce_engine.$*/harness.v,$(VIEW_CHECK)/pce_engine.$*/harness_constraints.sdc,harness,)
+	$(call view_compare,pce_engine,$*,harness,-) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+# The top's harness is timed twice: with the chip-level AXI4-Lite file, where
+# every group must agree, and without it, where the AXI4-Lite setup slacks
+# must come out one clk period (1 ns) short of the layout's.
+$(TOP_VIEW_CHECKS): $(VIEW_CHECK)/pce_top.%.txt: $(TOP_OUT)/pce_top_%.lib $(TOP_OUT)/pce_top.func.%.sdc \
+  $(TOP_OUT)/pce_top.spef $(TOP_OUT)/pce_top.v $(ENGINE_OUT)/pce_engine_%.lib $(TOP_OUT)/pce_top_axi.sdc $(VIEW_SCRIPTS)
+	@echo "== $(VERSION) pce_top timing view against the layout, $* corner"
+	rm -rf $(VIEW_CHECK)/pce_top.$*
+	mkdir -p $(VIEW_CHECK)/pce_top.$*
+	$(call view_timing,pce_top,$*,layout,$(CELL_LIBS_$*) $(ENGINE_OUT)/pce_engine_$*.lib,$(TOP_OUT)/pce_top.v,$(TOP_OUT)/pce_top.func.$*.sdc,layout,)
+	python3 $(PROJECT_DIR)/flow/handoff/view_harness.py --netlist $(TOP_OUT)/pce_top.v --block pce_top \
+	  --out $(VIEW_CHECK)/pce_top.$*/harness.v
+	$(call view_timing,pce_top,$*,harness,$(CELL_LIBS_$*) $(TOP_OUT)/pce_top_$*.lib,$(VIEW_CHECK)/pce_top.$*/harness.v,$(VIEW_CHECK)/pce_top.$*/harness_constraints.sdc,harness_axi,$(TOP_OUT)/pce_top_axi.sdc)
+	$(call view_timing,pce_top,$*,harness,$(CELL_LIBS_$*) $(TOP_OUT)/pce_top_$*.lib,$(VIEW_CHECK)/pce_top.$*/harness.v,$(VIEW_CHECK)/pce_top.$*/harness_constraints.sdc,harness,)
+	{ $(call view_compare,pce_top,$*,harness_axi,with AXI4-Lite constraints) && \
+	  $(call view_compare,pce_top,$*,harness,without AXI4-Lite constraints,--shift axi_inputs=-1000 --shift axi_outputs=-1000); } \
+	  > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep '^worst' $@
+
+# Worst difference of each level, corner and variant
+$(VIEW_CHECK).csv: $(ENGINE_VIEW_CHECKS) $(TOP_VIEW_CHECKS)
+	{ echo "version,level,corner,constraints,worst_ps,worst_from_expected_ps,where,result"; \
+	  cat $(foreach check,$^,$(check:.txt=)/summary.csv); } > $@
+	cat $@
+
+# Faults that the hand-off checks must catch: SDCs that name a port or a
+# reference pin that the netlist lacks, a fast view that carries the slow
+# corner's delays, and the slow partition view timed as the fast one
 FAULT_DIR = $(LOG_DIR)/faults
 faults: export READBACK_LIBS = $(CELL_LIBS_slow) $(MACRO_LIBS)
 faults: export READBACK_NETLIST = $(ENGINE_OUT)/pce_engine.v
 faults: export READBACK_TOP = pce_engine
-faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS)
+faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_engine.fast.txt
 	@echo "== faults that the hand-off checks must catch"
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
@@ -197,4 +275,14 @@ faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS)
 	  --typical $(ENGINE_OUT)/pce_engine_typical.lib --fast $(FAULT_DIR)/slow_as_fast.lib > $(FAULT_DIR)/slow_as_fast.log; then \
 	  echo "FAIL the corner check passed a fast view with the slow delays"; exit 1; fi
 	tail -1 $(FAULT_DIR)/slow_as_fast.log
-	@echo "both checks failed all three faults, as they must"
+	@echo "== the slow partition view timed as the fast one"
+	VIEW_LEVEL=pce_engine VIEW_CORNER=fast VIEW_ROLE=harness VIEW_LIBS="$(CELL_LIBS_fast) $(ENGINE_OUT)/pce_engine_slow.lib" \
+	  VIEW_NETLIST=$(VIEW_CHECK)/pce_engine.fast/harness.v VIEW_SDC=$(VIEW_CHECK)/pce_engine.fast/harness_constraints.sdc \
+	  VIEW_WORK=$(FAULT_DIR) VIEW_SLACKS=$(FAULT_DIR)/slow_view_at_fast.csv VIEW_EXTRA_SDC= \
+	  sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/view_timing.tcl > $(FAULT_DIR)/slow_view_at_fast.log 2>&1
+	@if python3 $(PROJECT_DIR)/flow/handoff/view_check.py --layout $(VIEW_CHECK)/pce_engine.fast/layout.csv \
+	  --harness $(FAULT_DIR)/slow_view_at_fast.csv --tolerance-ps $(VIEW_TOLERANCE_PS) --label "$(VERSION),pce_engine,fast,slow view" \
+	  --summary $(FAULT_DIR)/slow_view_at_fast.summary.csv > $(FAULT_DIR)/slow_view_at_fast.txt; then \
+	  cat $(FAULT_DIR)/slow_view_at_fast.txt; echo "FAIL the view check passed the slow view timed as the fast one"; exit 1; fi
+	cat $(FAULT_DIR)/slow_view_at_fast.txt
+	@echo "the hand-off checks failed all four faults, as they must"
