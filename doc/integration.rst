@@ -92,6 +92,10 @@ The top views are these.
    * - pin order
      - ``pce_top_pins.csv``, ``pce_top_partitions.csv``
      - ``flow/handoff/pin_order.py`` on the routed DEF
+   * - chip-level SDC
+     - ``pce_top_axi.sdc``
+     - copy of ``flow/handoff/pce_top_axi.sdc``, the AXI4-Lite multicycle
+       paths for a chip run with the Liberty views
 
 Every file that a hand-off script writes names that script in its first line.
 The kit's extraction rules have one corner, so one SPEF serves slow, typical
@@ -139,13 +143,12 @@ power is the specification's estimate (3 mW for each 64x256, 5 mW for each
 256x128). Figures that rest on these views are estimates.
 
 The top's views have one clock pin, ``clk``. ``axi_clk`` is divided from it
-inside the top, so the views give the AXI4-Lite arcs against ``clk``. A chip
-run that launches the AXI4-Lite inputs on its 500 MHz clock therefore sees
-them captured on the next ``clk`` edge, 1 ns after launch, where the slave
-captures them 2 ns after launch. The AXI4-Lite outputs are paired with the
-capturing edge in the same way. The views therefore leave these paths 1 ns
-less than the top's own constraints do. No chip-level run has used the top's
-views.
+inside the top, so the views give the AXI4-Lite arcs against every ``clk``
+edge. A chip run that launches the AXI4-Lite inputs on its 500 MHz clock would
+capture them on the next ``clk`` edge, 1 ns after launch, where the slave
+captures them 2 ns after launch, and the outputs are paired with their
+capturing edge in the same way. ``pce_top_axi.sdc`` corrects this, as
+described in AXI4-Lite in a chip below.
 
 Constraints
 ~~~~~~~~~~~
@@ -168,6 +171,151 @@ corner's views, and the target fails on any warning or error from that read,
 such as an object that the file names and the netlist lacks. The sign-off
 picks its own reference register from its own extraction, and it can pick
 another register than the file names.
+
+Timing views against the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` times every Liberty view against its own layout, for both
+levels and versions at the slow, typical and fast corners. The sign-off does
+not make this comparison. Each level and corner is timed twice in sta, with
+one corner loaded a session:
+
+* on its layout: the handed-off netlist, its SPEF and its written functional
+  SDC, over the same corner's cell views (and, at the top, the partition's
+  view of that corner);
+* as its view: a harness netlist (``flow/handoff/view_harness.py``) that
+  instantiates the level's cell from its Liberty view, every port wired
+  straight to a harness port, under the same port constraints translated to
+  the harness.
+
+``flow/handoff/view_timing.tcl`` reports the worst setup and hold slack of
+each port group in both sessions, and ``flow/handoff/view_check.py``
+compares them. The groups are those of the constraints: reset, key, row
+commands, row read return, results, scan inputs and scan outputs in the
+partition, and keys, ``key_ready``, results, AXI4-Lite inputs, AXI4-Lite
+outputs, ``rst_n`` with ``clk_axi_phase``, scan inputs and scan outputs at
+the top. Every port but ``clk`` must be in one group, and every group must
+have a setup and a hold path on both sides. The views are written without case
+analysis, so both sides are timed without it, which leaves the scan paths in
+at the functional clock.
+
+The level's budgets count from the mean clock arrival of its registers
+through a reference register (``-reference_pin``), which the harness lacks,
+because the block is one cell whose arcs count from its ``clk`` pin. Each
+budget is therefore moved by the reference register's clock arrival on the
+layout: an input delay grows by it and an output delay shrinks by it. The
+timer takes the late arrival for ``-max`` delays and the early one for
+``-min`` delays, on inputs and outputs alike, so the harness does the same.
+The reference register of the partition sat 240.5 ps (late) and 200.6 ps
+(early) after the clock edge at SS in run r14.
+
+The views do not carry the on-chip-variation derates evenly. Their setup and
+hold arcs were found to include the level's 5% derates (one arc worked
+through by hand, and every input group within 11 ps), and their
+clock-to-output arcs to include none (their late and early tables are the
+layout's paths divided by 1.05 and 0.95). The harness keeps the level's plain
+derates, which the timer puts on cell and net delays but never on checks, so
+each derate counts once. The 10% SRAM derates are inside the partition's arcs
+and are dropped from the harness. If you time the views in a chip, keep your
+own 5% cell derate on them for the same reason.
+
+On the AXI4-Lite inputs, whose reference register is clocked by
+``axi_clk``, the timer also credits the clock reconvergence pessimism of the
+path up to the divider's gate (38.0 ps at SS), which the reference register
+shares with the capturing registers. It credits none against ``clk`` and none
+on outputs. The view cannot carry that credit, and a chip run will not give
+it either, so the top's sign-off slack on these inputs is that much more
+optimistic than a chip run with the views. The harness takes the credit into
+its input delays, so that the comparison is between like figures.
+
+The tolerance is 15 ps, half the setup uncertainty. The views are written by
+the router on its own extraction, on which the partition's clock-to-output
+paths come out about 8 ps slower at SS than on the handed-off SPEF in sta.
+The rest comes from the views' table interpolation and from the port
+drivers, which see the view's pin capacitance where the layout has its port
+wire. A missing file, group or slack, or a failed session, fails the target
+as well. A view of the wrong corner is off by far more than the tolerance
+(see Checks of the hand-off).
+
+The worst differences (view less layout) in run r14 were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - frozen
+     - ECO
+     - where
+   * - ``pce_engine``
+     - slow
+     - -9.8 ps
+     - -9.8 ps
+     - results, setup
+   * - ``pce_engine``
+     - typical
+     - -11.0 ps
+     - -10.7 ps
+     - results, setup
+   * - ``pce_engine``
+     - fast
+     - -10.4 ps
+     - -10.4 ps
+     - results, setup
+   * - ``pce_top``
+     - slow
+     - -11.6 ps
+     - -11.6 ps
+     - ``key_ready``, setup
+   * - ``pce_top``
+     - typical
+     - -11.5 ps
+     - -11.5 ps
+     - AXI4-Lite outputs, setup
+   * - ``pce_top``
+     - fast
+     - -13.4 ps
+     - -13.4 ps
+     - results, setup
+
+The top's figures are with ``pce_top_axi.sdc``. Without it, the AXI4-Lite
+setup differences were -1,000.8 ps (inputs) and -1,011.6 ps (outputs) at SS,
+and the worst -1,012.0 ps at FF, in both versions. The views tend to give
+outputs 8 to 13 ps less setup slack and 4 to 9 ps more hold slack than the
+layout, and inputs up to 8 ps more setup slack and up to 11 ps less hold
+slack.
+
+AXI4-Lite in a chip
+~~~~~~~~~~~~~~~~~~~
+
+``pce_top_axi.sdc`` gives the chip-level constraints of the AXI4-Lite ports
+for a chip run with the top's views. You read it after the chip's clocks and
+port delays, with ``pce_top_instance`` set to the hierarchical name of the
+``pce_top`` instance and ``axi_clock`` to the chip's 500 MHz AXI clock. It
+sets a setup multicycle of 2 from ``axi_clock`` through the AXI4-Lite input
+pins and through the output pins to ``axi_clock``, with the hold check left
+on the launch edge.
+
+The multicycle paths are true only under this condition: ``axi_clock`` comes
+from the source of ``clk`` at half its frequency with each rising edge on a
+rising edge of ``clk``, and the chip drives ``clk_axi_phase`` high in each
+``clk`` cycle that ends on a rising edge of ``axi_clock`` and low in the
+others. The divider then passes exactly the edges on which ``axi_clock``
+rises, so every AXI4-Lite transfer has two ``clk`` periods. ``axi_aresetn``
+must be driven from ``axi_clock`` like the other inputs.
+
+The testbench asserts this at every AXI edge of every test: ``clk_axi_phase``
+alternates, and neither the AXI4-Lite inputs nor the outputs change in the
+``clk`` cycle that ends on an AXI edge. The inputs are not checked at an AXI
+edge that finds ``axi_aresetn`` low, because the reset tests assert it at any
+``clk`` edge. A copy of the bench whose top received ``clk_axi_phase``
+inverted failed at cycle 296 (an output changed before an AXI edge), and one
+whose phase skipped a toggle failed at cycle 2000.
+
+In the harness, the AXI4-Lite ports are timed against a 500 MHz clock with
+the edges of ``axi_clk``. With ``pce_top_axi.sdc`` they agree with the top's
+own timing within the tolerance. Without it their setup slacks are one
+``clk`` period short, and the check requires that too.
 
 Partition outline and pins
 --------------------------
@@ -295,15 +443,18 @@ pattern through every chain of a stitched netlist.
 Checks of the hand-off
 ----------------------
 
-``make handoff-faults`` runs the two hand-off checks on faulty copies of the
+``make handoff-faults`` runs the hand-off checks on faulty copies of the
 frozen views, and each must fail: the read-back on an SDC that names a port
-the netlist lacks and on one that names a missing reference register, and the
-corner check on a fast view that carries the slow view's delays.
+the netlist lacks and on one that names a missing reference register, the
+corner check on a fast view that carries the slow view's delays, and the view
+check on the slow partition view timed as the fast one.
 
 The hand-off checks no more than that. The GDS, netlists and partition
 views are copies of what the flows wrote, and the sign-off reads the same GDS
-files and, at the top, the same partition LEF and timing views. The top's LEF
-and timing views have not been used in a chip-level placement or timing run.
+files and, at the top, the same partition LEF and timing views. The top's
+timing views have been timed only in the harness described above, and its
+LEF has not been used in a chip-level placement. The view check covers the
+functional mode only.
 The SPEF files of the frozen design were compared only with the flow's own
 extraction, whose total net capacitances they equal within the last printed
 digit, and not with the sign-off's extraction.

@@ -189,8 +189,9 @@ $(TOP_OUT)/pce_top_axi.sdc: $(PROJECT_DIR)/flow/handoff/pce_top_axi.sdc
 # paths come out about 8 ps slower at the slow corner than on the SPEF in
 # sta. The rest is the views' table interpolation and the port drivers,
 # which see the view's pin capacitance where the layout has its port wire.
-# The worst difference seen on release 1.0 was 12 ps (run r14). A view of
-# another corner is off by 90 ps or more.
+# The worst difference on release 1.0 was 13.4 ps (run r14), and the slow
+# partition view timed as the fast one failed 13 of its 14 slacks, by up to
+# 330 ps.
 VIEW_TOLERANCE_PS = 15
 VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/handoff/,view_timing.tcl view_harness.py view_check.py)
 ENGINE_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_engine.$(corner).txt)
