@@ -61,9 +61,15 @@ ci:
 
 # Sign-off of every level from its sources
 .PHONY: signoff signoff-engine signoff-top engine-sources
-engine-sources: engine-route
-	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def --pitch 5.4 --first 1.296 > $(BUILD_DIR)/pce_engine/sources.toml
-	diff -I '^#' $(BUILD_DIR)/pce_engine/sources.toml signoff/pce_engine.sources.toml > /dev/null || { echo "signoff/pce_engine.sources.toml is stale: regenerate it"; exit 1; }
+ENGINE_SOURCES = $(ENGINE_DIR)/sources.toml
+ENGINE_SOURCES_OPTIONS = --pitch 5.4 --first 1.296
+ENGINE_SOURCES_STAMP := $(call stage_stamp,pce_engine.sources,$(PROJECT_DIR)/scripts/partition_sources.py,$(ENGINE_SOURCES_OPTIONS))
+$(ENGINE_SOURCES): $(ENGINE_FINAL) $(ENGINE_SOURCES_STAMP)
+	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def $(ENGINE_SOURCES_OPTIONS) > $@.new
+	mv $@.new $@
+
+engine-sources: engine-route $(ENGINE_SOURCES)
+	diff -I '^#' $(ENGINE_SOURCES) signoff/pce_engine.sources.toml > /dev/null || { echo "signoff/pce_engine.sources.toml is stale: regenerate it"; exit 1; }
 
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run

@@ -2,6 +2,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/flow/stamps.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(PROJECT_DIR)/build
@@ -31,7 +32,13 @@ ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 ENGINE_CELL_LIBS = $(foreach vt,L R,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))))
 ENGINE_MACRO_LIBS = $(LIBERTY_DIR)/fakeram7_64x256.lib $(LIBERTY_DIR)/fakeram_256x128.lib
 
+# The flow constraints source the functional ones
+ENGINE_FLOW_SDC = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(SDC_HELPER)
+ENGINE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
 # Synthesis
+ENGINE_SYNTH_STAMP := $(call stage_stamp,pce_engine.synth,$(ENGINE_RTL) $(ENGINE_FLOW_SDC) $(TOOLS_DIR)/synth.tcl,\
+  $(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS) $(ENGINE_DONT_USE) $(ENGINE_LEFS) rst_n)
 $(ENGINE_NETLIST): export DESIGN_NAME = pce_engine
 $(ENGINE_NETLIST): export SYNTH_RESULTS = $(ENGINE_DIR)
 $(ENGINE_NETLIST): export PLATFORM_DIR := $(PLATFORM_DIR)
@@ -39,38 +46,49 @@ $(ENGINE_NETLIST): export SYNTH_CELL_LIBS = $(ENGINE_CELL_LIBS)
 $(ENGINE_NETLIST): export SYNTH_MACRO_LIBS = $(ENGINE_MACRO_LIBS)
 $(ENGINE_NETLIST): export SYNTH_DONT_USE = $(filter-out ICG*,$(ENGINE_DONT_USE))
 $(ENGINE_NETLIST): export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-$(ENGINE_NETLIST): export SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+$(ENGINE_NETLIST): export SYNTH_LEFS = $(ENGINE_LEFS)
 $(ENGINE_NETLIST): export SYNTH_RTL = $(ENGINE_RTL)
 $(ENGINE_NETLIST): export SYNTH_SDC = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
 $(ENGINE_NETLIST): export SYNTH_RESETS = rst_n
 $(ENGINE_NETLIST): export SIGNOFF_SDC_DIR = /opt/signoff
-$(ENGINE_NETLIST): $(ENGINE_RTL) $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(PROJECT_DIR)/constraints/pce_engine.flow.sdc $(TOOLS_DIR)/synth.tcl
+$(ENGINE_NETLIST): $(ENGINE_SYNTH_STAMP)
 	@echo "== synthesis of pce_engine"
 	$(call run_synthesis,$(ENGINE_DIR),$(ENGINE_DIR)/synth.log)
 
-# The stock flow takes the netlist as its synthesis result
+# The stock flow takes the netlist as its synthesis result. Each call also
+# names the results of the stage before it with -o, because the stock flow
+# would otherwise redo every stage back to the floorplan when a hook is only
+# dated after its results.
 ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/pce_engine/config.mk \
   WORK_HOME=$(ENGINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   $(ORFS_TOOLS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" \
   -o $(ENGINE_RESULTS)/1_1_yosys_canonicalize.rtlil
+flow_after = $(foreach file,$(2),-o $(1)/$(file))
 
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
 	mkdir -p $(ENGINE_RESULTS)
 	cp $< $@
 	echo "source $(PROJECT_DIR)/constraints/pce_engine.flow.sdc" > $(ENGINE_RESULTS)/1_2_yosys.sdc
 
-# Placement through the stock flow, with the project's hooks. The stock flow
-# does not follow edits of the hooks, so every layout stage is redone.
-ENGINE_HOOKS = $(PROJECT_DIR)/flow/pce_engine/config.mk $(filter-out %/abstract.tcl %/picture.tcl,$(wildcard $(PROJECT_DIR)/flow/common/*.tcl $(PROJECT_DIR)/flow/pce_engine/*.tcl))
+# Placement through the stock flow, with the project's hooks. It reads the
+# flow constraints through 1_2_yosys.sdc, and every stage reads config.mk
+# and rc.tcl.
+ENGINE_CONFIG = $(PROJECT_DIR)/flow/pce_engine/config.mk $(PROJECT_DIR)/flow/common/rc.tcl
+ENGINE_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
+ENGINE_PLACE_STAMP := $(call stage_stamp,pce_engine.place,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
+  $(addprefix $(PROJECT_DIR)/flow/common/,dont_use.tcl pins.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl) \
+  $(PROJECT_DIR)/flow/pce_engine/macros.tcl,$(ENGINE_LAYOUT_SETTINGS))
 ENGINE_PLACE_ODB = $(ENGINE_RESULTS)/3_place.odb
-$(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_HOOKS)
+$(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_PLACE_STAMP)
 	@echo "== layout of pce_engine through placement"
 	rm -f $(ENGINE_RESULTS)/2_* $(ENGINE_RESULTS)/3_*
 	$(ENGINE_FLOW) place
 
 # Checks of the placed layout, then a DEF and a netlist of it
 ENGINE_PLACED = $(ENGINE_DIR)/placed.def
+ENGINE_CHECK_STAMP := $(call stage_stamp,pce_engine.check_placed,$(addprefix $(PROJECT_DIR)/flow/common/,check_placed.tcl write_views.tcl) \
+  $(sort $(wildcard $(PROJECT_DIR)/constraints/pce_engine.*.sdc)) $(SDC_HELPER),$(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS))
 $(ENGINE_PLACED): export ODB_FILE = $(ENGINE_PLACE_ODB)
 $(ENGINE_PLACED): export DEF_FILE = $(ENGINE_PLACED)
 $(ENGINE_PLACED): export NETLIST_FILE = $(ENGINE_DIR)/placed.v
@@ -79,7 +97,7 @@ $(ENGINE_PLACED): export PLATFORM_DIR := $(PLATFORM_DIR)
 $(ENGINE_PLACED): export SDC_FILE = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
 $(ENGINE_PLACED): export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(PROJECT_DIR)/constraints/pce_engine.shift.sdc
 $(ENGINE_PLACED): export REPORT_DIR = $(ENGINE_DIR)/reports
-$(ENGINE_PLACED): $(ENGINE_PLACE_ODB) $(wildcard $(PROJECT_DIR)/constraints/pce_engine.*.sdc)
+$(ENGINE_PLACED): $(ENGINE_PLACE_ODB) $(ENGINE_CHECK_STAMP)
 	@echo "== placed timing and layout checks"
 	mkdir -p $(REPORT_DIR)
 	$(call run_layout_script,$(PROJECT_DIR)/flow/common/check_placed.tcl,$(ENGINE_DIR)/check_placed.log)
@@ -88,31 +106,36 @@ $(ENGINE_PLACED): $(ENGINE_PLACE_ODB) $(wildcard $(PROJECT_DIR)/constraints/pce_
 	$(call run_layout_script,$(PROJECT_DIR)/flow/common/write_views.tcl,$(ENGINE_DIR)/write_views.log)
 
 # Clock tree, routing and the final layout through the stock flow. Each
-# stage starts again when the one before it or any hook has changed.
+# stage starts again when the one before it or one of its hooks has changed.
 ENGINE_CTS_ODB = $(ENGINE_RESULTS)/4_cts.odb
 ENGINE_GRT_ODB = $(ENGINE_RESULTS)/5_1_grt.odb
 ENGINE_ROUTE_ODB = $(ENGINE_RESULTS)/5_route.odb
 ENGINE_FINAL_GDS = $(ENGINE_RESULTS)/6_final.gds
+ENGINE_CTS_STAMP := $(call stage_stamp,pce_engine.cts,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
+  $(addprefix $(PROJECT_DIR)/flow/common/,cts_pre.tcl cts_post.tcl macro_clocks.tcl),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_GRT_STAMP := $(call stage_stamp,pce_engine.grt,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_ROUTE_STAMP := $(call stage_stamp,pce_engine.route,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_FINISH_STAMP := $(call stage_stamp,pce_engine.finish,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
 
-$(ENGINE_CTS_ODB): $(ENGINE_PLACE_ODB) $(ENGINE_HOOKS)
+$(ENGINE_CTS_ODB): $(ENGINE_PLACE_ODB) $(ENGINE_CTS_STAMP)
 	@echo "== clock tree of pce_engine"
 	rm -f $(ENGINE_RESULTS)/4_* $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
-	$(ENGINE_FLOW) cts
+	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),3_place.odb 3_place.sdc) cts
 
-$(ENGINE_GRT_ODB): $(ENGINE_CTS_ODB)
+$(ENGINE_GRT_ODB): $(ENGINE_CTS_ODB) $(ENGINE_GRT_STAMP)
 	@echo "== global route of pce_engine"
 	rm -f $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
-	$(ENGINE_FLOW) grt
+	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),4_cts.odb 4_cts.sdc) grt
 
-$(ENGINE_ROUTE_ODB): $(ENGINE_GRT_ODB)
+$(ENGINE_ROUTE_ODB): $(ENGINE_GRT_ODB) $(ENGINE_ROUTE_STAMP)
 	@echo "== detailed route and fill of pce_engine"
 	rm -f $(ENGINE_RESULTS)/5_2_* $(ENGINE_RESULTS)/5_3_* $(ENGINE_RESULTS)/5_route.* $(ENGINE_RESULTS)/6_*
-	$(ENGINE_FLOW) route
+	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),5_1_grt.odb 5_1_grt.sdc) route
 
-$(ENGINE_FINAL_GDS): $(ENGINE_ROUTE_ODB)
+$(ENGINE_FINAL_GDS): $(ENGINE_ROUTE_ODB) $(ENGINE_FINISH_STAMP)
 	@echo "== final DEF, netlist and GDS of pce_engine"
 	rm -f $(ENGINE_RESULTS)/6_*
-	$(ENGINE_FLOW) finish
+	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),5_route.odb 5_route.sdc) finish
 
 # The layout as sign-off reads it
 ENGINE_FINAL = $(ENGINE_DIR)/final.gds
@@ -130,6 +153,8 @@ ENGINE_CORNER_slow = SS
 ENGINE_CORNER_typical = TT
 ENGINE_CORNER_fast = FF
 engine_corner_libs = $(foreach vt,L R,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*)))) $(ENGINE_MACRO_LIBS)
+ENGINE_ABSTRACT_STAMP := $(call stage_stamp,pce_engine.abstract,$(PROJECT_DIR)/flow/common/abstract.tcl \
+  $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(SDC_HELPER),$(foreach corner,SS TT FF,$(call engine_corner_libs,$(corner))))
 
 $(ENGINE_ABSTRACT)/pce_engine_%.lib: export DESIGN_NAME = pce_engine
 $(ENGINE_ABSTRACT)/pce_engine_%.lib: export PLATFORM_DIR := $(PLATFORM_DIR)
@@ -140,7 +165,7 @@ $(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_LIBS = $(call engine_corner
 $(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_NAME = pce_engine_$*
 $(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_LIB = $@
 $(ENGINE_ABSTRACT)/pce_engine_typical.lib: export ABSTRACT_LEF = $(ENGINE_ABSTRACT)/pce_engine.lef
-$(ENGINE_ABSTRACT)/pce_engine_%.lib: $(ENGINE_FINAL) $(PROJECT_DIR)/flow/common/abstract.tcl $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+$(ENGINE_ABSTRACT)/pce_engine_%.lib: $(ENGINE_FINAL) $(ENGINE_ABSTRACT_STAMP)
 	@echo "== timing view of pce_engine, $* corner"
 	mkdir -p $(ENGINE_ABSTRACT)
 	$(call run_layout_script,$(PROJECT_DIR)/flow/common/abstract.tcl,$(ENGINE_ABSTRACT)/$*.log)

@@ -30,6 +30,9 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # Synthesis of the spine around the partition views
+TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/pce_top.flow.sdc $(PROJECT_DIR)/constraints/pce_top.func.sdc $(SDC_HELPER)
+TOP_SYNTH_STAMP := $(call stage_stamp,pce_top.synth,$(TOP_RTL) $(PROJECT_DIR)/constraints/pce_top.func.sdc $(SDC_HELPER) $(TOOLS_DIR)/synth.tcl,\
+  $(ENGINE_CELL_LIBS) $(ENGINE_DONT_USE) $(TOP_LEFS) rst_n axi_aresetn)
 $(TOP_NETLIST): export DESIGN_NAME = pce_top
 $(TOP_NETLIST): export SYNTH_RESULTS = $(TOP_DIR)
 $(TOP_NETLIST): export PLATFORM_DIR := $(PLATFORM_DIR)
@@ -42,7 +45,7 @@ $(TOP_NETLIST): export SYNTH_RTL = $(TOP_RTL)
 $(TOP_NETLIST): export SYNTH_SDC = $(PROJECT_DIR)/constraints/pce_top.func.sdc
 $(TOP_NETLIST): export SYNTH_RESETS = rst_n axi_aresetn
 $(TOP_NETLIST): export SIGNOFF_SDC_DIR = /opt/signoff
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_ABSTRACT) $(PROJECT_DIR)/constraints/pce_top.func.sdc $(TOOLS_DIR)/synth.tcl
+$(TOP_NETLIST): $(TOP_ABSTRACT) $(TOP_SYNTH_STAMP)
 	@echo "== synthesis of pce_top"
 	$(call run_synthesis,$(TOP_DIR),$(TOP_DIR)/synth.log)
 
@@ -58,22 +61,27 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	cp $< $@
 	echo "source $(PROJECT_DIR)/constraints/pce_top.flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
 
-# Floorplan, grid and placement through the stock flow with the top's hooks;
-# every layout stage is redone, as for the partition
-TOP_HOOKS = $(addprefix $(PROJECT_DIR)/flow/pce_top/,config.mk geometry.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_stitch.tcl) \
-            $(addprefix $(PROJECT_DIR)/flow/common/,dont_use.tcl scan_swap.tcl scan_stitch.tcl)
+# Floorplan, grid and placement through the stock flow with the top's hooks.
+# As in the partition, placement reads the flow constraints through
+# 1_2_yosys.sdc, and every stage reads config.mk and rc.tcl.
+TOP_CONFIG = $(PROJECT_DIR)/flow/pce_top/config.mk $(PROJECT_DIR)/flow/common/rc.tcl
+TOP_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
+TOP_PLACE_STAMP := $(call stage_stamp,pce_top.place,$(TOP_CONFIG) $(TOP_FLOW_SDC) \
+  $(addprefix $(PROJECT_DIR)/flow/pce_top/,geometry.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_stitch.tcl) \
+  $(addprefix $(PROJECT_DIR)/flow/common/,dont_use.tcl scan_swap.tcl scan_stitch.tcl),$(TOP_LAYOUT_SETTINGS))
 TOP_PLACE_ODB = $(TOP_RESULTS)/3_place.odb
-$(TOP_PLACE_ODB): $(TOP_RESULTS)/1_2_yosys.v $(TOP_ABSTRACT) $(TOP_HOOKS)
+$(TOP_PLACE_ODB): $(TOP_RESULTS)/1_2_yosys.v $(TOP_ABSTRACT) $(TOP_PLACE_STAMP)
 	@echo "== layout of pce_top through placement"
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) place
 
 # DEF and netlist of the placed top
 TOP_PLACED = $(TOP_DIR)/placed.def
+TOP_VIEWS_STAMP := $(call stage_stamp,pce_top.placed_views,$(PROJECT_DIR)/flow/common/write_views.tcl,)
 $(TOP_PLACED): export ODB_FILE = $(TOP_PLACE_ODB)
 $(TOP_PLACED): export DEF_FILE = $(TOP_PLACED)
 $(TOP_PLACED): export NETLIST_FILE = $(TOP_DIR)/placed.v
-$(TOP_PLACED): $(TOP_PLACE_ODB)
+$(TOP_PLACED): $(TOP_PLACE_ODB) $(TOP_VIEWS_STAMP)
 	@echo "== placed DEF and netlist of pce_top"
 	$(call run_layout_script,$(PROJECT_DIR)/flow/common/write_views.tcl,$(TOP_DIR)/write_views.log)
 
@@ -82,18 +90,22 @@ top-abstract: $(TOP_ABSTRACT)
 top-synth: $(TOP_NETLIST)
 top-place: $(TOP_PLACED)
 
-# Placed timing at the slow corner and the layout checks of the placed top
+# Placed timing at the slow corner and the layout checks of the placed top.
+# The log is the target, so a failed run keeps its log under another name.
 TOP_TIMING = $(TOP_DIR)/check_placed.log
+TOP_CHECK_STAMP := $(call stage_stamp,pce_top.check_placed,$(PROJECT_DIR)/flow/common/check_placed.tcl \
+  $(sort $(wildcard $(PROJECT_DIR)/constraints/pce_top.*.sdc)) $(SDC_HELPER),$(ENGINE_CELL_LIBS))
 $(TOP_TIMING): export ODB_FILE = $(TOP_PLACE_ODB)
 $(TOP_TIMING): export LIB_FILES = $(ENGINE_CELL_LIBS) $(TOP_ENGINE_ABSTRACT)/pce_engine_slow.lib
 $(TOP_TIMING): export PLATFORM_DIR := $(PLATFORM_DIR)
 $(TOP_TIMING): export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top.func.sdc
 $(TOP_TIMING): export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/pce_top.func.sdc $(PROJECT_DIR)/constraints/pce_top.shift.sdc
 $(TOP_TIMING): export REPORT_DIR = $(TOP_DIR)/reports
-$(TOP_TIMING): $(TOP_PLACED) $(wildcard $(PROJECT_DIR)/constraints/pce_top.*.sdc)
+$(TOP_TIMING): $(TOP_PLACED) $(TOP_ABSTRACT) $(TOP_CHECK_STAMP)
 	@echo "== placed timing and layout checks of pce_top"
 	mkdir -p $(REPORT_DIR)
-	$(call run_layout_script,$(PROJECT_DIR)/flow/common/check_placed.tcl,$@)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/common/check_placed.tcl,$(TOP_DIR)/check_placed.run)
+	mv $(TOP_DIR)/check_placed.run $@
 	grep -E "^(FAIL|worst|tns|cells)" $@
 top-timing: $(TOP_TIMING)
 
@@ -120,14 +132,21 @@ top-picture: $(TOP_PLACED)
 	@echo "picture in $(PICTURE_FILE)"
 
 # Bump feed points of the sign-off IR check, as TOML for [power]
-top-sources: export LEF_FILES = $(TOP_CHECK_LEFS)
-top-sources: export DEF_FILE = $(TOP_PLACED)
-top-sources: export SOURCES_TOML = $(TOP_DIR)/power_sources.toml
-top-sources: $(TOP_PLACED)
-	openroad -exit -no_splash $(PROJECT_DIR)/flow/pce_top/bump_sources.tcl > $(TOP_DIR)/sources.log 2>&1 || { tail -20 $(TOP_DIR)/sources.log; exit 1; }
-	grep "^#" $(SOURCES_TOML)
+TOP_SOURCES = $(TOP_DIR)/power_sources.toml
+TOP_SOURCES_STAMP := $(call stage_stamp,pce_top.sources,$(PROJECT_DIR)/flow/pce_top/bump_sources.tcl,$(TOP_LEFS))
+$(TOP_SOURCES): export LEF_FILES = $(TOP_CHECK_LEFS)
+$(TOP_SOURCES): export DEF_FILE = $(TOP_PLACED)
+$(TOP_SOURCES): export SOURCES_TOML = $(TOP_SOURCES)
+$(TOP_SOURCES): $(TOP_PLACED) $(TOP_ENGINE_ABSTRACT)/pce_engine.lef $(TOP_SOURCES_STAMP)
+	@echo "== bump feed points of pce_top"
+	openroad -exit -no_splash $(PROJECT_DIR)/flow/pce_top/bump_sources.tcl > $(TOP_DIR)/sources.log 2>&1 || { tail -20 $(TOP_DIR)/sources.log; rm -f $@; exit 1; }
+
+top-sources: $(TOP_SOURCES)
+	grep "^#" $(TOP_SOURCES)
 
 # Mean register clock latency of the partition, one corner a session
+TOP_LATENCY_STAMP := $(call stage_stamp,pce_top.engine_latency,$(PROJECT_DIR)/flow/common/clock_latency.tcl \
+  $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(SDC_HELPER),$(TOP_ENGINE_DB) $(foreach corner,SS FF,$(call engine_corner_libs,$(corner))))
 $(TOP_ENGINE_LATENCY)/%.txt: export PLATFORM_DIR := $(PLATFORM_DIR)
 $(TOP_ENGINE_LATENCY)/%.txt: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(TOP_ENGINE_LATENCY)/%.txt: export ODB_FILE = $(TOP_ENGINE_DB)
@@ -136,7 +155,7 @@ $(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_SDC = $(PROJECT_DIR)/constraints/pce
 $(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_CLOCK = clk
 $(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_SLEWS = 0 40
 $(TOP_ENGINE_LATENCY)/%.txt: export LATENCY_FILE = $@
-$(TOP_ENGINE_LATENCY)/%.txt: $(ENGINE_FINAL) $(PROJECT_DIR)/flow/common/clock_latency.tcl $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+$(TOP_ENGINE_LATENCY)/%.txt: $(ENGINE_FINAL) $(TOP_LATENCY_STAMP)
 	@echo "== clock latency of pce_engine, $* corner"
 	mkdir -p $(TOP_ENGINE_LATENCY)
 	$(call run_layout_script,$(PROJECT_DIR)/flow/common/clock_latency.tcl,$(TOP_ENGINE_LATENCY)/$*.log)
@@ -144,38 +163,42 @@ $(TOP_ENGINE_LATENCY)/%.txt: $(ENGINE_FINAL) $(PROJECT_DIR)/flow/common/clock_la
 
 # Clock tree, routing and the final layout through the stock flow. Each
 # stage starts again when the one before it or one of its hooks has changed.
-TOP_CTS_HOOKS = $(addprefix $(PROJECT_DIR)/flow/pce_top/,config.mk geometry.tcl clock_trunk.tcl cts_post.tcl) \
-                $(PROJECT_DIR)/flow/common/rc.tcl $(PROJECT_DIR)/constraints/pce_top.flow.sdc $(PROJECT_DIR)/constraints/pce_top.func.sdc
 TOP_CTS_ODB = $(TOP_RESULTS)/4_cts.odb
 TOP_GRT_ODB = $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTE_ODB = $(TOP_RESULTS)/5_route.odb
 TOP_FINAL_GDS = $(TOP_RESULTS)/6_final.gds
+TOP_CTS_STAMP := $(call stage_stamp,pce_top.cts,$(TOP_CONFIG) $(TOP_FLOW_SDC) \
+  $(addprefix $(PROJECT_DIR)/flow/pce_top/,geometry.tcl clock_trunk.tcl cts_post.tcl engine_clocks.tcl),$(TOP_LAYOUT_SETTINGS))
+TOP_GRT_STAMP := $(call stage_stamp,pce_top.grt,$(TOP_CONFIG),$(TOP_LAYOUT_SETTINGS))
+TOP_ROUTE_STAMP := $(call stage_stamp,pce_top.route,$(TOP_CONFIG),$(TOP_LAYOUT_SETTINGS))
+TOP_FINISH_STAMP := $(call stage_stamp,pce_top.finish,$(TOP_CONFIG) $(PROJECT_DIR)/flow/pce_top/final_report_pre.tcl,$(TOP_LAYOUT_SETTINGS))
 
-$(TOP_CTS_ODB): $(TOP_PLACE_ODB) $(TOP_CTS_HOOKS) $(TOP_ENGINE_LATENCY)/slow.txt $(TOP_ENGINE_LATENCY)/fast.txt
+$(TOP_CTS_ODB): $(TOP_PLACE_ODB) $(TOP_ENGINE_LATENCY)/slow.txt $(TOP_ENGINE_LATENCY)/fast.txt $(TOP_CTS_STAMP)
 	@echo "== clock tree of pce_top"
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(TOP_FLOW) cts
+	$(TOP_FLOW) $(call flow_after,$(TOP_RESULTS),3_place.odb 3_place.sdc) cts
 
-$(TOP_GRT_ODB): $(TOP_CTS_ODB)
+$(TOP_GRT_ODB): $(TOP_CTS_ODB) $(TOP_GRT_STAMP)
 	@echo "== global route of pce_top"
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(TOP_FLOW) grt
+	$(TOP_FLOW) $(call flow_after,$(TOP_RESULTS),4_cts.odb 4_cts.sdc) grt
 
-$(TOP_ROUTE_ODB): $(TOP_GRT_ODB)
+$(TOP_ROUTE_ODB): $(TOP_GRT_ODB) $(TOP_ROUTE_STAMP)
 	@echo "== detailed route and fill of pce_top"
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_FLOW) route
+	$(TOP_FLOW) $(call flow_after,$(TOP_RESULTS),5_1_grt.odb 5_1_grt.sdc) route
 
-$(TOP_FINAL_GDS): $(TOP_ROUTE_ODB) $(TOP_ENGINE_GDS) $(PROJECT_DIR)/flow/pce_top/final_report_pre.tcl
+$(TOP_FINAL_GDS): $(TOP_ROUTE_ODB) $(TOP_ENGINE_GDS) $(TOP_FINISH_STAMP)
 	@echo "== final DEF, netlist and GDS of pce_top"
 	rm -f $(TOP_RESULTS)/6_*
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) $(call flow_after,$(TOP_RESULTS),5_route.odb 5_route.sdc) finish
 
 # The layout as sign-off reads it. The stock merge doubles the shapes of
 # every cell that the top and the partition's GDS both hold, so those cells
 # get their single library layout back.
 TOP_FINAL = $(TOP_DIR)/final.gds
-$(TOP_FINAL): $(TOP_FINAL_GDS) $(PROJECT_DIR)/flow/pce_top/single_cells.py
+TOP_MERGE_STAMP := $(call stage_stamp,pce_top.single_cells,$(PROJECT_DIR)/flow/pce_top/single_cells.py,)
+$(TOP_FINAL): $(TOP_FINAL_GDS) $(TOP_ENGINE_GDS) $(TOP_MERGE_STAMP)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
 	klayout -zz -r $(PROJECT_DIR)/flow/pce_top/single_cells.py -rd input=$< \
