@@ -6,10 +6,11 @@ EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# Synthesis: $(1) results folder, $(2) log file; the design comes from exported variables
+# Synthesis: $(1) results folder, $(2) log file; the design comes from exported variables.
+# A failed run removes its netlist, which make would otherwise take as built.
 define run_synthesis
 	mkdir -p $(1)
-	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(2) 2>&1 || { tail -30 $(2); rm -f $(1)/synth.v; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(2) || true
 endef
 
