@@ -28,6 +28,9 @@ views: $(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.spef $(ENGINE_SDCS)
        $(VIEW_CHECK).csv
 	@echo "$(VERSION) hand-off views in $(OUT)"
 
+include $(PROJECT_DIR)/flow/handoff/reference.mk
+views: reference
+
 # Content of each level's inputs. A stamp is rewritten only when a hash
 # changes, so a rebuilt layout with the same content redoes nothing.
 ENGINE_INPUTS = $(addprefix $(ENGINE_IN)/,final.gds final.v final.odb final.def abstract/pce_engine.lef) \

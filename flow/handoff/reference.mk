@@ -1,0 +1,75 @@
+# Reference registers of the written constraints
+
+# Each level's sign-off run of this version: its layout, extraction and
+# constraints as read
+REFERENCE_SIGNOFF ?= $(or $(BUILD_DIR),$(PROJECT_DIR)/build)/signoff
+REFERENCE_CONFIG = $(basename $(notdir $(ENGINE_CONFIG)))
+REFERENCE_RUN_pce_engine = $(REFERENCE_SIGNOFF)/$(REFERENCE_CONFIG)
+REFERENCE_RUN_pce_top = $(REFERENCE_SIGNOFF)/$(subst pce_engine,pce_top,$(REFERENCE_CONFIG))
+REFERENCE_CORNER_slow = SS
+REFERENCE_CORNER_typical = TT
+REFERENCE_CORNER_fast = FF
+REFERENCE_LIMIT_PS = 1.0
+REFERENCE_DIR = $(LOG_DIR)/reference
+REFERENCE_CASES = $(foreach level,pce_engine pce_top,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
+REFERENCE_RESULTS = $(foreach case,$(REFERENCE_CASES),$(REFERENCE_DIR)/$(case).csv)
+REFERENCE_SCRIPT = $(PROJECT_DIR)/flow/handoff/reference.tcl
+
+# Level, mode and corner of a case name
+reference_level = $(word 1,$(subst ., ,$(1)))
+reference_mode = $(word 2,$(subst ., ,$(1)))
+reference_corner = $(word 3,$(subst ., ,$(1)))
+reference_run = $(REFERENCE_RUN_$(call reference_level,$(1)))
+reference_spef = $(call reference_run,$(1))/parasitics/$(REFERENCE_CORNER_$(call reference_corner,$(1))).spef
+reference_signoff_sdc = $(call reference_run,$(1))/timing/$(call reference_mode,$(1))/$(REFERENCE_CORNER_$(call reference_corner,$(1)))/effective.sdc
+reference_handoff_sdc = $(OUT)/$(call reference_level,$(1))/$(1).sdc
+reference_constraints = $(PROJECT_DIR)/constraints/$(call reference_level,$(1)).$(call reference_mode,$(1)).sdc
+
+# The sign-off's libraries of one corner. The top takes the partition's
+# view of the same corner and version, as the sign-off does.
+reference_libs = $(CELL_LIBS_$(call reference_corner,$(1))) \
+  $(if $(filter pce_top,$(call reference_level,$(1))),$(ENGINE_OUT)/pce_engine_$(call reference_corner,$(1)).lib,$(MACRO_LIBS))
+
+# A file of the sign-off run that is not there stops the check
+$(REFERENCE_SIGNOFF)/%:
+	@echo "FAIL  $@ is missing: run the sign-off of the $(VERSION) design first"
+	@exit 1
+
+.PHONY: reference
+
+# Port slack of one case under the written file and under the project's
+# constraints, each in a session of its own on the sign-off's layout and
+# extraction, run from the project's root as the sign-off runs: $(1) case,
+# $(2) constraint file, $(3) table
+reference_session = cd $(PROJECT_DIR) && REFERENCE_LIBS="$(call reference_libs,$(1))" \
+  REFERENCE_DB=$(call reference_run,$(1))/layout/final.odb REFERENCE_SPEF=$(call reference_spef,$(1)) \
+  REFERENCE_SDC=$(2) REFERENCE_TABLE=$(3) \
+  openroad -no_init -no_splash -threads 1 -exit $(REFERENCE_SCRIPT) > $(basename $(3)).log 2>&1 || \
+  { grep -v STA-1212 $(basename $(3)).log | tail -5; exit 1; }
+
+# Both sessions of a case, then their comparison. The result holds the
+# verdict, so that every case is compared before the summary fails.
+define reference_case
+$(REFERENCE_DIR)/$(1).handoff.tsv $(REFERENCE_DIR)/$(1).constraints.tsv &: $(call reference_handoff_sdc,$(1)) \
+    $(call reference_constraints,$(1)) $(call reference_run,$(1))/layout/final.odb $(call reference_spef,$(1)) \
+    $(call reference_libs,$(1)) $(REFERENCE_SCRIPT)
+	@echo "== $(VERSION) reference registers, $(1)"
+	@mkdir -p $(REFERENCE_DIR)
+	$$(call reference_session,$(1),$(call reference_handoff_sdc,$(1)),$(REFERENCE_DIR)/$(1).handoff.tsv)
+	$$(call reference_session,$(1),$(call reference_constraints,$(1)),$(REFERENCE_DIR)/$(1).constraints.tsv)
+
+$(REFERENCE_DIR)/$(1).csv: $(REFERENCE_DIR)/$(1).handoff.tsv $(REFERENCE_DIR)/$(1).constraints.tsv \
+    $(call reference_signoff_sdc,$(1)) $(PROJECT_DIR)/flow/handoff/reference.py
+	python3 $(PROJECT_DIR)/flow/handoff/reference.py compare \
+	  --case "$(call reference_level,$(1)) $(VERSION) $(call reference_mode,$(1)) $(call reference_corner,$(1))" \
+	  --handoff $(REFERENCE_DIR)/$(1).handoff.tsv --handoff-log $(REFERENCE_DIR)/$(1).handoff.log \
+	  --handoff-sdc $(call reference_handoff_sdc,$(1)) \
+	  --constraints $(REFERENCE_DIR)/$(1).constraints.tsv --constraints-log $(REFERENCE_DIR)/$(1).constraints.log \
+	  --constraints-sdc $(call reference_constraints,$(1)) \
+	  --signoff-sdc $(call reference_signoff_sdc,$(1)) --limit-ps $(REFERENCE_LIMIT_PS) --out $$@
+endef
+$(foreach case,$(REFERENCE_CASES),$(eval $(call reference_case,$(case))))
+
+reference: $(REFERENCE_RESULTS)
+	@echo "== $(VERSION) reference registers against the sign-off's constraints"
+	python3 $(PROJECT_DIR)/flow/handoff/reference.py summary --out $(REFERENCE_DIR)/summary.csv $(REFERENCE_RESULTS)
