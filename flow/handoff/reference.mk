@@ -37,30 +37,38 @@ $(REFERENCE_SIGNOFF)/%:
 
 .PHONY: reference
 
-# Port slack of one case under the written file and under the project's
-# constraints, each in a session of its own on the sign-off's layout and
-# extraction, run from the project's root as the sign-off runs: $(1) case,
-# $(2) constraint file, $(3) table
+# Port slack and reference registers of one case under one constraint file,
+# in a session of its own on the sign-off's layout and extraction, run from
+# the project's root as the sign-off runs: $(1) case, $(2) constraint file,
+# $(3) table
 reference_session = cd $(PROJECT_DIR) && REFERENCE_LIBS="$(call reference_libs,$(1))" \
   REFERENCE_DB=$(call reference_run,$(1))/layout/final.odb REFERENCE_SPEF=$(call reference_spef,$(1)) \
   REFERENCE_SDC=$(2) REFERENCE_TABLE=$(3) \
   openroad -no_init -no_splash -threads 1 -exit $(REFERENCE_SCRIPT) > $(basename $(3)).log 2>&1 || \
   { grep -v STA-1212 $(basename $(3)).log | tail -5; exit 1; }
 
-# Both sessions of a case, then their comparison. The result holds the
-# verdict, so that every case is compared before the summary fails.
+# The constraints' session of a case, whose reference registers the written
+# file takes, then the written file's session and the comparison of both.
+# The result holds the verdict, so that every case is compared before the
+# summary fails.
 define reference_case
-$(REFERENCE_DIR)/$(1).handoff.tsv $(REFERENCE_DIR)/$(1).constraints.tsv &: $(call reference_handoff_sdc,$(1)) \
-    $(call reference_constraints,$(1)) $(call reference_run,$(1))/layout/final.odb $(call reference_spef,$(1)) \
-    $(call reference_libs,$(1)) $(REFERENCE_SCRIPT)
-	@echo "== $(VERSION) reference registers, $(1)"
+$(REFERENCE_DIR)/$(1).constraints.tsv: $(call reference_constraints,$(1)) $(call reference_run,$(1))/layout/final.odb \
+    $(call reference_spef,$(1)) $(call reference_libs,$(1)) $(REFERENCE_SCRIPT)
+	@echo "== $(VERSION) reference registers of the constraints, $(1)"
 	@mkdir -p $(REFERENCE_DIR)
-	$$(call reference_session,$(1),$(call reference_handoff_sdc,$(1)),$(REFERENCE_DIR)/$(1).handoff.tsv)
-	$$(call reference_session,$(1),$(call reference_constraints,$(1)),$(REFERENCE_DIR)/$(1).constraints.tsv)
+	@$$(call reference_session,$(1),$(call reference_constraints,$(1)),$$@)
+
+$(call reference_handoff_sdc,$(1)): export SDC_REFERENCES = $(REFERENCE_DIR)/$(1).constraints.tsv
+$(call reference_handoff_sdc,$(1)): $(REFERENCE_DIR)/$(1).constraints.tsv
+
+$(REFERENCE_DIR)/$(1).handoff.tsv: $(call reference_handoff_sdc,$(1)) $(call reference_run,$(1))/layout/final.odb \
+    $(call reference_spef,$(1)) $(call reference_libs,$(1)) $(REFERENCE_SCRIPT)
+	@echo "== $(VERSION) port slack of the written constraints, $(1)"
+	@$$(call reference_session,$(1),$(call reference_handoff_sdc,$(1)),$$@)
 
 $(REFERENCE_DIR)/$(1).csv: $(REFERENCE_DIR)/$(1).handoff.tsv $(REFERENCE_DIR)/$(1).constraints.tsv \
     $(call reference_signoff_sdc,$(1)) $(PROJECT_DIR)/flow/handoff/reference.py
-	python3 $(PROJECT_DIR)/flow/handoff/reference.py compare \
+	@python3 $(PROJECT_DIR)/flow/handoff/reference.py compare \
 	  --case "$(call reference_level,$(1)) $(VERSION) $(call reference_mode,$(1)) $(call reference_corner,$(1))" \
 	  --handoff $(REFERENCE_DIR)/$(1).handoff.tsv --handoff-log $(REFERENCE_DIR)/$(1).handoff.log \
 	  --handoff-sdc $(call reference_handoff_sdc,$(1)) \
@@ -72,4 +80,5 @@ $(foreach case,$(REFERENCE_CASES),$(eval $(call reference_case,$(case))))
 
 reference: $(REFERENCE_RESULTS)
 	@echo "== $(VERSION) reference registers against the sign-off's constraints"
-	python3 $(PROJECT_DIR)/flow/handoff/reference.py summary --out $(REFERENCE_DIR)/summary.csv $(REFERENCE_RESULTS)
+	@python3 $(PROJECT_DIR)/flow/handoff/reference.py summary --out $(REFERENCE_DIR)/summary.csv $(REFERENCE_RESULTS)
+
