@@ -82,3 +82,49 @@ reference: $(REFERENCE_RESULTS)
 	@echo "== $(VERSION) reference registers against the sign-off's constraints"
 	@python3 $(PROJECT_DIR)/flow/handoff/reference.py summary --out $(REFERENCE_DIR)/summary.csv $(REFERENCE_RESULTS)
 
+# Faults that the comparison must catch, on copies of the frozen partition's
+# functional file at the slow corner: another reference register (its late
+# and early clock arrive 3.8 and 9.3 ps after the sign-off's register's at
+# SS), a port without its delays, and a table with a line that is not
+# understood
+REFERENCE_FAULT_CASE = pce_engine.func.slow
+REFERENCE_FAULT_DIR = $(REFERENCE_DIR)/faults
+REFERENCE_FAULT_REGISTER = u_result.result_valid$$_SDFF_PP0_/CLK
+reference_fault_case = $(REFERENCE_DIR)/$(REFERENCE_FAULT_CASE)
+reference_fault_sdc = $(call reference_handoff_sdc,$(REFERENCE_FAULT_CASE))
+
+# Compare the session of fault $(1) with the constraints' session
+reference_fault_compare = python3 $(PROJECT_DIR)/flow/handoff/reference.py compare --case "pce_engine $(VERSION) func $(1)" \
+  --handoff $(REFERENCE_FAULT_DIR)/$(1).tsv --handoff-log $(REFERENCE_FAULT_DIR)/$(1).log \
+  --handoff-sdc $(REFERENCE_FAULT_DIR)/$(1).sdc \
+  --constraints $(reference_fault_case).constraints.tsv --constraints-log $(reference_fault_case).constraints.log \
+  --constraints-sdc $(call reference_constraints,$(REFERENCE_FAULT_CASE)) \
+  --signoff-sdc $(call reference_signoff_sdc,$(REFERENCE_FAULT_CASE)) --limit-ps $(REFERENCE_LIMIT_PS) \
+  --out $(REFERENCE_FAULT_DIR)/$(1).csv > $(REFERENCE_FAULT_DIR)/$(1).verdict
+
+# Expect the comparison of fault $(1) to fail with a line that holds $(2)
+reference_fault_verdict = if grep -q '^PASS' $(REFERENCE_FAULT_DIR)/$(1).verdict || ! grep -q '$(2)' $(REFERENCE_FAULT_DIR)/$(1).verdict; then \
+  cat $(REFERENCE_FAULT_DIR)/$(1).verdict; echo "FAIL  the reference register check passed fault $(1)"; exit 1; fi; \
+  grep -m1 '$(2)' $(REFERENCE_FAULT_DIR)/$(1).verdict
+
+.PHONY: reference-faults
+faults: reference-faults
+reference-faults: $(REFERENCE_DIR)/$(REFERENCE_FAULT_CASE).csv
+	@echo "== faults that the reference register check must catch"
+	rm -rf $(REFERENCE_FAULT_DIR)
+	mkdir -p $(REFERENCE_FAULT_DIR)
+	sed -E 's|-reference_pin \[get_pins \{[^}]+\}\]|-reference_pin [get_pins {$(REFERENCE_FAULT_REGISTER)}]|' \
+	  $(reference_fault_sdc) > $(REFERENCE_FAULT_DIR)/other_register.sdc
+	@$(call reference_session,$(REFERENCE_FAULT_CASE),$(REFERENCE_FAULT_DIR)/other_register.sdc,$(REFERENCE_FAULT_DIR)/other_register.tsv)
+	@$(call reference_fault_compare,other_register)
+	@$(call reference_fault_verdict,other_register,slack of .* differs by)
+	grep -v '{key_valid}' $(reference_fault_sdc) > $(REFERENCE_FAULT_DIR)/missing_port.sdc
+	@$(call reference_session,$(REFERENCE_FAULT_CASE),$(REFERENCE_FAULT_DIR)/missing_port.sdc,$(REFERENCE_FAULT_DIR)/missing_port.tsv)
+	@$(call reference_fault_compare,missing_port)
+	@$(call reference_fault_verdict,missing_port,key_valid: .* timed in one session only)
+	cp $(reference_fault_sdc) $(REFERENCE_FAULT_DIR)/unparsed.sdc
+	sed 's|$(reference_fault_sdc)|$(REFERENCE_FAULT_DIR)/unparsed.sdc|' $(reference_fault_case).handoff.log > $(REFERENCE_FAULT_DIR)/unparsed.log
+	sed 's|^port\tkey_valid\t.*|port\tkey_valid\tinput\t12.5 ps\t3.0|' $(reference_fault_case).handoff.tsv > $(REFERENCE_FAULT_DIR)/unparsed.tsv
+	@$(call reference_fault_compare,unparsed)
+	@$(call reference_fault_verdict,unparsed,line not understood)
+	@echo "the reference register check failed all three faults, as it must"
