@@ -64,6 +64,7 @@ $(call reference_handoff_sdc,$(1)): $(REFERENCE_DIR)/$(1).constraints.tsv
 $(REFERENCE_DIR)/$(1).handoff.tsv: $(call reference_handoff_sdc,$(1)) $(call reference_run,$(1))/layout/final.odb \
     $(call reference_spef,$(1)) $(call reference_libs,$(1)) $(REFERENCE_SCRIPT)
 	@echo "== $(VERSION) port slack of the written constraints, $(1)"
+	@mkdir -p $(REFERENCE_DIR)
 	@$$(call reference_session,$(1),$(call reference_handoff_sdc,$(1)),$$@)
 
 $(REFERENCE_DIR)/$(1).csv: $(REFERENCE_DIR)/$(1).handoff.tsv $(REFERENCE_DIR)/$(1).constraints.tsv \
