@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -13,7 +14,12 @@ REFERENCE_PIN = re.compile(r"-clock \[get_clocks \{([^}]+)\}\][^\n]*-reference_p
 
 
 def slack(text):
-    return None if text == "none" else float(text)
+    if text == "none":
+        return None
+    value = float(text)
+    if not math.isfinite(value):
+        raise ValueError(text)
+    return value
 
 
 def read_table(path, faults):
