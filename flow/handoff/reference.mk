@@ -68,14 +68,15 @@ $(REFERENCE_DIR)/$(1).handoff.tsv: $(call reference_handoff_sdc,$(1)) $(call ref
 	@$$(call reference_session,$(1),$(call reference_handoff_sdc,$(1)),$$@)
 
 $(REFERENCE_DIR)/$(1).csv: $(REFERENCE_DIR)/$(1).handoff.tsv $(REFERENCE_DIR)/$(1).constraints.tsv \
-    $(call reference_signoff_sdc,$(1)) $(PROJECT_DIR)/flow/handoff/reference.py
+    $(call reference_signoff_sdc,$(1)) $(call reference_run,$(1))/report.json $(PROJECT_DIR)/flow/handoff/reference.py
 	@python3 $(PROJECT_DIR)/flow/handoff/reference.py compare \
 	  --case "$(call reference_level,$(1)) $(VERSION) $(call reference_mode,$(1)) $(call reference_corner,$(1))" \
 	  --handoff $(REFERENCE_DIR)/$(1).handoff.tsv --handoff-log $(REFERENCE_DIR)/$(1).handoff.log \
 	  --handoff-sdc $(call reference_handoff_sdc,$(1)) \
 	  --constraints $(REFERENCE_DIR)/$(1).constraints.tsv --constraints-log $(REFERENCE_DIR)/$(1).constraints.log \
 	  --constraints-sdc $(call reference_constraints,$(1)) \
-	  --signoff-sdc $(call reference_signoff_sdc,$(1)) --limit-ps $(REFERENCE_LIMIT_PS) --out $$@
+	  --signoff-sdc $(call reference_signoff_sdc,$(1)) --signoff-report $(call reference_run,$(1))/report.json \
+	  --root $(PROJECT_DIR) --limit-ps $(REFERENCE_LIMIT_PS) --out $$@
 endef
 $(foreach case,$(REFERENCE_CASES),$(eval $(call reference_case,$(case))))
 
@@ -86,21 +87,24 @@ reference: $(REFERENCE_RESULTS)
 # Faults that the comparison must catch, on copies of the frozen partition's
 # functional file at the slow corner: another reference register (its late
 # and early clock arrive 3.8 and 9.3 ps after the sign-off's register's at
-# SS), a port without its delays, and a table with a line that is not
-# understood
+# SS), a port without its delays, a table with a line that is not
+# understood, and a constraint file changed after the sign-off run
 REFERENCE_FAULT_CASE = pce_engine.func.slow
 REFERENCE_FAULT_DIR = $(REFERENCE_DIR)/faults
 REFERENCE_FAULT_REGISTER = u_result.result_valid$$_SDFF_PP0_/CLK
 reference_fault_case = $(REFERENCE_DIR)/$(REFERENCE_FAULT_CASE)
 reference_fault_sdc = $(call reference_handoff_sdc,$(REFERENCE_FAULT_CASE))
 
-# Compare the session of fault $(1) with the constraints' session
+# Compare the session of fault $(1) with the constraints' session, reading
+# the sign-off run's inputs under $(2) or the project's root
 reference_fault_compare = python3 $(PROJECT_DIR)/flow/handoff/reference.py compare --case "pce_engine $(VERSION) func $(1)" \
   --handoff $(REFERENCE_FAULT_DIR)/$(1).tsv --handoff-log $(REFERENCE_FAULT_DIR)/$(1).log \
   --handoff-sdc $(REFERENCE_FAULT_DIR)/$(1).sdc \
   --constraints $(reference_fault_case).constraints.tsv --constraints-log $(reference_fault_case).constraints.log \
   --constraints-sdc $(call reference_constraints,$(REFERENCE_FAULT_CASE)) \
-  --signoff-sdc $(call reference_signoff_sdc,$(REFERENCE_FAULT_CASE)) --limit-ps $(REFERENCE_LIMIT_PS) \
+  --signoff-sdc $(call reference_signoff_sdc,$(REFERENCE_FAULT_CASE)) \
+  --signoff-report $(call reference_run,$(REFERENCE_FAULT_CASE))/report.json --root $(or $(2),$(PROJECT_DIR)) \
+  --limit-ps $(REFERENCE_LIMIT_PS) \
   --out $(REFERENCE_FAULT_DIR)/$(1).csv > $(REFERENCE_FAULT_DIR)/$(1).verdict
 
 # Expect the comparison of fault $(1) to fail with a line that holds $(2)
@@ -128,4 +132,13 @@ reference-faults: $(REFERENCE_DIR)/$(REFERENCE_FAULT_CASE).csv
 	sed 's|^port\tkey_valid\t.*|port\tkey_valid\tinput\t12.5 ps\t3.0|' $(reference_fault_case).handoff.tsv > $(REFERENCE_FAULT_DIR)/unparsed.tsv
 	@$(call reference_fault_compare,unparsed)
 	@$(call reference_fault_verdict,unparsed,line not understood)
-	@echo "the reference register check failed all three faults, as it must"
+	mkdir -p $(REFERENCE_FAULT_DIR)/stale_root/constraints
+	ln -s $(PROJECT_DIR)/build $(REFERENCE_FAULT_DIR)/stale_root/build
+	cp $(PROJECT_DIR)/constraints/*.sdc $(REFERENCE_FAULT_DIR)/stale_root/constraints/
+	echo '# changed after the sign-off run' >> $(REFERENCE_FAULT_DIR)/stale_root/constraints/pce_engine.func.sdc
+	cp $(reference_fault_sdc) $(REFERENCE_FAULT_DIR)/stale_run.sdc
+	cp $(reference_fault_case).handoff.tsv $(REFERENCE_FAULT_DIR)/stale_run.tsv
+	sed 's|$(reference_fault_sdc)|$(REFERENCE_FAULT_DIR)/stale_run.sdc|' $(reference_fault_case).handoff.log > $(REFERENCE_FAULT_DIR)/stale_run.log
+	@$(call reference_fault_compare,stale_run,$(REFERENCE_FAULT_DIR)/stale_root)
+	@$(call reference_fault_verdict,stale_run,has changed since the sign-off run)
+	@echo "the reference register check failed all four faults, as it must"

@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import math
 import re
 import sys
@@ -69,6 +71,28 @@ def read_signoff(path, faults):
     return references
 
 
+def check_run(path, root, faults):
+    """Fail where a layout, a constraint file or a view has changed since the sign-off run."""
+    try:
+        inputs = json.load(open(path))["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        faults.append(f"{path}: no inputs of the sign-off run ({error})")
+        return
+    checked = 0
+    for name, digest in sorted(inputs.items()):
+        if not (name.startswith("constraints/") or name.endswith((".def", ".lib"))):
+            continue
+        checked += 1
+        try:
+            with open(f"{root}/{name}", "rb") as current:
+                if hashlib.sha256(current.read()).hexdigest() != digest:
+                    faults.append(f"{name} has changed since the sign-off run {path}")
+        except OSError as error:
+            faults.append(f"{name} of the sign-off run {path} is not there ({error.strerror})")
+    if not checked:
+        faults.append(f"{path}: the sign-off run names no layout or constraint file")
+
+
 def check_log(path, sdc, faults):
     """Fail on a warning or error while the session read its constraints."""
     try:
@@ -101,6 +125,7 @@ def compare(args):
     handoff, handoff_references = read_table(args.handoff, faults)
     constraints, constraints_references = read_table(args.constraints, faults)
     signoff_references = read_signoff(args.signoff_sdc, faults)
+    check_run(args.signoff_report, args.root, faults)
 
     # Every port on both sides
     missing = sorted(set(constraints) - set(handoff))
@@ -198,6 +223,8 @@ def main():
     one.add_argument("--constraints-log", required=True)
     one.add_argument("--constraints-sdc", required=True)
     one.add_argument("--signoff-sdc", required=True)
+    one.add_argument("--signoff-report", required=True, help="the sign-off run's report.json")
+    one.add_argument("--root", required=True, help="the project's root, against which the run's inputs are read")
     one.add_argument("--limit-ps", type=float, default=1.0)
     one.add_argument("--out", required=True)
     every = commands.add_parser("summary")
