@@ -18,8 +18,10 @@ version), the sign-off's ``layout/final.odb`` and its extraction
 propagated clocks, from the project's root. Every port but the clock ports
 is compared by its worst setup and hold slack, and a difference over 1 ps,
 a port in one session only, a port timed in one session only, a missing
-table, log or sign-off report, a line that is not understood, or a warning
-while the constraints are read fails the case. The constraints' session
+table, log or sign-off report, a line that is not understood, a warning
+while the constraints are read, or a layout, constraint file or partition
+view whose digest differs from the one in the sign-off run's
+``report.json`` fails the case. The constraints' session
 must also take the same register as the sign-off's constraints as read
 (``timing/MODE/CORNER/effective.sdc``), and it did in all 24 cases.
 
@@ -80,7 +82,7 @@ After
 -----
 
 ``make -j4 handoff handoff-faults FROZEN_BUILD= ECO_BUILD= NUM_CORES=1``
-at commit 11936e1 rewrote every view of both versions and passed in 7
+at commit 20615c4 rewrote every view of both versions and passed in 7
 minutes, the view check of run r14 included:
 
 .. code-block:: text
@@ -330,7 +332,7 @@ because both files then name the same registers and give the same figures.
 Faults
 ------
 
-``make handoff-faults`` runs the check on three faulty copies of the frozen
+``make handoff-faults`` runs the check on four faults, with the frozen
 partition's functional file at the slow corner, and each fails:
 
 .. code-block:: text
@@ -338,10 +340,13 @@ partition's functional file at the slow corner, and each fails:
    FAIL  pce_engine frozen func other_register: setup slack of key_data[23] differs by -3.779 ps, over 1.0 ps
    FAIL  pce_engine frozen func missing_port: key_valid: setup timed in one session only (504.625 against None)
    FAIL  pce_engine frozen func unparsed: .../faults/unparsed.tsv:105: line not understood: port	key_valid	input	12.5 ps	3.0
-   the reference register check failed all three faults, as it must
+   FAIL  pce_engine frozen func stale_run: constraints/pce_engine.func.sdc has changed since the sign-off run .../report.json
+   the reference register check failed all four faults, as it must
 
 The other register is ``u_result.result_valid$_SDFF_PP0_``, whose late and
-early clock arrive 3.8 and 9.3 ps after those of the sign-off's register. A
+early clock arrive 3.8 and 9.3 ps after those of the sign-off's register.
+The stale run reads the project's constraints from a copy with one line
+added to the functional file. A
 run with ``BUILD_DIR`` unset looked for the sign-off folder in the wrong
 place and stopped with ``FAIL /signoff/pce_engine/timing/func/SS/effective.sdc
 is missing: run the sign-off of the frozen design first``. A crash of a
@@ -361,9 +366,11 @@ Not checked
   of each corner with the first file of each group by name (the fast corner
   has two SIMPLE RVT files). Which files the sign-off loads was not read from
   a report. Only the equal register choice in all 24 cases speaks for them.
-- The check does not prove that the sign-off folders belong to the layouts
-  being handed off. A stale sign-off run is caught only where a port or a
-  register is missing, or where the slack moves.
+- The digests tie the sign-off run to the DEF files, constraint files and
+  partition views that it read. The hand-off copies the routed database,
+  netlist and GDS beside the DEF, and nothing ties those to the run. At the
+  ECO top, the hand-off's DEF is the frozen top's, which the ECO run also
+  lists, while its own layout is ``build/pce_top_eco/final.def``.
 - The writer takes its registers from the same session script as the check,
   so the check's own comparison with the sign-off's constraints as read is
   the independent part.
