@@ -21,7 +21,7 @@ file delete $::env(SDC_FILE).body
 # Take each clock's reference register from flow/handoff/reference.tcl,
 # which reads the constraints on the sign-off's layout and extraction as the
 # sign-off does. The router's timer picked other registers, even on the
-# sign-off's extraction, whose clock arrivals differed by up to 3.4 ps.
+# sign-off's extraction, and moved the port slack by up to 3.4 ps.
 if {![info exists ::env(SDC_REFERENCES)] || ![file readable $::env(SDC_REFERENCES)]} {
   puts "FAIL  no table of reference registers (SDC_REFERENCES)"
   exit 1
