@@ -51,7 +51,12 @@ foreach line [split $text \n] {
       puts "FAIL  no reference register of clock $clock in $::env(SDC_REFERENCES)"
       exit 1
     }
-    set line [string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{[dict get $references $clock]\}\]"] $line]
+    set register [dict get $references $clock]
+    set line [string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{$register\}\]"] $line]
+    if {[string first "\{$register\}" $line] < 0} {
+      puts "FAIL  reference pin not replaced: $line"
+      exit 1
+    }
     incr replaced
   } elseif {[string match {*-reference_pin*} $line]} {
     puts "FAIL  reference pin not understood: $line"
