@@ -150,7 +150,9 @@ def compare(args):
             difference = theirs - ours
             if abs(difference) > abs(worst[check][0]):
                 worst[check] = (difference, port)
-    if not timed and constraints:
+    if not constraints:
+        faults.append("no port in the constraints session")
+    elif not timed:
         faults.append("no port is timed")
     for check, (difference, port) in worst.items():
         if abs(difference) > args.limit_ps:
