@@ -82,7 +82,7 @@ After
 -----
 
 ``make -j4 handoff handoff-faults FROZEN_BUILD= ECO_BUILD= NUM_CORES=1``
-at commit 20615c4 rewrote every view of both versions and passed in 7
+at commit 288e2e6 rewrote every view of both versions and passed in 7
 minutes, the view check of run r14 included:
 
 .. code-block:: text
