@@ -21,8 +21,8 @@ a port in one session only, a port timed in one session only, a missing
 table, log or sign-off report, a line that is not understood, a warning
 while the constraints are read, or a layout, constraint file or partition
 view whose digest differs from the one in the sign-off run's
-``report.json`` fails the case. The constraints' session
-must also take the same register as the sign-off's constraints as read
+``report.json`` fails the case. The constraints' session must also take
+the same register as the sign-off's constraints as read
 (``timing/MODE/CORNER/effective.sdc``), and it did in all 24 cases.
 
 Before
@@ -83,7 +83,7 @@ After
 
 ``make -j4 handoff handoff-faults FROZEN_BUILD= ECO_BUILD= NUM_CORES=1``
 at commit 288e2e6 rewrote every view of both versions and passed in 7
-minutes, the view check of run r14 included:
+minutes, with the view check of run r14:
 
 .. code-block:: text
 
@@ -346,9 +346,8 @@ partition's functional file at the slow corner, and each fails:
 The other register is ``u_result.result_valid$_SDFF_PP0_``, whose late and
 early clock arrive 3.8 and 9.3 ps after those of the sign-off's register.
 The stale run reads the project's constraints from a copy with one line
-added to the functional file. A
-run with ``BUILD_DIR`` unset looked for the sign-off folder in the wrong
-place and stopped with ``FAIL /signoff/pce_engine/timing/func/SS/effective.sdc
+added to the functional file. A run with ``BUILD_DIR`` unset looked for the
+sign-off folder in the wrong place and stopped with ``FAIL /signoff/pce_engine/timing/func/SS/effective.sdc
 is missing: run the sign-off of the frozen design first``. A crash of a
 session is seen only as a failed command or a missing table, and no crash
 was provoked on purpose.
@@ -358,10 +357,11 @@ Not checked
 
 - The timer drops a clock gate's CLK to GCLK arc under ``scan_en = 1``,
   because the arc's condition names the enables. The check reads copies of
-  the views without that condition, as the flat timing does. That the
-  sign-off times through the gates in shift was read from its reports (ICG
-  ``GCLK`` pins on the clock paths of ``timing/shift/SS/setup.rpt``, and the
-  same register and arrival in both modes), not from its own settings.
+  the views without that condition, as ``scripts/flat_timing.tcl`` does.
+  That the sign-off times through the gates in shift was read from its
+  reports (ICG ``GCLK`` pins on the clock paths of
+  ``timing/shift/SS/setup.rpt``, and at the partition the same register and
+  arrival in both modes), not from its own settings.
 - The Liberty files are those of the hand-off writer, the LVT and RVT views
   of each corner with the first file of each group by name (the fast corner
   has two SIMPLE RVT files). Which files the sign-off loads was not read from
