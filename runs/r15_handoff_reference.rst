@@ -346,11 +346,11 @@ partition's functional file at the slow corner, and each fails:
 The other register is ``u_result.result_valid$_SDFF_PP0_``, whose late and
 early clock arrive 3.8 and 9.3 ps after those of the sign-off's register.
 The stale run reads the project's constraints from a copy with one line
-added to the functional file. A run with ``BUILD_DIR`` unset looked for the
-sign-off folder in the wrong place and stopped with ``FAIL /signoff/pce_engine/timing/func/SS/effective.sdc
-is missing: run the sign-off of the frozen design first``. A crash of a
-session is seen only as a failed command or a missing table, and no crash
-was provoked on purpose.
+added to the functional file. ``make handoff-frozen`` in a build folder
+without the sign-off folders stopped before any session with ``FAIL
+.../signoff/pce_engine/layout/final.odb is missing: run the sign-off of the
+frozen design first``. A crash of a session is seen only as a failed
+command or a missing table, and no crash was provoked on purpose.
 
 Not checked
 -----------
