@@ -155,22 +155,38 @@ Constraints
 
 The SDC files are the project's mode constraints (``constraints/NAME.func.sdc``
 and ``.shift.sdc``), read by the router on the routed layout with the clock
-tree built and the wires extracted, and written out again. Every figure is a
-number, and every port delay names its reference register
-(``-reference_pin``), so the files need no helper script. The reference
-register is the one whose clock arrival is nearest the mean of its clock at
-that corner, which is why there is a file for each corner. The files keep
-``set_driving_cell`` and ``set_load`` as the constraints give them.
+tree built, and written out again. Every figure is a number, and every port
+delay names its reference register (``-reference_pin``), so the files need no
+helper script. The reference register is the one whose clock arrival is
+nearest the mean of its clock at that corner, which is why there is a file
+for each corner. The files keep ``set_driving_cell`` and ``set_load`` as the
+constraints give them.
 
 ASAP7's views count time in ps and capacitance in fF, and so do these files.
 Their second line is ``set_units -time ps -capacitance fF``, so a reader whose
 libraries use other units warns.
 
-Each file is read back in sta onto the handed-off netlist with the same
+Each file names the reference register that the sign-off takes. The figures
+are written by the router, and the register of each clock is found in
+OpenROAD, which reads the constraints on the sign-off's layout
+(``build/signoff/NAME/layout/final.odb``) with its extraction
+(``parasitics/CORNER.spef``) as the sign-off does. You therefore need the
+sign-off run of both levels of a version before ``make handoff``, which
+otherwise stops with a line that names the missing file. ``make handoff``
+then times every port of each level, mode and corner twice, under the written
+file and under the project's constraints, each in a session of its own on the
+same layout, views and parasitics. It fails where a port's worst setup or
+hold slack differs by more than 1 ps, where a port is missing or timed in one
+session only, where the constraints' session takes another register than the
+sign-off's constraints as read, or where a layout, constraint file or
+partition view has changed since the sign-off run. The tables are kept in
+``build/handoff/logs/VERSION/reference/``. In run r15 every case matched
+exactly, while the files of release 1.0 named other registers in all 24 cases
+and missed by up to 3.4 ps in 14 of them.
+
+Each file is also read back in sta onto the handed-off netlist with the same
 corner's views, and the target fails on any warning or error from that read,
-such as an object that the file names and the netlist lacks. The sign-off
-picks its own reference register from its own extraction, and it can pick
-another register than the file names.
+such as an object that the file names and the netlist lacks.
 
 Timing views against the layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,8 +462,11 @@ Checks of the hand-off
 ``make handoff-faults`` runs the hand-off checks on faulty copies of the
 frozen views, and each must fail: the read-back on an SDC that names a port
 the netlist lacks and on one that names a missing reference register, the
-corner check on a fast view that carries the slow view's delays, and the view
-check on the slow partition view timed as the fast one.
+corner check on a fast view that carries the slow view's delays, the view
+check on the slow partition view timed as the fast one, and the reference
+register check on a file with another reference register, a port without its
+delays, a table line that is not understood and a constraint file changed
+after the sign-off run.
 
 The hand-off checks no more than that. The GDS, netlists and partition
 views are copies of what the flows wrote, and the sign-off reads the same GDS

@@ -8,7 +8,7 @@ FORCE:
 
 CORNERS = slow typical fast
 MODES = func shift
-HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/view_%,$(wildcard $(PROJECT_DIR)/flow/handoff/*)) \
+HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/view_%,$(wildcard $(addprefix $(PROJECT_DIR)/flow/handoff/*.,tcl py mk sdc))) \
                   $(PROJECT_DIR)/flow/common/abstract.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export PLATFORM_DIR RCX_RULES
