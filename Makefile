@@ -14,6 +14,7 @@ include $(PROJECT_DIR)/flow/engine_checks.mk
 include $(PROJECT_DIR)/flow/level_checks.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/eco_tree.mk
+-include $(PROJECT_DIR)/flow/eco_bench_faults.mk
 -include $(PROJECT_DIR)/flow/eco_layout.mk
 
 .DEFAULT_GOAL := help

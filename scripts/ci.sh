@@ -41,6 +41,7 @@ step scan-shift-cases make scan-shift-cases
 step front signoff_step PARTIAL signoff/pce_top.toml --only lock,design,bench,coverage,mutants
 step eco-tree make eco-tree
 step eco-front signoff_step PARTIAL signoff/pce_top_eco.toml --only lock,design,bench
+step eco-bench-faults make eco-bench-faults
 step engine-place make engine-place NUM_CORES=8
 step engine-floorplan make engine-check
 step engine-floorplan-faults make engine-check-faults
