@@ -1043,8 +1043,12 @@ The ECO build's testbench adds the run ``test=parity``. It loads rows that
 fail in the lo half and in the hi half in every bank, in rules that would and
 would not match and in invalid rules, errors in several engines for one key
 and beside a real hit of another engine, reads every failing row back and
-rewrites failing rows with good parity in mid-stream. Every result is
-compared with the reference model, and the run prints ``FIGURE
-parity_errors``, the count of error results, which the ECO top's sign-off
-holds to at least 2,603. Its case is generated into the ECO's source copy and
-found there with ``+cases``.
+rewrites failing rows with good parity in mid-stream. After a reset it walks a
+single flipped bit through all 256 bits of one rule row in every bank of every
+engine. Each such row is the only failing row that its two keys meet, and after
+each bit every row is written back with good parity and the keys run again.
+Every result is compared with the reference model, and the run prints
+``FIGURE parity_errors``, the count of error results, which the ECO top's
+sign-off holds to at least 14,891 (2,603 before the walk and 12,288 in it, run
+r13). Its cases are generated into the ECO's source copy and found there with
+``+cases``.

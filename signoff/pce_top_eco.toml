@@ -61,8 +61,8 @@ start = "build/pce_top/final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]
 reason = "the parity ECO is inside the partition, so the top's own cells, wires and pins stay as frozen"
 
-# ECO target: the parity run returns the error result for each of its 2,603
-# keys that meet a failing row
+# ECO target: the parity run returns the error result for each of its 14,891
+# keys that meet a failing row, 12,288 of them in the walk through every bit
 [[goal]]
 figure = "bench_parity_errors"
-min = 2603
+min = 14891
