@@ -603,6 +603,15 @@ def build_reads(num_banks, seed=4004):
         case.load(engine, TABLE_LEVEL1, 0, node_row([0x4000, 0xC000], 0, base=33))
         case.load(engine, TABLE_LEVEL2, 34, node_row([], 1, base=77))
         case.load(engine, TABLE_RULE0 + 1, 0, catch_all(0x100 + (engine & 1), 0x3000 + engine))
+
+    # Row 0 and every power of two in every table, each with its own word 0, so that an address bit stuck at
+    # the SRAM pins, which writes and reads alike, reads another row's word. Rule rows stay invalid with even
+    # parity.
+    walk = address_walk(num_banks)
+    loaded = {(engine, table, row) for engine, table, row, _ in case.loads}
+    for engine, table, row in walk:
+        if (engine, table, row) not in loaded:
+            case.load(engine, table, row, walk_tag(engine, table, row))
     case.keys = [random_flow_key(rng) for _ in range(48)]
     case.snapshot()
 
@@ -615,7 +624,26 @@ def build_reads(num_banks, seed=4004):
         for word in range(ROW_WORDS):
             case.read(row_window_address(word % 4, table, row, word), response_delay=word % 3)
             case.read(ADDRESS_STATUS)
+    for engine, table, row in walk:
+        case.read(row_window_address(engine, table, row, 0))
     return case
+
+
+def address_walk(num_banks):
+    """Row 0 and each single-bit row of levels 1 and 2 and of every rule bank, in every engine"""
+    depths = [(TABLE_LEVEL1, 16), (TABLE_LEVEL2, 64)] + [(TABLE_RULE0 + bank, RULE_TABLE_ROWS)
+                                                         for bank in range(num_banks)]
+    walk = []
+    for engine in range(NUM_ENGINES):
+        for table, depth in depths:
+            walk += [(engine, table, row) for row in [0] + [1 << bit for bit in range(depth.bit_length() - 1)]]
+    return walk
+
+
+def walk_tag(engine, table, row):
+    """A nonzero word 0 with even parity, and zero elsewhere"""
+    tag = (engine << 24) | (table << 16) | (row << 4) | 1
+    return tag | (bin(tag).count("1") & 1) << 31
 
 
 # Register map, errors and back-to-back transfers

@@ -10,6 +10,9 @@ module pce_tb;
   localparam int LATENCY_LIMIT = 18;
   localparam int RESET_CYCLES = 32;
   localparam int AXI_RESET_CYCLES = 8;
+  // The slave ends a command outstanding at rst_n on its first AXI edge after edge A, which is A + 1 or A + 2,
+  // and the master takes the SLVERR one AXI edge later.
+  localparam int RESET_ANSWER_CYCLES = 4;
   localparam int CLEAR_CYCLES = 256;
   localparam int CLEAR_MARGIN = 16;
   localparam logic [1:0] OKAY = 2'b00;
@@ -738,8 +741,13 @@ module pce_tb;
       if (release_edge > reset_edge && outcome.answered > release_edge + 2)
         fail($sformatf("%s: access to %h outstanding at rst_n answered %0d cycles after rst_n ended", label,
                        access.address, outcome.answered - release_edge));
-      if (outcome.response === SLVERR)
+      if (outcome.response === SLVERR) begin
+        if (!outcome.reset_at_accept && outcome.accepted < reset_edge && access.response_delay == 0
+            && outcome.answered > reset_edge + RESET_ANSWER_CYCLES)
+          fail($sformatf("%s: access to %h outstanding at rst_n answered %0d cycles after rst_n, expected at most %0d",
+                         label, access.address, outcome.answered - reset_edge, RESET_ANSWER_CYCLES));
         return;
+      end
       if (outcome.answered > reset_edge + 2) begin
         fail($sformatf("%s: access to %h outstanding at rst_n answered %b, expected SLVERR", label, access.address,
                        outcome.response));
@@ -1574,7 +1582,7 @@ module pce_tb;
       "priority": watchdog_cycles = 80000;
       "update": watchdog_cycles = 10000;
       "nodes": watchdog_cycles = 40000;
-      "reads": watchdog_cycles = 30000;
+      "reads": watchdog_cycles = 70000;
       "errors": watchdog_cycles = 120000;
       "core_reset": watchdog_cycles = 90000;
       "axi_reset": watchdog_cycles = 50000;
