@@ -127,6 +127,45 @@ reach them:
   valid from its tag delay line, and the engine's result registers change only
   after a key, so the capture register reloads the value it already holds.
 
+The draws with `--seed 2` and `--seed 3` (run r12 in runs/) leave five more
+that no bench run can catch:
+
+- `root_mapped` stuck at 1 in `u_row_control.root_read` (partition, seed 2)
+  puts the root word instead of the zero into the stage-3 key register at
+  E + 1 for every row read. As with the constant zero above, a read of level
+  1, level 2 or a rule bank replaces it at E + 4, E + 7 or E + 10, and only
+  a read of a table or row that the engine does not hold would return it.
+- `port_address[6]` stuck at 0 in `u_row_control.level2_decoded` (partition,
+  seed 2) decodes a level-2 command to rows 64 to 127 as one to rows 0 to 63
+  in the decode register at E + 1. The slave maps level-2 rows 0 to 63 only
+  and answers a command or read of a higher row with SLVERR without issuing
+  it, so no such command reaches a partition port.
+- `'clear_row[7:6] == 2'd0'` stuck at 1 in
+  `u_engine_se.u_row_control.level2_enable` (top, seed 3) keeps the level-2
+  SRAM enabled for the whole table clear, so clear rows 64 to 255 write zeros
+  again into level-2 rows 0 to 63 at edges R + 65 to R + 256, after the clear
+  proper at R + 1 to R + 64 (R is the edge after which the partition's reset
+  register `reset_n` first holds 1). The first key or command reaches the
+  port register at R + 260 and the level-2 SRAM (`u_level2.u_sram`) at
+  R + 265, so every read of level 2 finds the zeros it would find without
+  the mutant.
+- `row_here` inverted in `u_fanout_south.write_here` (top, seed 3) loads the
+  south fan-out write data register (`u_fanout_south.row_wdata_q`) with
+  `staged_row` at every edge at which `request_write` is high and no south
+  command is in the ingress register, and skips the slot's own edge 1. The
+  COMMAND write sets `request_write` two edges before the slot enters the
+  ingress register, so the register loads the row at edges -1 and 0, and
+  the slave accepts no STAGE write until the response. The partition's write
+  data register (`u_row_control.write_data_port`) therefore samples the same
+  row at edge 2.
+- Bit 8 of the shift amount of `node[32*row_word +: 32]` in
+  `u_engine_ne.u_level1.read_word` (top, seed 2), inverted, points the part
+  select 256 bits past the row, which Yosys reads as unknown. Verilator, which
+  runs the bench, truncates the index to the 8 bits that address a 256-bit
+  row, so the mutated model returns the same word to the stage-6 key register
+  at E + 4 and no run can differ. This one is a limit of the simulation, not
+  of the ports.
+
 ## Building and testing
 
 The project needs OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 platform,
