@@ -225,11 +225,13 @@ includes building the bench, and the limit of 40 seconds applies to the runs.
 Not run
 -------
 
-Only seeds 2 and 3 and the own draw were run. Gate-level simulation of the
-longer bench and ``make ci`` as a whole were not run. ``--only
-design,bench,coverage`` passed at both levels of the frozen version. The
-hand-applied mutants and their probes ran in copies of the RTL outside the
-repository, and are not kept.
+Only seeds 2 and 3 and the own draw were run. ``--only design,bench,coverage``
+passed at both levels of the frozen version. ``--only gatesim`` passed at
+every level on copies of the release 1.0 netlists of run r11, which the
+unchanged RTL and ECO patch still match: 18 of 18 items for ``pce_engine``
+and ``pce_top``, 20 of 20 for ``pce_engine_eco`` and ``pce_top_eco``.
+``make ci`` as a whole was not run. The hand-applied mutants and their probes
+ran in copies of the RTL outside the repository, and are not kept.
 
 The SLVERR timing of 4 cycles is read from the RTL and from the
 specification's statement that the slave's readies fall at its first AXI
