@@ -19,7 +19,7 @@ pce_engine,wire_length_um,395308
 pce_engine_eco,aspect,1.09651
 pce_engine_eco,bench_keys_per_cycle,1
 pce_engine_eco,bench_max_latency_cycles,16
-pce_engine_eco,bench_parity_errors,2603
+pce_engine_eco,bench_parity_errors,14891
 pce_engine_eco,bench_stream_end_ns,49153.5
 pce_engine_eco,bench_stream_start_ns,45041.5
 pce_engine_eco,cell_area_um2,2917.95
@@ -54,7 +54,7 @@ pce_top,wire_length_um,195784
 pce_top_eco,aspect,1.02048
 pce_top_eco,bench_keys_per_cycle,1
 pce_top_eco,bench_max_latency_cycles,16
-pce_top_eco,bench_parity_errors,2603
+pce_top_eco,bench_parity_errors,14891
 pce_top_eco,bench_stream_end_ns,49153.5
 pce_top_eco,bench_stream_start_ns,45041.5
 pce_top_eco,cell_area_um2,1242.36
