@@ -64,7 +64,7 @@ The parity ECO's own targets, against the frozen figures, from run r11
 |---|---|---|---|---|
 | sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS | r11 |
 | outline, pins, pin order, SRAM places | equal to the frozen ones | | 0 changes (`[frozen]`, `make eco-check`) | r11 |
-| parity run | error action returned | | 2,603 error results, all as the model | r11 |
+| parity run | error action returned | | 14,891 error results, all as the model, every bit of a row in every bank | r13 |
 | cells added | <= 2,100 | | 1,728 added, 0 moved, 0 resized | r11 |
 | partition power | <= 119.4 mW | 116.9 mW | 117.4 mW | r11 |
 | setup at SS, partition and top | >= 0 | +52.4 ps, +165.6 ps | +52.4 ps, +165.6 ps | r11 |
@@ -95,15 +95,28 @@ Other known weaknesses:
   the ECO stage leaves frozen cells as they are, so the partition's hold
   stays at +11.4 ps (FF) in both versions.
 - The top's Liberty view has one clock pin, so its AXI4-Lite arcs are timed
-  against `clk` and are 1 ns pessimistic for a chip-level run.
-- Mutant draws with other seeds than the sign-off's, run only as a probe on
-  the ECO bench, left survivors in frozen logic that were not analysed: a
-  shift constant in the level-1 read word, `!reset_n` in the AXI slave's
-  write response, a second clear of level 2 and the inverted write enable of
-  the south fan-out register.
-- The parity run does not flip every one of the 256 bits of a row in every
-  bank. A missing or swapped tree input would show only as a wrong error on
-  the good rows of random content that the run also loads.
+  against `clk`. A chip run needs `pce_top_axi.sdc` from the hand-off
+  (two-cycle paths, true while `clk_axi_phase` follows the AXI clock), with
+  which the harness agrees with the top's timing within 15 ps (run r14). The
+  top's sign-off credits 38 ps (SS) of clock reconvergence pessimism on the
+  AXI4-Lite inputs that a chip run with the views will not get.
+- The view check's tolerance is 15 ps and its worst difference was 13.4 ps
+  (run r14), so the views and the layouts agree with little to spare. It
+  covers the functional mode only, without case analysis, and a chip-level
+  run has not used the top's views or LEF.
+- The parity run walks one flipped bit through all 256 bits of a rule row in
+  every bank of every engine (run r13), but from one row content only, so
+  each bit is flipped from one value, and with the key stream stopped while
+  the rows are written. A tree that leaves one input out also fails the
+  runs' good rows of random content, which the earlier bench already showed.
+- Make redoes a layout stage when the content of a committed file that it
+  reads changes, and not its date (a stamp of each stage's sums in
+  `build/stamps`). A stage after one that was redone is still redone when
+  that stage's product comes out equal, a file edited and then restored
+  redoes its stages once more, and files of the kit and of the flow's folder
+  are followed by path only (run r16).
+- `make handoff` needs the sign-off folders of both levels of a version,
+  since each hand-off SDC takes the sign-off's reference registers (run r15).
 
 Three mutants survive, above the bars, and no test at the top's ports can
 reach them:
