@@ -86,7 +86,9 @@ Draws
 "Before" is the bench at commit 477b6e9 and "after" the bench with the tests
 above. "Own" is the sign-off's own draw, without ``--seed``. Caught is given
 for the draw over all modules, then for the control draw (bars 26 of 30 and
-14 of 20). The ECO rows ran on the ECO tree written by ``make eco-tree``.
+14 of 20). The ECO rows ran on the ECO tree that ``make eco-tree`` wrote
+with the parity run's walking error (commit a6673df), and gave the same
+figures and survivors on the tree before it.
 
 .. list-table::
    :header-rows: 1
@@ -197,30 +199,50 @@ draws.
 Bench time
 ----------
 
-``signoff run signoff/pce_top.toml --only bench -j 4`` gave these times.
-Commit c6e1cdf is the bench just before the tests above, with a check of the
-AXI clock phase that had landed in the meantime. The bench check's time
-includes building the bench, and the limit of 40 seconds applies to the runs.
+``signoff run CONFIG --only bench -j 4`` was run for ``pce_top`` and
+``pce_top_eco``, one after the other, on commit cb29307 (the bench before the
+tests above) and then with them. The limit of 40 seconds applies to the runs
+together. The bench check's time also includes building the bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - bench
+   * - version
+     - bench
      - runs, total
      - ``test=reads``
+     - ``test=core_reset``
      - bench check
-   * - 477b6e9
-     - 4.8 s
-     - 0.25 s, 13,186 cycles
-     - 32 s
-   * - c6e1cdf
-     - 4.7 s
-     - 0.19 s, 13,186 cycles
+   * - frozen
+     - before
+     - 3.4 s
+     - 0.28 s, 13,186 cycles
+     - 0.47 s
+     - 27 s
+   * - frozen
+     - after
+     - 3.2 s
+     - 0.39 s, 35,118 cycles
+     - 0.44 s
+     - 40 s
+   * - ECO
+     - before
+     - 8.1 s
+     - 0.24 s, 13,186 cycles
+     - 0.56 s
      - 36 s
-   * - with the tests above
-     - 6.1 s
-     - 0.74 s, 35,118 cycles
-     - 33 s
+   * - ECO
+     - after
+     - 7.9 s
+     - 0.53 s, 35,118 cycles
+     - 0.69 s
+     - 45 s
+
+The reads run adds 21,932 cycles, between 0.1 and 0.6 s. Other jobs shared
+the machine, and the totals moved by more than that between repeats (4.7 s
+before and 6.1 s after on the frozen bench in an earlier pair), so only the
+run times and cycles are a fair comparison. The core_reset run keeps its
+43,220 cycles.
 
 Not run
 -------
