@@ -13,7 +13,7 @@ and 3 for ``signoff/pce_top.toml`` and ``signoff/pce_engine.toml`` at commit
 
    * - survivor
      - seed
-     - draw
+     - draw (number in mutants.csv)
    * - bit 8 of the shift amount in ``u_engine_ne.u_level1.read_word``
      - 2
      - all (20)
@@ -67,8 +67,10 @@ Survivors without a test
 ------------------------
 
 The other five are listed with their reasons in the README's list of
-survivors. Each was applied by hand to a copy of the RTL and every bench run
-passed, with a probe for the reasoning where one applies:
+survivors. The second clear, the south fan-out enable and the shift amount
+were applied by hand to copies of the RTL, where every bench run passed. The
+copies carried probes for the reasoning, as did a copy of the unchanged RTL
+for the other two:
 
 - The second clear of level 2 wrote 192 extra rows in each clear, and no key
   or command reached level 2 while the clear ran.
@@ -251,7 +253,8 @@ Only seeds 2 and 3 and the own draw were run. ``--only design,bench,coverage``
 passed at both levels of the frozen version. ``--only gatesim`` passed at
 every level on copies of the release 1.0 netlists of run r11, which the
 unchanged RTL and ECO patch still match: 18 of 18 items for ``pce_engine``
-and ``pce_top``, 20 of 20 for ``pce_engine_eco`` and ``pce_top_eco``.
+and ``pce_top``, 20 of 20 for ``pce_engine_eco`` and ``pce_top_eco`` with
+the walking parity error.
 ``make ci`` as a whole was not run. The hand-applied mutants and their probes
 ran in copies of the RTL outside the repository, and are not kept.
 
