@@ -461,7 +461,10 @@ discarded, including a key accepted on that first edge. An AXI4-Lite handshake
 in the cycle before the readies fall is answered with SLVERR and changes
 nothing. A row command that is
 outstanding when ``rst_n`` is asserted is answered with SLVERR, and the row it
-named may or may not have been written. After ``rst_n`` is released, every
+named may or may not have been written. The slave ends it at its first AXI
+edge after the first edge that samples ``rst_n`` low, one or two ``clk``
+cycles later, so a master whose ready is high sees the SLVERR response
+within 4 ``clk`` cycles of that edge. After ``rst_n`` is released, every
 engine clears every row of every table, the root included, in 256 cycles. A
 cleared node has count 0, select 0 and base 0, and a cleared rule row is all
 zero, so it is invalid with even parity. ``key_ready`` stays low and no row
