@@ -143,3 +143,58 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r11_release_1_0.rst
+   * - r12
+     - 5482a01
+     - all four
+     - mutant draws with seeds 2 and 3 and the own draw on the frozen and ECO RTL, bars met at every level; 2 survivors killed by new tests, 5 explained
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r12_mutant_draws.rst
+   * - r13
+     - cb29307
+     - ECO, both
+     - walking parity error in the bench: 14,891 error results; lock, design, bench, coverage, mutants PASS at both ECO levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r13_parity_walk.rst
+   * - r14
+     - e89eaec
+     - both, frozen and ECO
+     - hand-off views of r11 layouts: each Liberty view timed in a harness against its layout with SPEF at SS, TT and FF, worst -13.4 ps (tolerance 15), AXI4-Lite 1 ns short without pce_top_axi.sdc
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_view_check.rst
+   * - r15
+     - 288e2e6
+     - both, frozen and ECO
+     - hand-off SDC reference registers on r11 layouts: release files over 1 ps in 14 of 24 cases, all 24 exact after the fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r15_handoff_reference.rst
+   * - r16
+     - 965bfa0
+     - both
+     - layout stages on content: nothing redone after a touch or a fresh checkout, layouts equal to r11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r16_content_stages.rst
