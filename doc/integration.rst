@@ -253,7 +253,8 @@ wire. A missing file, group or slack, or a failed session, fails the target
 as well. A view of the wrong corner is off by far more than the tolerance
 (see Checks of the hand-off).
 
-The worst differences (view less layout) in run r14 were these.
+The worst differences (view less layout) in run r14 were these, and run r17
+repeated them within 0.01 ps.
 
 .. list-table::
    :header-rows: 1

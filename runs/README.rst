@@ -198,3 +198,14 @@ did not reach that stage.
      - -
      - -
      - r16_content_stages.rst
+   * - r17
+     - cb71c96
+     - all four
+     - release 1.0.1: make signoff from a clean checkout, --release, PASS at every level; make handoff handoff-faults passed
+     - +52.4 / +165.6
+     - 0
+     - +11.4 / +12.5 (FF)
+     - 0
+     - 0
+     - 479.95 x 489.78 die
+     - r17_release_1_0_1.rst

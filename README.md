@@ -19,13 +19,24 @@ east (spine) edge where the pins are.*
 
 ## Status
 
-Release 1.0 is commit 44ae558. Both versions are signed off at both levels.
-`make signoff`, run from a clean checkout of that commit with the release
-bars (run r11 in runs/), gave SIGNOFF PASS for `pce_engine`, `pce_top`,
-`pce_engine_eco` and `pce_top_eco`, and every own check passed on the layouts
-of both versions: flat timing, scan shift, the four-state reset check, the
-SLVT share and the floorplan checks. `make handoff` then wrote the views of
-both versions (doc/integration.rst).
+Release 1.0.1 is commit cb71c96. Both versions are signed off at both
+levels. `make signoff`, run from a clean checkout of that commit with an empty
+HOME, 8 threads and the release bars (run r17 in runs/), gave SIGNOFF PASS
+for `pce_engine`, `pce_top`, `pce_engine_eco` and `pce_top_eco`, the record
+check found every figure within 2% of runs/signoff.csv, and every own check
+passed on the layouts of both versions: flat timing, scan shift, the
+four-state reset check, the SLVT share and the floorplan checks. `make handoff
+handoff-faults` then wrote the views of both versions, timed each Liberty view
+against its layout, checked each SDC's reference registers against the
+sign-off's, and caught every planted fault (doc/integration.rst).
+
+Release 1.0.1 changes no RTL and no layout of release 1.0 (commit 44ae558,
+run r11), and its figures are the same. It adds tests that kill two mutants
+of other draws and reasons for the five that no run can catch (r12), a parity
+error walked through every bit of every bank's row (r13), a check of the
+timing views against the layouts and the chip-level AXI4-Lite constraints
+(r14), hand-off SDCs with the sign-off's reference registers (r15), and make
+stages that follow the content of their inputs (r16).
 
 The frozen design is the RTL frozen at commit 0f2f786. The parity ECO of the
 specification's Parity ECO section is a patch of that RTL (eco/), and its stage
@@ -33,11 +44,11 @@ adds 1,728 cells to the frozen routed partition, moves none, and keeps the
 partition's outline, pins, pin order and SRAM places (runs r09 to r11).
 
 The frozen design's figures below come from run r08 (commit f012b56), and
-run r11 (commit 44ae558) repeated them.
+runs r11 (commit 44ae558) and r17 (commit cb71c96) repeated them.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels, release bars | r08, r11 |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels, release bars | r08, r11, r17 |
 | setup at SS, func | >= 0 | partition +52.4 ps, top +165.6 ps, TNS 0 | r08 |
 | hold at SS and FF | >= 0 | partition +11.4 ps, top +12.5 ps (FF), TNS 0 | r08 |
 | flat timing across both levels | >= 0, both modes | setup +52.4 ps (SS), hold +11.4 ps (FF) | r08 |
@@ -58,13 +69,14 @@ run r11 (commit 44ae558) repeated them.
 | bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 28 of 30 and 20 of 20 | r08 |
 
 The parity ECO's own targets, against the frozen figures, from run r11
-(commit 44ae558):
+(commit 44ae558), which run r17 (commit cb71c96) repeated. The parity run's
+count is that of r13 and r17, since r13 added the walk:
 
 | target | limit | frozen | ECO | run |
 |---|---|---|---|---|
 | sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS | r11 |
 | outline, pins, pin order, SRAM places | equal to the frozen ones | | 0 changes (`[frozen]`, `make eco-check`) | r11 |
-| parity run | error action returned | | 14,891 error results, all as the model, every bit of a row in every bank | r13 |
+| parity run | error action returned | | 14,891 error results, all as the model, every bit of a row in every bank | r13, r17 |
 | cells added | <= 2,100 | | 1,728 added, 0 moved, 0 resized | r11 |
 | partition power | <= 119.4 mW | 116.9 mW | 117.4 mW | r11 |
 | setup at SS, partition and top | >= 0 | +52.4 ps, +165.6 ps | +52.4 ps, +165.6 ps | r11 |
@@ -80,7 +92,7 @@ nearest (run record r01 in runs/), and nothing was added to the logic to
 reach a size. The IR and power figures rest on the SRAM power estimates, and
 the SRAMs have no layout in the GDS, so drc and lvs take them as black boxes.
 
-The sign-off did not judge everything in full. In runs r08 and r11 the DRC
+The sign-off did not judge everything in full. In runs r08, r11 and r17 the DRC
 deck ran on 97 of the partition's 483 windows and 471 of the top's 2,352,
 drawn at random, and the markers of rules that stock blocks also break were not
 judged. The partition's rtl check proved 14,731 of its 14,748 compare points
