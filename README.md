@@ -129,6 +129,15 @@ Other known weaknesses:
   are followed by path only (run r16).
 - `make handoff` needs the sign-off folders of both levels of a version,
   since each hand-off SDC takes the sign-off's reference registers (run r15).
+- The reference check takes its registers from the same OpenROAD session
+  script that the SDC writer uses, so it is independent only in its
+  comparison with the project's constraints as read. It compares setup and
+  hold at the ports, not recovery and removal (run r15).
+- The reads case's address walk reads back word 0 of each row only, so it
+  catches a stuck or swapped address bit but not a word-select fault (run
+  r12). The AXI4-Lite two-cycle assertion does not check the inputs at an AXI
+  edge that finds `axi_aresetn` low, so the multicycle on `axi_aresetn` rests
+  on the chip driving it from the AXI clock (run r14).
 
 Three mutants survive, above the bars, and no test at the top's ports can
 reach them:
