@@ -16,6 +16,7 @@ include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/eco_tree.mk
 -include $(PROJECT_DIR)/flow/eco_bench_faults.mk
 -include $(PROJECT_DIR)/flow/eco_layout.mk
+-include $(PROJECT_DIR)/flow/compact_checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early
@@ -63,24 +64,25 @@ ci:
 # Sign-off of every level from its sources
 .PHONY: signoff signoff-engine signoff-top engine-sources
 ENGINE_SOURCES = $(ENGINE_DIR)/sources.toml
-ENGINE_SOURCES_OPTIONS = --pitch 5.4 --first 1.296
-ENGINE_SOURCES_STAMP := $(call stage_stamp,pce_engine.sources,$(PROJECT_DIR)/scripts/partition_sources.py,$(ENGINE_SOURCES_OPTIONS))
+ENGINE_SOURCES_OPTIONS = $(ENGINE_SOURCES_OPTIONS_$(ENGINE_LEVEL))
+ENGINE_SOURCES_OPTIONS_pce_engine = --pitch 5.4 --first 1.296
+ENGINE_SOURCES_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).sources,$(PROJECT_DIR)/scripts/partition_sources.py,$(ENGINE_SOURCES_OPTIONS))
 $(ENGINE_SOURCES): $(ENGINE_FINAL) $(ENGINE_SOURCES_STAMP)
 	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def $(ENGINE_SOURCES_OPTIONS) > $@.new
 	mv $@.new $@
 
 engine-sources: engine-route $(ENGINE_SOURCES)
-	diff -I '^#' $(ENGINE_SOURCES) signoff/pce_engine.sources.toml > /dev/null || { echo "signoff/pce_engine.sources.toml is stale: regenerate it"; exit 1; }
+	diff -I '^#' $(ENGINE_SOURCES) signoff/$(ENGINE_LEVEL).sources.toml > /dev/null || { echo "signoff/$(ENGINE_LEVEL).sources.toml is stale: regenerate it"; exit 1; }
 
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff-engine: engine-route engine-sources
-	signoff run signoff/pce_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(ENGINE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's sign-off reads the partition's passing run (check levels)
 signoff-top: signoff-engine top-route top-sources-check
-	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks of the signed-off layouts
 .PHONY: signoff-own
@@ -111,7 +113,23 @@ signoff-eco-own: signoff-eco-top
 	$(MAKE) --no-print-directory vt-share VT_ENGINE=$(ECO_SIGNOFF_ENGINE)/layout/final.v VT_TOP=$(ECO_SIGNOFF_TOP)/layout/final.v
 	$(MAKE) --no-print-directory eco-check eco-check-faults
 
-signoff: signoff-eco-own
+# The compact derivative: the same flow and checks with VARIANT=compact,
+# after the released levels, one sign-off at a time
+COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact
+.PHONY: compact-place compact-engine-route compact-top-route signoff-compact
+compact-place:
+	$(COMPACT_MAKE) engine-place
+
+compact-engine-route:
+	$(COMPACT_MAKE) engine-route
+
+compact-top-route:
+	$(COMPACT_MAKE) top-route
+
+signoff-compact: signoff-eco-own
+	$(COMPACT_MAKE) signoff-compact-own
+
+signoff: signoff-compact
 
 # Pictures in the documentation, from the routed layouts
 .PHONY: doc-pictures
@@ -127,6 +145,6 @@ doc-pictures: engine-route
 .PHONY: top-sources-check
 top-sources-check: top-sources
 	grep -v '^#' $(TOP_DIR)/power_sources.toml | grep -v '^\[power\]' > $(TOP_DIR)/sources.built
-	grep -v '^#' signoff/pce_top.sources.toml | grep -v '^\[power\]' > $(TOP_DIR)/sources.committed
-	diff -q $(TOP_DIR)/sources.built $(TOP_DIR)/sources.committed > /dev/null || { echo "signoff/pce_top.sources.toml is stale: copy build/pce_top/power_sources.toml"; exit 1; }
+	grep -v '^#' signoff/$(TOP_LEVEL).sources.toml | grep -v '^\[power\]' > $(TOP_DIR)/sources.committed
+	diff -q $(TOP_DIR)/sources.built $(TOP_DIR)/sources.committed > /dev/null || { echo "signoff/$(TOP_LEVEL).sources.toml is stale: copy build/$(TOP_LEVEL)/power_sources.toml"; exit 1; }
 	@echo "bump feed points match the placed top"

@@ -5,8 +5,8 @@ ECO_TREE_DIRS = rtl sim tb model tests
 ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
 ECO_TREE_STAMP = $(BUILD_DIR)/eco.sha256
 
-# Partition sources of the copy, in the order of ENGINE_RTL
-ECO_ENGINE_RTL = $(patsubst $(PROJECT_DIR)/%,$(ECO_SRC)/%,$(ENGINE_RTL))
+# Partition sources of the copy, in the order of ENGINE_FROZEN_RTL
+ECO_ENGINE_RTL = $(patsubst $(PROJECT_DIR)/%,$(ECO_SRC)/%,$(ENGINE_FROZEN_RTL))
 export ECO_SRC ECO_ENGINE_RTL
 
 # The stamp holds the sha256 of every input. Its recipe always runs, and it

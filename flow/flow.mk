@@ -13,12 +13,29 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_GROUPS = AO INVBUF OA SIMPLE SEQ
 
+# Level of this build: the released partition, or with VARIANT=compact the
+# compact derivative, which lays out the parity ECO's sources afresh
+VARIANT ?=
+ENGINE_LEVEL = pce_engine$(if $(VARIANT),_$(VARIANT))
+
 # Engine partition sources, package first
-ENGINE_RTL = $(PROJECT_DIR)/rtl/pce_pkg.sv \
-             $(PROJECT_DIR)/rtl/pce_clock_gate.sv \
-             $(sort $(wildcard $(PROJECT_DIR)/rtl/pce_sram_*.sv)) \
-             $(sort $(wildcard $(PROJECT_DIR)/rtl/pce_engine*.sv))
-ENGINE_DIR = $(BUILD_DIR)/pce_engine
+ENGINE_FROZEN_RTL = $(PROJECT_DIR)/rtl/pce_pkg.sv \
+                    $(PROJECT_DIR)/rtl/pce_clock_gate.sv \
+                    $(sort $(wildcard $(PROJECT_DIR)/rtl/pce_sram_*.sv)) \
+                    $(sort $(wildcard $(PROJECT_DIR)/rtl/pce_engine*.sv))
+
+# The derivative reads the patched copy that make eco-tree writes, so its
+# stamp follows the committed sources and the patch
+ifeq ($(VARIANT),)
+ENGINE_RTL = $(ENGINE_FROZEN_RTL)
+ENGINE_RTL_INPUTS = $(ENGINE_RTL)
+ENGINE_RTL_ORDER =
+else
+ENGINE_RTL = $(patsubst $(PROJECT_DIR)/%,$(BUILD_DIR)/eco/%,$(ENGINE_FROZEN_RTL))
+ENGINE_RTL_INPUTS = $(ENGINE_FROZEN_RTL) $(PROJECT_DIR)/eco/rtl.patch
+ENGINE_RTL_ORDER = eco-tree
+endif
+ENGINE_DIR = $(BUILD_DIR)/$(ENGINE_LEVEL)
 ENGINE_WORK = $(ENGINE_DIR)/orfs
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pce_engine/base
 ENGINE_NETLIST = $(ENGINE_DIR)/synth.v
@@ -37,7 +54,7 @@ ENGINE_FLOW_SDC = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc $(PROJECT_DIR)/
 ENGINE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # Synthesis
-ENGINE_SYNTH_STAMP := $(call stage_stamp,pce_engine.synth,$(ENGINE_RTL) $(ENGINE_FLOW_SDC) $(TOOLS_DIR)/synth.tcl,\
+ENGINE_SYNTH_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).synth,$(ENGINE_RTL_INPUTS) $(ENGINE_FLOW_SDC) $(TOOLS_DIR)/synth.tcl,\
   $(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS) $(ENGINE_DONT_USE) $(ENGINE_LEFS) rst_n)
 $(ENGINE_NETLIST): export DESIGN_NAME = pce_engine
 $(ENGINE_NETLIST): export SYNTH_RESULTS = $(ENGINE_DIR)
@@ -51,8 +68,8 @@ $(ENGINE_NETLIST): export SYNTH_RTL = $(ENGINE_RTL)
 $(ENGINE_NETLIST): export SYNTH_SDC = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
 $(ENGINE_NETLIST): export SYNTH_RESETS = rst_n
 $(ENGINE_NETLIST): export SIGNOFF_SDC_DIR = /opt/signoff
-$(ENGINE_NETLIST): $(ENGINE_SYNTH_STAMP)
-	@echo "== synthesis of pce_engine"
+$(ENGINE_NETLIST): $(ENGINE_SYNTH_STAMP) | $(ENGINE_RTL_ORDER)
+	@echo "== synthesis of $(ENGINE_LEVEL)"
 	$(call run_synthesis,$(ENGINE_DIR),$(ENGINE_DIR)/synth.log)
 
 # The stock flow takes the netlist as its synthesis result. Each call also
@@ -60,7 +77,7 @@ $(ENGINE_NETLIST): $(ENGINE_SYNTH_STAMP)
 # would otherwise redo every stage back to the floorplan when a hook is only
 # dated after its results.
 ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/pce_engine/config.mk \
+  DESIGN_CONFIG=$(ENGINE_CONFIG_MK) \
   WORK_HOME=$(ENGINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   $(ORFS_TOOLS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" \
   -o $(ENGINE_RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -74,20 +91,21 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
 # Placement through the stock flow, with the project's hooks. It reads the
 # flow constraints through 1_2_yosys.sdc, and every stage reads config.mk
 # and rc.tcl.
-ENGINE_CONFIG = $(PROJECT_DIR)/flow/pce_engine/config.mk $(PROJECT_DIR)/flow/common/rc.tcl
+ENGINE_CONFIG_MK = $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/config.mk
+ENGINE_CONFIG = $(ENGINE_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl
 ENGINE_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
-ENGINE_PLACE_STAMP := $(call stage_stamp,pce_engine.place,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
+ENGINE_PLACE_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).place,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
   $(addprefix $(PROJECT_DIR)/flow/common/,dont_use.tcl pins.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl) \
-  $(PROJECT_DIR)/flow/pce_engine/macros.tcl,$(ENGINE_LAYOUT_SETTINGS))
+  $(sort $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/*.tcl)),$(ENGINE_LAYOUT_SETTINGS))
 ENGINE_PLACE_ODB = $(ENGINE_RESULTS)/3_place.odb
 $(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_PLACE_STAMP)
-	@echo "== layout of pce_engine through placement"
+	@echo "== layout of $(ENGINE_LEVEL) through placement"
 	rm -f $(ENGINE_RESULTS)/2_* $(ENGINE_RESULTS)/3_*
 	$(ENGINE_FLOW) place
 
 # Checks of the placed layout, then a DEF and a netlist of it
 ENGINE_PLACED = $(ENGINE_DIR)/placed.def
-ENGINE_CHECK_STAMP := $(call stage_stamp,pce_engine.check_placed,$(addprefix $(PROJECT_DIR)/flow/common/,check_placed.tcl write_views.tcl) \
+ENGINE_CHECK_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).check_placed,$(addprefix $(PROJECT_DIR)/flow/common/,check_placed.tcl write_views.tcl) \
   $(sort $(wildcard $(PROJECT_DIR)/constraints/pce_engine.*.sdc)) $(SDC_HELPER),$(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS))
 $(ENGINE_PLACED): export ODB_FILE = $(ENGINE_PLACE_ODB)
 $(ENGINE_PLACED): export DEF_FILE = $(ENGINE_PLACED)
@@ -111,29 +129,29 @@ ENGINE_CTS_ODB = $(ENGINE_RESULTS)/4_cts.odb
 ENGINE_GRT_ODB = $(ENGINE_RESULTS)/5_1_grt.odb
 ENGINE_ROUTE_ODB = $(ENGINE_RESULTS)/5_route.odb
 ENGINE_FINAL_GDS = $(ENGINE_RESULTS)/6_final.gds
-ENGINE_CTS_STAMP := $(call stage_stamp,pce_engine.cts,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
+ENGINE_CTS_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).cts,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
   $(addprefix $(PROJECT_DIR)/flow/common/,cts_pre.tcl cts_post.tcl macro_clocks.tcl),$(ENGINE_LAYOUT_SETTINGS))
-ENGINE_GRT_STAMP := $(call stage_stamp,pce_engine.grt,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
-ENGINE_ROUTE_STAMP := $(call stage_stamp,pce_engine.route,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
-ENGINE_FINISH_STAMP := $(call stage_stamp,pce_engine.finish,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_GRT_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).grt,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_ROUTE_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).route,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_FINISH_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).finish,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_CTS_ODB): $(ENGINE_PLACE_ODB) $(ENGINE_CTS_STAMP)
-	@echo "== clock tree of pce_engine"
+	@echo "== clock tree of $(ENGINE_LEVEL)"
 	rm -f $(ENGINE_RESULTS)/4_* $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
 	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),3_place.odb 3_place.sdc) cts
 
 $(ENGINE_GRT_ODB): $(ENGINE_CTS_ODB) $(ENGINE_GRT_STAMP)
-	@echo "== global route of pce_engine"
+	@echo "== global route of $(ENGINE_LEVEL)"
 	rm -f $(ENGINE_RESULTS)/5_* $(ENGINE_RESULTS)/6_*
 	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),4_cts.odb 4_cts.sdc) grt
 
 $(ENGINE_ROUTE_ODB): $(ENGINE_GRT_ODB) $(ENGINE_ROUTE_STAMP)
-	@echo "== detailed route and fill of pce_engine"
+	@echo "== detailed route and fill of $(ENGINE_LEVEL)"
 	rm -f $(ENGINE_RESULTS)/5_2_* $(ENGINE_RESULTS)/5_3_* $(ENGINE_RESULTS)/5_route.* $(ENGINE_RESULTS)/6_*
 	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),5_1_grt.odb 5_1_grt.sdc) route
 
 $(ENGINE_FINAL_GDS): $(ENGINE_ROUTE_ODB) $(ENGINE_FINISH_STAMP)
-	@echo "== final DEF, netlist and GDS of pce_engine"
+	@echo "== final DEF, netlist and GDS of $(ENGINE_LEVEL)"
 	rm -f $(ENGINE_RESULTS)/6_*
 	$(ENGINE_FLOW) $(call flow_after,$(ENGINE_RESULTS),5_route.odb 5_route.sdc) finish
 
@@ -153,7 +171,7 @@ ENGINE_CORNER_slow = SS
 ENGINE_CORNER_typical = TT
 ENGINE_CORNER_fast = FF
 engine_corner_libs = $(foreach vt,L R,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*)))) $(ENGINE_MACRO_LIBS)
-ENGINE_ABSTRACT_STAMP := $(call stage_stamp,pce_engine.abstract,$(PROJECT_DIR)/flow/common/abstract.tcl \
+ENGINE_ABSTRACT_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).abstract,$(PROJECT_DIR)/flow/common/abstract.tcl \
   $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(SDC_HELPER),$(foreach corner,SS TT FF,$(call engine_corner_libs,$(corner))))
 
 $(ENGINE_ABSTRACT)/pce_engine_%.lib: export DESIGN_NAME = pce_engine
@@ -166,7 +184,7 @@ $(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_NAME = pce_engine_$*
 $(ENGINE_ABSTRACT)/pce_engine_%.lib: export ABSTRACT_LIB = $@
 $(ENGINE_ABSTRACT)/pce_engine_typical.lib: export ABSTRACT_LEF = $(ENGINE_ABSTRACT)/pce_engine.lef
 $(ENGINE_ABSTRACT)/pce_engine_%.lib: $(ENGINE_FINAL) $(ENGINE_ABSTRACT_STAMP)
-	@echo "== timing view of pce_engine, $* corner"
+	@echo "== timing view of $(ENGINE_LEVEL), $* corner"
 	mkdir -p $(ENGINE_ABSTRACT)
 	$(call run_layout_script,$(PROJECT_DIR)/flow/common/abstract.tcl,$(ENGINE_ABSTRACT)/$*.log)
 
@@ -177,9 +195,9 @@ engine-synth: $(ENGINE_NETLIST)
 engine-place: $(ENGINE_PLACED)
 
 engine-check: $(ENGINE_PLACED)
-	@echo "== floorplan and scan targets of pce_engine"
+	@echo "== floorplan and scan targets of $(ENGINE_LEVEL)"
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(ENGINE_PLACED) \
-	  --config $(PROJECT_DIR)/flow/pce_engine/config.mk \
+	  --config $(ENGINE_CONFIG_MK) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 

@@ -1,0 +1,4 @@
+# Own checks of the compact derivative
+
+.PHONY: signoff-compact-own
+signoff-compact-own: signoff-top

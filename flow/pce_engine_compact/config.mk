@@ -1,0 +1,91 @@
+# Engine partition, compact derivative
+
+export PLATFORM = asap7
+export DESIGN_NAME = pce_engine
+export DESIGN_NICKNAME = pce_engine
+
+# Netlist and constraints
+export VERILOG_FILES = $(ENGINE_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
+
+# Cells at the slow corner, LVT and RVT with no SLVT; LVT gives the taps,
+# ties and clock buffers
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+# SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan at 6 banks: three bank columns (160.3 um) and the node SRAMs
+# (33.25 um) set the width, and the height is the least that keeps the die's
+# aspect within 1.1; 19,966 um2 of SRAM and about 2,400 um2 of cells fill 51%
+export DIE_AREA = 0 0 220.86 201.42
+export CORE_AREA = 1.08 1.08 219.78 200.34
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/dont_use.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/common/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pce_engine_compact/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Pins on the spine edge, north to south, clock in the middle
+export PIN_SIDE = east
+export PIN_LAYER = M4
+export PIN_MIDDLE = clk
+export PIN_ORDER = row_rvalid row_rdata scan_en scan_in rst_n \
+                   key_valid key_data \
+                   row_valid row_write row_table row_address row_word \
+                   row_wdata[255:190] clk row_wdata[189:0] \
+                   result_valid result_hit result_priority result_action \
+                   scan_out
+
+# Power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/common/pdn.tcl
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Routing layers of the partition
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Timing corners, SRAM views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
+
+# Clock tree. Leaves aim at 50 ps of slew at SS, which keeps the clock pins
+# under the 60 ps that sign-off allows at TT.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -sink_clustering_max_diameter 20 -max_skew 30 -max_slew 50
+
+# SRAM clocks lead the registers by about 80 ps at SS and 45 ps at FF, for
+# the SRAMs' 50 ps hold (55 ps derated) and 8 ps of uncertainty. Their own
+# tree starts at the clock port; a looser slew keeps it shallow.
+export MACRO_CLOCK_LEAD = 80
+export MACRO_CLOCK_ROOT = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_DELAY = BUFx16f_ASAP7_75t_L
+export MACRO_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_slew 100
+
+# Timing repair after the tree, against port budgets that follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 25
+export SETUP_SLACK_MARGIN = 30
+
+# GDS. The platform ships no layout of the fakeram SRAMs, so they stay
+# empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*
