@@ -9,7 +9,9 @@ to R14 come from a second reading of the fixed plan, in which nothing was run.
 Row R15 comes from a reading of the signed-off frozen design. Rows E1 to E6
 come from the review of the parity ECO's plan (the
 specification's Parity ECO section), against the requirements, the
-specification and the interface only.
+specification and the interface only. Rows D1 to D5 come from the review of
+the compact derivative's plan (the specification's Compact derivative
+sections), against the requirements and the released specification.
 
 Each row names the run that covers it. Bench runs are named by their plusarg
 (``test=NAME``). A case whose run has not been made yet says so (not run yet).
@@ -245,6 +247,56 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - low
      - Both tables now give the error result of the ECO build.
      - test=parity checks the error result at the top's ports.
+   * - D1
+     - The derivative's timing targets sat at or above what the flow repairs
+       to. The released flow repairs hold to 15 ps and setup to 10 ps, and
+       routing and flat timing took hold to +11.4 ps, so a fresh layout with
+       those settings misses +15 ps of hold and +30 ps of setup.
+     - high
+     - Plan fixed. The compact flows repair hold to 25 ps and setup to 30 ps,
+       and the outline allows for the extra hold buffers.
+     - signoff run pce_engine_compact and pce_top_compact (goals on setup at
+       SS and hold at FF in both modes), and flat timing of the derivative,
+       not run yet.
+   * - D2
+     - The plan strengthened M7 to M9 for IR, but M8 and M9 are already at
+       their densest legal grid. The M7 offset over a partition also moves
+       with the spine width, so the partition's IR feed points no longer
+       matched the top.
+     - medium
+     - Plan fixed. M7 is the only strap layer that changes, counted in the
+       spine's width, and the partition's feed points are generated from the
+       derivative top's M7 pitch and spine width.
+     - signoff ``ir`` at both levels of the derivative, and the top grid's
+       run record, not run yet.
+   * - D3
+     - The SRAM count left out the 13.0 um node-logic column: 218.7 um are
+       needed against a core of 199.8 um in portrait. Node SRAMs in the
+       channel between the bank rows block the mouths of the easternmost
+       banks' channels.
+     - medium
+     - Plan fixed. The partition may be square or portrait, and the
+       arrangement is chosen from trial placements and a routed trial of the
+       narrowest bank channel.
+     - the run record of the trial placements and the routed channel trial,
+       and the derivative's sign-off, not run yet.
+   * - D4
+     - A north band of about 19 um broke the area target once the two
+       1.08 um margins and the 2.16 um partition step were counted.
+     - low
+     - Plan fixed. The band limit is derived with the margins and the step,
+       and the floorplan script stops on a die over 221,000 um2.
+     - the die-area goal of pce_top_compact and the floorplan script's own
+       stop, seen to fail once, not run yet.
+   * - D5
+     - The derivative kept the ECO's 53.0% utilization, but the requirement
+       is 52% and the derivative is a fresh layout.
+     - low
+     - Plan fixed. The outline is sized for 52% from the derivative's
+       measured area inside the locked 43,600 to 45,400 um2, and the measured
+       figure is recorded where the maximum stops it.
+     - the derivative's floorplan check (utilization) and die-area goals,
+       not run yet.
 
 The reviews also worked through these parts of the plan and found them sound:
 the 16-cycle latency against 18 and one key per cycle, the write ordering
