@@ -58,6 +58,13 @@ step vt-share make vt-share VT_TOP=build/pce_top/placed.def VT_ENGINE=build/pce_
 step vt-share-cases make vt-share-cases
 step top-early signoff_step PARTIAL signoff/pce_top.toml --early build/pce_top/placed.def
 
+# Compact derivative's partition
+step compact-place make compact-place NUM_CORES=8
+step compact-floorplan make VARIANT=compact engine-check
+step compact-floorplan-faults make VARIANT=compact engine-check-faults
+step compact-equiv make VARIANT=compact engine-equiv NUM_CORES=8
+step compact-early signoff_step PARTIAL signoff/pce_engine_compact.toml --early build/pce_engine_compact/placed.def
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
