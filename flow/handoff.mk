@@ -1,4 +1,5 @@
-# Hand-off views of both levels, for the frozen design and the ECO
+# Hand-off views of both levels, for the frozen design, the ECO and the
+# compact derivative
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -24,6 +25,17 @@ ECO_TOP_DEF ?= $(FROZEN_TOP_DEF)
 ECO_TOP_NETLIST ?= $(FROZEN_TOP_NETLIST)
 ECO_TOP_GDS ?= $(ECO_TOP_DIR)/final.gds
 
+# The compact derivative: both levels laid out afresh by the released flow
+# from the ECO's sources, in folders of their own
+COMPACT_BUILD ?= compact-engine-route compact-top-route
+COMPACT_ENGINE_DIR ?= $(BUILD_DIR)/pce_engine_compact
+COMPACT_TOP_DIR ?= $(BUILD_DIR)/pce_top_compact
+COMPACT_ENGINE_CONFIG ?= signoff/pce_engine_compact.toml
+COMPACT_TOP_DB ?= $(COMPACT_TOP_DIR)/orfs/results/asap7/pce_top/base/6_final.odb
+COMPACT_TOP_DEF ?= $(COMPACT_TOP_DIR)/final.def
+COMPACT_TOP_NETLIST ?= $(COMPACT_TOP_DIR)/final.v
+COMPACT_TOP_GDS ?= $(COMPACT_TOP_DIR)/final.gds
+
 # Cell views of each corner, without the SRAMs, whose views are typical only.
 # ASAP7's views count time in ps and capacitance in fF.
 handoff_cell_libs = $(filter-out $(ENGINE_MACRO_LIBS),$(call engine_corner_libs,$(1)))
@@ -38,9 +50,12 @@ HANDOFF_FROZEN = $(HANDOFF_VIEWS) VERSION=frozen OUT=$(HANDOFF_DIR)/frozen LOG_D
 HANDOFF_ECO = $(HANDOFF_VIEWS) VERSION=ECO OUT=$(HANDOFF_DIR)/eco LOG_DIR=$(HANDOFF_LOGS)/eco \
   ENGINE_IN=$(ECO_ENGINE_DIR) ENGINE_CONFIG=$(ECO_ENGINE_CONFIG) TOP_DB=$(ECO_TOP_DB) \
   TOP_DEF=$(ECO_TOP_DEF) TOP_NETLIST=$(ECO_TOP_NETLIST) TOP_GDS=$(ECO_TOP_GDS)
+HANDOFF_COMPACT = $(HANDOFF_VIEWS) VERSION=compact OUT=$(HANDOFF_DIR)/compact LOG_DIR=$(HANDOFF_LOGS)/compact \
+  ENGINE_IN=$(COMPACT_ENGINE_DIR) ENGINE_CONFIG=$(COMPACT_ENGINE_CONFIG) TOP_DB=$(COMPACT_TOP_DB) \
+  TOP_DEF=$(COMPACT_TOP_DEF) TOP_NETLIST=$(COMPACT_TOP_NETLIST) TOP_GDS=$(COMPACT_TOP_GDS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-faults
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-compact handoff-faults handoff-faults-frozen handoff-faults-compact
+handoff: handoff-frozen handoff-eco handoff-compact
 
 handoff-frozen: $(FROZEN_BUILD)
 	@echo "== hand-off views of the frozen design"
@@ -50,6 +65,16 @@ handoff-eco: $(ECO_BUILD)
 	@echo "== hand-off views of the ECO"
 	@$(HANDOFF_ECO) views
 
-# The hand-off checks on faulty copies of the frozen views
-handoff-faults: handoff-frozen
+handoff-compact: $(COMPACT_BUILD)
+	@echo "== hand-off views of the compact derivative"
+	@$(HANDOFF_COMPACT) views
+
+# The hand-off checks on faulty copies of the frozen views, and again on the
+# derivative's, whose layouts, views and reference registers are its own
+handoff-faults: handoff-faults-frozen handoff-faults-compact
+
+handoff-faults-frozen: handoff-frozen
 	@$(HANDOFF_FROZEN) faults
+
+handoff-faults-compact: handoff-compact
+	@$(HANDOFF_COMPACT) faults
