@@ -220,9 +220,12 @@ faults that check must catch, the equivalence of the placed partition with
 the RTL, a scan shift through its chains, its early sign-off, the routed
 partition's views and IR feed points, the top through placement with its
 floorplan check, its faults and its bump feed points, the SLVT share of both
-placed levels, the top's early sign-off, and the parity ECO's patched sources
-with `signoff run signoff/pce_top_eco.toml --only lock,design,bench`. It
-took 12 minutes on a clean clone. It ends with a line `N passed, N failed`.
+placed levels, the top's early sign-off, the parity ECO's patched sources
+with `signoff run signoff/pce_top_eco.toml --only lock,design,bench`, and
+the compact derivative's partition through placement with its floorplan and
+scan check, that check's faults, its equivalence with the RTL and its early
+sign-off. It takes about 15 minutes on a clean clone. It ends with a line
+`N passed, N failed`.
 
 Other targets: `make signoff` rebuilds every level of the frozen design to
 GDS, runs the whole sign-off of both levels and the project's own checks
