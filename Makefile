@@ -31,9 +31,10 @@ help:
 	@echo "make top-route     top to GDS: clock tree, routing, final DEF, netlist and GDS"
 	@echo "make top-clock     partition and spine clock arrivals on the routed top"
 	@echo "make early         early sign-off of both levels"
-	@echo "make signoff       every level of the frozen design and the ECO to GDS, and its sign-off"
+	@echo "make signoff       every level of the frozen design, the ECO and the compact derivative to GDS, and its sign-off"
+	@echo "make compact-place the compact partition through global placement (VARIANT=compact runs any target on the derivative)"
 	@echo "make eco-route     the parity ECO on the frozen routed partition"
-	@echo "make handoff       hand-off views of the frozen design and the ECO"
+	@echo "make handoff       hand-off views of the frozen design, the ECO and the compact derivative"
 
 # Generated test cases
 cases:
