@@ -50,6 +50,7 @@ step engine-scan-shift make scan-shift SCAN_TOP=pce_engine SCAN_NETLISTS=build/p
 step engine-early signoff_step PARTIAL signoff/pce_engine.toml --early build/pce_engine/placed.def
 step engine-route make engine-route NUM_CORES=8
 step engine-sources make engine-sources
+step top-geometry-faults make top-geometry-faults
 step top-place make top-place NUM_CORES=8
 step top-floorplan make top-check
 step top-sources make top-sources-check

@@ -132,6 +132,15 @@ top-check-faults: $(TOP_PLACED)
 	openroad -python -exit $(PROJECT_DIR)/tests/cases/top_floorplan_faults.py --work $(TOP_DIR)/faults \
 	  --config $(TOP_CONFIG_MK) --def $(TOP_PLACED) --lef $(TOP_CHECK_LEFS)
 
+# The top geometry on partition outlines alone: the released die, the
+# derivative's targets, and the stops on a die over its area target
+.PHONY: top-geometry-faults
+top-geometry-faults: export PLATFORM_DIR := $(PLATFORM_DIR)
+top-geometry-faults: export WORK_DIR = $(BUILD_DIR)/top_geometry
+top-geometry-faults:
+	@echo "== top geometry on partition outlines"
+	openroad -exit -no_splash $(PROJECT_DIR)/tests/cases/top_geometry_faults.tcl
+
 # Picture of the placed top, with its grid and the keep-out
 top-picture: export LEF_FILES = $(TOP_CHECK_LEFS)
 top-picture: export DEF_FILE = $(TOP_PLACED)

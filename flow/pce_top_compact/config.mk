@@ -25,6 +25,14 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pce_top/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Spine and north band from their wiring and cells. The south band takes
+# what the keep-out and the partitions' grid halo leave, and the floorplan
+# stops on a die over the area target.
+export TOP_SPINE_WIDTH = 20.6
+export TOP_NORTH_BAND = 7.2
+export TOP_SOUTH_BAND = 0
+export TOP_MAX_DIE_AREA = 221000
+
 # Power grid, M1 to M9
 export PDN_TCL = $(PROJECT_DIR)/flow/pce_top/pdn.tcl
 
