@@ -67,6 +67,7 @@ ci:
 ENGINE_SOURCES = $(ENGINE_DIR)/sources.toml
 ENGINE_SOURCES_OPTIONS = $(ENGINE_SOURCES_OPTIONS_$(ENGINE_LEVEL))
 ENGINE_SOURCES_OPTIONS_pce_engine = --pitch 5.4 --first 1.296
+ENGINE_SOURCES_OPTIONS_pce_engine_compact = --pitch 5.4 --first 1.944
 ENGINE_SOURCES_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).sources,$(PROJECT_DIR)/scripts/partition_sources.py,$(ENGINE_SOURCES_OPTIONS))
 $(ENGINE_SOURCES): $(ENGINE_FINAL) $(ENGINE_SOURCES_STAMP)
 	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def $(ENGINE_SOURCES_OPTIONS) > $@.new
