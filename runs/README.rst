@@ -209,3 +209,14 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r17_release_1_0_1.rst
+   * - r19
+     - e4c0074
+     - pce_top_compact
+     - detailed route on a stand-in partition of 213.03 x 213.03 um, without GDS, and the geometry test (5 of 5)
+     - +72.1 (after the tree)
+     - 0
+     - +25.0 (slow and fast, after the tree)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r19_compact_top_grid.rst
