@@ -212,11 +212,11 @@ did not reach that stage.
    * - r19
      - e4c0074
      - pce_top_compact
-     - detailed route on a stand-in partition of 213.03 x 213.03 um, without GDS, and the geometry test (5 of 5)
-     - +72.1 (after the tree)
+     - GDS around the first routed compact partition (213.03 x 213.03 um), after a stand-in build through detailed route, and the geometry test (5 of 5)
+     - +115.5 (after the tree)
      - 0
      - +25.0 (slow and fast, after the tree)
-     - 0
+     - 1
      - 0
      - 448.85 x 469.80 die
      - r19_compact_top_grid.rst

@@ -3,40 +3,45 @@ r19: compact top floorplan, grid and clock
 
 The compact top was sized at commit e4c0074 with the settings that the top
 flow's guide derives: a 20.6 um spine, a 7.2 um north band, a south band set
-by the keep-out, and a stop on a die over 221,000 um2. The compact partition
-was not yet routed, so the top was built around a stand-in. This was
-release 1.0.1's partition abstract with its outline set to the square
-candidate, 213.03 x 213.03 um. Its pins were moved onto the new east edge and
-5.808 um north (121 M4 pitches), and its M6 supply pins were repeated every
-5.4 um up to the new height. Its timing views and clock latencies are the
-released partition's. Every figure of the compact top below rests on that
-stand-in and is an estimate.
+by the keep-out, and a stop on a die over 221,000 um2. It was built twice.
+
+The first build used a stand-in partition, because the compact partition was
+not yet routed. This was release 1.0.1's partition abstract with its outline
+set to the square candidate, 213.03 x 213.03 um. Its pins were moved onto the
+new east edge and 5.808 um north (121 M4 pitches), and its M6 supply pins
+were repeated every 5.4 um up to the new height. Its timing views and clock
+latencies are the released partition's, copied into the top's
+``engine_latency`` folder. It went through detailed route.
+
+The second build used the first routed compact partition (213.03 x 213.03 um)
+with its own abstract, layout and clock latencies. It went to ``final.gds``.
 
 These were run:
 
 - ``make top-geometry-faults``: 5 of 5 cases as expected. With the area
   stop taken out of ``geometry.tcl``, the same test failed on the 60 um
   spine ("FAIL wide spine: went on: die 487.728 x 497.610 um (242698 um2)").
-- ``make VARIANT=compact top-synth top-place top-check top-picture
-  top-timing top-sources top-sources-check`` with
-  ``TOP_ENGINE_ABSTRACT`` set to the stand-in: 30 of 30 floorplan targets.
-  ``make VARIANT=compact top-check-faults`` on that placement caught 10 of 10
-  faults.
-- The clock tree, global route and detailed route of the same top through
-  ``5_route.odb``, with the released partition's clock latencies copied into
-  the top's ``engine_latency`` folder.
 - ``make top-place`` of the released top at the same commit, with release
   1.0.1's abstract. Its ``placed.def`` is byte-equal to release 1.0.1's.
+- On the stand-in: ``make VARIANT=compact top-synth top-place top-check
+  top-check-faults top-timing top-sources``, then the clock tree, global
+  route and detailed route through ``5_route.odb``.
+- On the routed partition: ``make VARIANT=compact top-route top-check
+  top-sources-check top-clock top-timing``, and
+  ``scripts/partition_sources.py`` on the partition's ``final.def``.
 
 Floorplan
 ---------
+
+Both builds have the same floorplan, because it follows only the partition's
+outline.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0.1 (r17)
-     - compact, stand-in
+     - compact
    * - die
      - 479.952 x 489.780 um, 235,071 um2
      - 448.848 x 469.800 um, 210,869 um2
@@ -65,12 +70,19 @@ Floorplan
      - 90 and 81
      - 81 and 72
 
-The floorplan check gave, among its 30 passes::
+The floorplan check passed 30 of 30 targets on both placements, among them::
 
    PASS aspect: die 448.848 x 469.800 um, height / width 1.047
    PASS spine: west column ends at 214.110, east column starts at 234.738, spine 20.628 um
    PASS keep-out in south band: box (159.110, 0.000) to (179.110, 20.000), south band up to 23.760
    PASS M7 straps alike in every partition frame: 79 straps over u_engine_nw, first VDD at [1.944, 7.344] um from its own west edge
+
+The floorplan check's faults were caught, 10 of 10, on the stand-in's
+placement. The bump feed points (``signoff/pce_top_compact.sources.toml``)
+match the placement of the second build. The partition's feed points
+(``signoff/pce_engine_compact.sources.toml``) were generated from the routed
+partition at the 1.944 um crossing: 1,521 points a rail on 39 M6 straps of
+each rail.
 
 Spine wiring
 ------------
@@ -111,62 +123,79 @@ compact top then gave:
    * - figure
      - release 1.0.1 (r17)
      - compact, stand-in
+     - compact, routed partition
    * - placed WNS and hold at SS, ideal clocks
      - +95.1 ps, +17.7 ps
      - +75.9 ps, +18.3 ps
+     - +94.6 ps, +18.0 ps
    * - hold buffers after the tree
      - 423
      - 1,555
+     - 1,642
    * - worst setup and hold after the tree
      - +163.4 ps, +15.0 ps
      - +72.1 ps, +25.0 ps
+     - +115.5 ps, +25.0 ps
    * - overflow of the first routes
      - 1,633 tracks
      - 6,970 tracks
+     - 7,148 tracks
    * - final overflow
      - 0
      - 0
+     - 1 track (vertical)
    * - tightest area at global route
      - 92%
-     - 105%, at (223.4, 298.7) um
+     - 105%
+     - 104%, at (225.7, 299.8) um
    * - detailed route violations, first and last iteration
      - 440, 0
      - 540, 0
+     - 509, 0
    * - signal wire and vias
      - 195,784 um, 73,908
      - 183,913 um, 84,713
+     - 181,073 um, 83,067
 
-The placed WNS of the compact top is on the output ``result_tag[0]``, from
-the last stage of the tag delay line, and the hold margin of 25 ps brings
-about 3.7 times the released hold buffers. The spine is therefore fuller than
-in the released top. The global router still ended without overflow, and the
-detailed router without violations.
+The hold margin of 25 ps brings about 3.9 times the released hold buffers,
+and the spine is therefore fuller than in the released top. The global router
+left one track of overflow on the routed partition's build, and the detailed
+router ended without violations. The stand-in's worst placed path ran from
+the last stage of the tag delay line to the output ``result_tag[0]``. On the
+routed partition it is ``u_merge_output.priority_q[5]``.
 
 Clock
 -----
 
-The trunk runs from the clock port at (222.252, 469.758) um down the spine's
+The trunk runs from the clock port at (221.868, 469.758) um down the spine's
 middle line to the branch point at (224.424, 242.595) um. The branches are
 112.281 um north and 112.359 um south, 6.5 um longer than the released
-105.798 and 105.882 um. After the delay buffers, the partition registers
-stood +6.3 ps (north) and +5.4 ps (south) from the spine registers' mean by
-the placement estimate, against +3.4 and +4.5 ps in the released top.
+105.798 and 105.882 um. With the routed partition's latencies the flow added
+no delay buffer at the partition clock pins, and the partition registers
+stood -6.8 ps (north) and -7.2 ps (south) from the spine registers' mean by
+the placement estimate. ``make top-clock`` on the routed, extracted top
+gave::
+
+   [INFO FLW-0961] slow u_engine_sw: clock pin 184.1 ps, registers 459.2 ps, spine registers 466.7 ps, gap -7.6 ps
+   [INFO FLW-0961] fast u_engine_nw: clock pin 122.8 ps, registers 288.0 ps, spine registers 281.5 ps, gap +6.5 ps
+   largest distance of partition registers from the spine mean: 7.6 ps
+   partition and spine registers within 30 ps
 
 Not run or not reached
 ----------------------
 
-- The IR drop at either level. The top's check needs the routed compact
-  partition and its power, and the partition's own run needs its routed DEF
-  for ``signoff/pce_engine_compact.sources.toml``, which is therefore not
-  yet generated.
-- The final stage (fill, GDS, final report), ``make top-clock`` and any
-  sign-off of the compact top. The stand-in has no layout of its own.
-- Routing to the partition's real pins. The stand-in's pins lie 5.808 um
-  north of where the released partition had them.
+- Sign-off of the compact top, the IR drop at the top included. The top's
+  ``ir`` check reads the partition's own sign-off report, which did not
+  exist.
+- The floorplan check on the routed DEF. ``make top-check`` reads the placed
+  DEF, and on ``final.def`` the check found no keep-out obstructions (the
+  routed DEF does not carry them) and stopped in its signal-wire walk. A
+  count of the routed DEF's M1 to M7 wire segments found none in the
+  keep-out, but that count is not a project check.
 - The portrait candidate, which only the geometry test ran (die 427.140 x
   492.210 um, 210,243 um2).
 
 The first VDD crossing follows the partition's width. If the compact
-partition's outline differs from 213.03 um, the bump feed points and
+partition's outline changes from 213.03 um, the bump feed points and
 ``ENGINE_SOURCES_OPTIONS_pce_engine_compact`` must be generated again from
 the new placement.
