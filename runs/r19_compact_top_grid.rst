@@ -20,7 +20,11 @@ These were run:
 
 - ``make top-geometry-faults``: 5 of 5 cases as expected. With the area
   stop taken out of ``geometry.tcl``, the same test failed on the 60 um
-  spine ("FAIL wide spine: went on: die 487.728 x 497.610 um (242698 um2)").
+  spine and exited 1::
+
+     FAIL wide spine: went on: die 488.268 x 498.150 um (243231 um2, height / width 1.020), spine 60.048 um, ...
+     top geometry cases: 1 failed
+
 - ``make top-place`` of the released top at the same commit, with release
   1.0.1's abstract. Its ``placed.def`` is byte-equal to release 1.0.1's.
 - On the stand-in: ``make VARIANT=compact top-synth top-place top-check

@@ -11,7 +11,7 @@ file mkdir $work
 set outline $work/pce_engine_outline.lef
 set file [open $outline w]
 puts $file "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
-puts $file "MACRO pce_engine\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 212.76 BY 212.76 ;\nEND pce_engine\nEND LIBRARY"
+puts $file "MACRO pce_engine\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 213.03 BY 213.03 ;\nEND pce_engine\nEND LIBRARY"
 close $file
 read_lef $outline
 set master [[ord::get_db] findMaster pce_engine]
@@ -85,7 +85,7 @@ judge released [expr { $status eq "ok" && abs([dict get $figures die_width] - 47
   [expr { $status eq "ok" ? [describe $figures] : $figures }]
 
 # Meet the derivative's targets on a square and a portrait partition
-foreach {case width height} {square 212.76 212.76 portrait 202.14 224.64} {
+foreach {case width height} {square 213.03 213.03 portrait 202.14 224.64} {
   puts "case $case: $width x $height um partition, the derivative's sizes"
   lassign [run_geometry $width $height $settings] status figures
   if { $status ne "ok" } {
@@ -102,12 +102,12 @@ foreach {case width height} {square 212.76 212.76 portrait 202.14 224.64} {
 
 # Stop on a die over the area target and on a size that is not a number
 puts "case wide spine: 60 um spine on the square partition"
-lassign [run_geometry 212.76 212.76 [dict replace $settings TOP_SPINE_WIDTH 60]] status figures
+lassign [run_geometry 213.03 213.03 [dict replace $settings TOP_SPINE_WIDTH 60]] status figures
 judge "wide spine" [expr { $status eq "error" && [string match "*over the 221000 um2 target*" $figures] }] \
   [expr { $status eq "error" ? "stopped: $figures" : "went on: [describe $figures]" }]
 
 puts "case unparsed size: north band 'seven'"
-lassign [run_geometry 212.76 212.76 [dict replace $settings TOP_NORTH_BAND seven]] status figures
+lassign [run_geometry 213.03 213.03 [dict replace $settings TOP_NORTH_BAND seven]] status figures
 judge "unparsed size" [expr { $status eq "error" && [string match "*not a size*" $figures] }] \
   [expr { $status eq "error" ? "stopped: $figures" : "went on: [describe $figures]" }]
 
