@@ -19,17 +19,26 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Floorplan at 6 banks: three bank columns (160.3 um) and the node SRAMs
-# (33.25 um) set the width, and the height is the least that keeps the die's
-# aspect within 1.1; 19,966 um2 of SRAM and about 2,400 um2 of cells fill 51%
-export DIE_AREA = 0 0 220.86 201.42
-export CORE_AREA = 1.08 1.08 219.78 200.34
+# Floorplan. At 52% the routed area (19,966 um2 of SRAM and about 3,260 um2
+# of cells without taps) needs 44,670 um2 of core, a die of about 45,590 um2,
+# so the die is the largest square on the site grid under the 45,400 um2
+# limit: a core of 3,905 sites by 781 rows, 1.08 um from each edge.
+export DIE_AREA = 0 0 213.03 213.03
+export CORE_AREA = 1.08 1.08 211.95 211.95
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/dont_use.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/common/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pce_engine_compact/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+
+# SRAM arrangement across the 210.87 um core, west to east: three bank
+# columns 1.08 um apart, each 2 x 16.72 um SRAMs about a bank channel
+# (154.6 um after the snap to sites), the node-logic column (13.0 um), the
+# node SRAMs (33.25 um) and the port strip (10.06 um). The released 20 um
+# channels would need 218.7 um, so the channels are narrowed to 17.33 um.
+export BANK_CHANNEL = 17.334
+export NODE_COLUMN = 12.95
 
 # Pins on the spine edge, north to south, clock in the middle
 export PIN_SIDE = east

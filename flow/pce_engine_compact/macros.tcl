@@ -1,4 +1,4 @@
-# SRAM placement of the engine partition
+# SRAM placement of the compact partition
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -58,7 +58,7 @@ proc place {inst x y orientation} {
 # that carries the bucket address, and the read data leave at the die edges.
 # Neighbouring columns stand a little apart, since the obstructions of two
 # abutting SRAMs break the M4 spacing rule.
-set channel 20.0
+set channel $::env(BANK_CHANNEL)
 set column_gap 1.08
 set bank_list [lsort -integer [dict keys $banks]]
 set columns [expr {([llength $bank_list] + 1) / 2}]
@@ -89,17 +89,23 @@ foreach bank $bank_list {
 }
 set banks_east [tcl::mathfunc::max {*}$edges]
 
-# The node SRAMs stand near the spine edge with their pins facing west,
-# towards their compare logic; level 1 in the north half, level 2 in the south.
-set spine_gap 10.0
+# The node SRAMs stand one node-logic column east of the banks, with their
+# pins facing west towards their compare logic; level 1 in the north half,
+# level 2 in the south. What is left to the spine edge holds the port
+# registers.
+set node_column $::env(NODE_COLUMN)
 foreach level {1 2} {
   set inst [dict get $levels $level]
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  set x [snap [expr {$east - $spine_gap - $width}] $west $site_width]
+  set node_x [snap_up [expr {$banks_east + $node_column}] $west $site_width]
+  set spine_gap [expr {$east - $node_x - $width}]
+  if {$spine_gap < 0} {
+    utl::error FLW 936 "node SRAMs end [format %.2f [expr {-$spine_gap}]] um beyond the core's east edge"
+  }
   set middle [expr {$level == 1 ? $south + 0.72 * ($north - $south) : $south + 0.28 * ($north - $south)}]
   set y [snap [expr {$middle - $height / 2}] $south $row_height]
-  place $inst $x $y R0
+  place $inst $node_x $y R0
 }
 
 # Keep each bank's registers and the gates that only they read in its channel;
@@ -164,4 +170,5 @@ foreach bank $bank_list {
   utl::info FLW 935 "bank $bank: [dict size $members] cells kept in its channel"
 }
 
-utl::info FLW 934 "placed [llength $bank_list] rule banks west of x = $banks_east and both node SRAMs"
+utl::info FLW 934 [format "placed %d rule banks with %.2f um channels west of x = %.2f, node SRAMs at x = %.2f, %.2f um from the spine edge" \
+  [llength $bank_list] $channel $banks_east $node_x $spine_gap]
