@@ -82,7 +82,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 
 # SRAM clocks lead the registers by about 80 ps at SS and 45 ps at FF, for
 # the SRAMs' 50 ps hold (55 ps derated) and 8 ps of uncertainty. Their own
-# tree starts at the clock port; a looser slew keeps it shallow.
+# tree starts at the clock port; a looser slew keeps it shallow. The square
+# outline's register tree comes out nine levels deep, 121 ps behind the
+# SRAMs at SS, so the post-tree hook also delays the SRAM tree back to the
+# planned lead.
 export MACRO_CLOCK_LEAD = 80
 export MACRO_CLOCK_ROOT = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_DELAY = BUFx16f_ASAP7_75t_L
@@ -90,9 +93,13 @@ export MACRO_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2
 
 # Timing repair after the tree, against port budgets that follow it
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/pce_engine_compact/cts_post.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 25
+
+# Hold is repaired to 30 ps. The repair times the long port input wires from
+# the global route about 20 ps slower than the routed extraction (rst_n into
+# the reset register), and a 25 ps margin left +10.9 ps after routing.
+export HOLD_SLACK_MARGIN = 30
 export SETUP_SLACK_MARGIN = 30
 
 # GDS. The platform ships no layout of the fakeram SRAMs, so they stay
