@@ -19,10 +19,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Floorplan. At 52% the routed area (19,966 um2 of SRAM and about 3,260 um2
-# of cells without taps) needs 44,670 um2 of core, a die of about 45,590 um2,
-# so the die is the largest square on the site grid under the 45,400 um2
-# limit: a core of 3,905 sites by 781 rows, 1.08 um from each edge.
+# Floorplan. At 52% the routed area (19,966 um2 of SRAM and 3,190 um2 of
+# cells without taps) needs a die of about 45,440 um2, so the die is the
+# largest square on the site grid under the 45,400 um2 limit: a core of 3,905
+# sites by 781 rows, 1.08 um from each edge, filled to 52.1%.
 export DIE_AREA = 0 0 213.03 213.03
 export CORE_AREA = 1.08 1.08 211.95 211.95
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/dont_use.tcl
