@@ -209,6 +209,17 @@ did not reach that stage.
      - 0
      - 479.95 x 489.78 die
      - r17_release_1_0_1.rst
+   * - r18
+     - 42000bc
+     - pce_engine_compact
+     - GDS and timing views, three SRAM arrangements tried; no sign-off run, figures from the flow's extraction
+     - +75.7
+     - 0
+     - +25.2 (FF)
+     - 23
+     - 0
+     - 213.03 x 213.03 die
+     - r18_compact_partition_trials.rst
    * - r19
      - e4c0074
      - pce_top_compact
