@@ -72,12 +72,12 @@ Candidates
      - 2,214
 
 All three routed without violations. The narrow channels move the global
-route overflow to the SRAM pin edges of the bank channels, all on M6, while in
-B it gathers in the 5 um node-logic column in front of the level-1 SRAM pins.
+route overflow to the SRAM pin edges of the bank channels, while in B it
+gathers in the 5 um node-logic column in front of the node SRAM pins.
 The bank channels are wired, not filled. About 740 cells take 11% to 15% of a
 channel's area in every candidate, and the vertical wiring in the channel of
-bank 4 is the same length in all three, so a narrower channel only raises its
-track use:
+bank 4 is about the same length in all three, so a narrower channel only
+raises its track use:
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +98,13 @@ track use:
 Portrait C missed the hold target in every repair setting that was tried
 (+6.3, +12.2 and +14.5 ps at hold margins of 25, 30 and 35 ps). Its worst hold
 paths are port inputs (``scan_in`` into the result register's scan input,
-``rst_n`` into the reset register), whose capture registers sit 19 ps behind
-the mean clock arrival after routing, against 10.5 ps in the repair's estimate.
+``rst_n`` into the reset register). At the worst of them the capture register
+sits 19 ps behind the mean clock arrival after routing, against 10.5 ps in the
+repair's estimate.
 Square A met it at every margin (+20.4, +23.0 and +28.1 ps). B missed it
-(+12.8 ps) and gathers its overflow in the 5 um node-logic column beside the
-level-1 SRAM pins. A was therefore taken to the full trial.
+(+12.8 ps) and has 42 of its 49 overflowing gcell edges in the 5 um
+node-logic column, in front of the node SRAM pins. A was therefore taken to
+the full trial.
 
 The routed trial of A
 ---------------------
