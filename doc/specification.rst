@@ -555,6 +555,81 @@ Measured at 6 banks: 10,231 cells after synthesis and 16,137 placed cells
 
 The partition routes signals on M2 to M6.
 
+Compact partition
+~~~~~~~~~~~~~~~~~
+
+The compact derivative (``pce_engine_compact``) holds the same SRAMs and the
+parity ECO's logic in a square die of 213.03 x 213.03 um. Its core lies
+1.08 um inside each edge and is 210.87 um square, 3,905 sites by 781 rows, or
+44,466 um2.
+
+The outline follows from the routed area. The SRAMs take 19,966 um2 and the
+cells, taps left out, about 3,190 um2, so 52% utilization needs a core of
+about 44,530 um2 and a die of about 45,440 um2. That is over the outline's
+limit of 45,400 um2, so the die is the largest square on the site grid below
+it, and the routed layout fills 52.1% of the core.
+
+The released arrangement needs 218.7 um of width, 7.8 um more than the core.
+The node SRAMs, the node-logic column and the port strip keep their widths,
+and the three bank channels give up the difference. In R0, from east to west:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - column
+     - width
+     - contents
+   * - port strip
+     - 10.06 um
+     - port registers, the write data register, the result port register
+   * - node SRAMs
+     - 33.25 um
+     - level 1 in the north half and level 2 in the south half, R0, so their
+       pin edges face west
+   * - node logic
+     - 12.98 um
+     - the compare logic in front of the node SRAM pins
+   * - rule banks
+     - 154.58 um
+     - three banks of 16.72 + 17.35 + 16.72 um side by side, about 1.1 um
+       apart, in the north half and three in the south half
+   * - total
+     - 210.87 um
+     - 10.06 + 33.25 + 12.98 + 154.58
+
+The bank rows take 2 x 84 = 168 um of the height and leave a channel of
+42.87 um between them for the root node, the compare stages and the bucket
+address, 12 um more than in the released partition. The node SRAMs are centred
+at 28% and 72% of the core height. The 464 pins stay on the east edge on M4,
+in the released order with ``clk`` in the middle of the edge.
+
+A bank channel is sized by its wiring, not its cells. About 740 cells fill 11%
+of the 17.35 um channel, and its vertical wiring is about as long as in a
+20 um channel. In run r18 the channel of bank 4 holds about 10,000 um each of
+M3 and M5 wire, which uses 25% of the M3 tracks and 34% of the M5 tracks, and
+the partition routed without violations. You can set the channel and the
+node-logic column with ``BANK_CHANNEL`` and ``NODE_COLUMN`` in
+``flow/pce_engine_compact/config.mk``, and the SRAM placement stops with an
+error if the node SRAMs no longer fit inside the core.
+
+The register clock tree of the square outline comes out deeper than the
+released one, so the SRAM clocks would lead the registers by about 120 ps at
+SS instead of 80 ps. The compact flow therefore delays the SRAM tree at its
+root until the lead is back at the planned figure (81.2 ps at SS and 52.8 ps
+at FF in run r18), and repairs hold to 30 ps because routing takes up to
+19 ps from the repair's estimate on long port input wires.
+
+A portrait outline of 201.96 x 224.37 um with 13.52 um bank channels, and the
+square with the released 20 um channels and a 5 um node-logic column, were
+also routed without violations in run r18. The portrait missed the hold target
+at FF on its port inputs at every hold margin tried, and the narrow node-logic
+column gathered the global-route overflow in front of the node SRAM pins.
+
+Measured in run r18, from the routing's own extraction and not signed off:
++75.7 ps of setup at SS, +25.2 ps of hold at FF and +125.5 ps on the bucket
+address, with 23 gcell edges of global-route overflow and no SLVT cells.
+
 Top
 ~~~
 
