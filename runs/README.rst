@@ -210,7 +210,7 @@ did not reach that stage.
      - 479.95 x 489.78 die
      - r17_release_1_0_1.rst
    * - r18
-     - 42000bc
+     - 4b7b77e
      - pce_engine_compact
      - GDS and timing views, three SRAM arrangements tried; no sign-off run, figures from the flow's extraction
      - +75.7

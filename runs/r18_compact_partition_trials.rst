@@ -178,7 +178,7 @@ edges of overflow.
      - +10.9 ps
      - +25.2 ps
 
-The adopted layout is built by commit 42000bc. Its worst setup path is the
+The adopted layout is built by commit 4b7b77e. Its worst setup path is the
 root node compare (``u_root.u_compare.thermometer[6]``, +75.7 ps), and the
 bucket address from ``u_level2.u_compare.thermometer[11]`` to the address of
 bank 3 has +125.5 ps. It has 15,664 placed cells without taps (LVT 1,688, RVT
