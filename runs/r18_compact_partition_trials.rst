@@ -198,7 +198,9 @@ Not run or not met
   the adopted layout on its bank channel window of 18 to 22 um, which was
   written for the released channels. Every other item of it passes: die and
   aspect, utilization 50.9% after placement, pins, layers, macros and scan
-  chains.
+  chains. For the same reason ``make VARIANT=compact engine-check-faults``
+  fails its unchanged and original cases, while each of its seven faults is
+  still caught.
 - The hold margin of 30 ps is above the plan's 25 ps. Flat timing across both
   levels, which adds about 6 ps of hold at the SRAM pins, was not run.
 - Only one placement per setting was made. Setup moved by up to 47 ps between
