@@ -626,9 +626,10 @@ also routed without violations in run r18. The portrait missed the hold target
 at FF on its port inputs at every hold margin tried, and the narrow node-logic
 column gathered the global-route overflow in front of the node SRAM pins.
 
-Measured in run r18, from the routing's own extraction and not signed off:
-+75.7 ps of setup at SS, +25.2 ps of hold at FF and +125.5 ps on the bucket
-address, with 23 gcell edges of global-route overflow and no SLVT cells.
+Measured in run r18 by the sign-off slack check: +89.1 ps of setup at SS and
++24.9 ps of hold at FF. The bucket address has +125.5 ps by the routing's own
+extraction, and the global route leaves 23 gcell edges of overflow, which
+detailed routing clears. No SLVT cells are used.
 
 Top
 ~~~

@@ -212,10 +212,10 @@ did not reach that stage.
    * - r18
      - 4b7b77e
      - pce_engine_compact
-     - GDS and timing views, three SRAM arrangements tried; no sign-off run, figures from the flow's extraction
-     - +75.7
+     - GDS and timing views, three SRAM arrangements tried; sign-off slack and electrical PASS, the other checks not run
+     - +89.1
      - 0
-     - +25.2 (FF)
+     - +24.9 (FF)
      - 23
      - 0
      - 213.03 x 213.03 die

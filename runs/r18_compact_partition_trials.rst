@@ -178,6 +178,22 @@ edges of overflow.
      - +10.9 ps
      - +25.2 ps
 
+The sign-off command's slack and electrical checks were then run on the
+adopted layout (``signoff run ... --only slack,electrical``), with a copy of
+the derivative's configuration that left out the missing IR sources file and
+was not kept. Both passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 102 s
+   PASS  slack        36 of 36 items passed, 103 s
+   figures: period_ns=1 setup_slack_ns=0.089134 hold_slack_ns=0.02485
+
+Setup is +89.1 ps at SS in both modes (the root node compare, from
+``u_root.node[242]`` to ``u_root.u_compare.thermometer[6]``), and hold is
++24.9 ps at FF (``u_key_pipeline.g_stage[8].key_q[51]`` into the scan input of
+``g_stage[6].key_q[75]``), against the derivative's goals of +30 and +15 ps.
+
 The adopted layout is built by commit 4b7b77e. Its worst setup path is the
 root node compare (``u_root.u_compare.thermometer[6]``, +75.7 ps), and the
 bucket address from ``u_level2.u_compare.thermometer[11]`` to the address of
@@ -189,11 +205,12 @@ grid under 45,400 um2, and 52.0% would need a die of about 45,440 um2.
 Not run or not met
 ------------------
 
-- No sign-off check was run on any trial. The derivative's sign-off needs the
-  partition's IR sources (``signoff/pce_engine_compact.sources.toml``), which
-  are made from the compact top's M7 pitch and spine width and do not exist
-  yet. Setup, hold, slew, power and IR drop are therefore not signed-off
-  figures, and the partition's 0.75% IR drop and power were not measured.
+- Apart from slack and electrical on the adopted layout, no sign-off check was
+  run. The derivative's configuration needs the partition's IR sources
+  (``signoff/pce_engine_compact.sources.toml``), which are made from the
+  compact top's M7 pitch and spine width and do not exist yet. The
+  partition's 0.75% IR drop, its power, the SLVT share by sign-off and the
+  routing, DRC and LVS checks were not run.
 - The project's floorplan check (``make VARIANT=compact engine-check``) fails
   the adopted layout on its bank channel window of 18 to 22 um, which was
   written for the released channels. Every other item of it passes: die and
