@@ -189,7 +189,7 @@ was not kept. Both passed:
    PASS  slack        36 of 36 items passed, 103 s
    figures: period_ns=1 setup_slack_ns=0.089134 hold_slack_ns=0.02485
 
-Setup is +89.1 ps at SS in both modes (the root node compare, from
+Setup is +89.1 ps at SS in the functional mode (the root node compare, from
 ``u_root.node[242]`` to ``u_root.u_compare.thermometer[6]``), and hold is
 +24.9 ps at FF (``u_key_pipeline.g_stage[8].key_q[51]`` into the scan input of
 ``g_stage[6].key_q[75]``), against the derivative's goals of +30 and +15 ps.
