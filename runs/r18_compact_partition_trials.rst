@@ -100,8 +100,7 @@ Portrait C missed the hold target in every repair setting that was tried
 paths are port inputs (``scan_in`` into the result register's scan input,
 ``rst_n`` into the reset register). At the worst of them the capture register
 sits 19 ps behind the mean clock arrival after routing, against 10.5 ps in the
-repair's estimate.
-Square A met it at every margin (+20.4, +23.0 and +28.1 ps). B missed it
+repair's estimate. Square A met it at every margin (+20.4, +23.0 and +28.1 ps). B missed it
 (+12.8 ps) and has 42 of its 49 overflowing gcell edges in the 5 um
 node-logic column, in front of the node SRAM pins. A was therefore taken to
 the full trial.
@@ -116,8 +115,8 @@ SS and 74 ps at FF, against the planned 80 and 45 ps. The extra lead took
 40 ps from the address stages and made the repair insert 4,637 hold buffers,
 about twice as many as in B and C. A compact post-tree hook
 (``flow/pce_engine_compact/cts_post.tcl``) now also delays the SRAM tree at
-its root, in steps of one clock buffer, until the lead is at most 10 ps over the
-plan. Two buffers gave 81.2 ps at SS and 52.8 ps at FF.
+its root, in steps of one clock buffer, until the lead is at most 10 ps over
+the plan. Two buffers gave 81.2 ps at SS and 52.8 ps at FF.
 
 With the planned lead, the 25 ps hold repair left one endpoint at +10.9 ps.
 Timed on the routed database before fill, against the repair's own estimate:
@@ -134,8 +133,8 @@ Timed on the routed database before fill, against the repair's own estimate:
 
 The estimate from the global route puts 19 ps more delay on the long input
 wire and its buffers than the routed extraction, far more than the 4 ps of
-routing loss that a 25 ps margin allows for. The hold margin of the compact flow was therefore raised
-to 30 ps, which gave +25.2 ps. A margin of 35 ps gave +27.6 ps but 54 gcell
+routing loss that a 25 ps margin allows for. The hold margin of the compact
+flow was therefore raised to 30 ps, which gave +25.2 ps. A margin of 35 ps gave +27.6 ps but 54 gcell
 edges of overflow.
 
 .. list-table::
@@ -194,8 +193,7 @@ Setup is +89.1 ps at SS in the functional mode (the root node compare, from
 +24.9 ps at FF (``u_key_pipeline.g_stage[8].key_q[51]`` into the scan input of
 ``g_stage[6].key_q[75]``), against the derivative's goals of +30 and +15 ps.
 
-The adopted layout is built by commit 4b7b77e. Its worst setup path is the
-root node compare (``u_root.u_compare.thermometer[6]``, +75.7 ps), and the
+The adopted layout is built by commit 4b7b77e. By the session above, its
 bucket address from ``u_level2.u_compare.thermometer[11]`` to the address of
 bank 3 has +125.5 ps. It has 15,664 placed cells without taps (LVT 1,688, RVT
 13,976, no SLVT) and 21,819 after routing, 3,186 um2 of cells and 19,966 um2 of
@@ -218,8 +216,9 @@ Not run or not met
   chains. For the same reason ``make VARIANT=compact engine-check-faults``
   fails its unchanged and original cases, while each of its seven faults is
   still caught.
-- The hold margin of 30 ps is above the plan's 25 ps. Flat timing across both
-  levels, which adds about 6 ps of hold at the SRAM pins, was not run.
+- The hold margin of 30 ps is above the 25 ps that design review row D1 gives
+  for the compact flows. Flat timing across both levels, which adds about
+  6 ps of hold at the SRAM pins, was not run.
 - Only one placement per setting was made. Setup moved by up to 47 ps between
   repair settings of the same floorplan, so setup differences under about
   40 ps between candidates are not significant.
