@@ -570,8 +570,9 @@ limit of 45,400 um2, so the die is the largest square on the site grid below
 it, and the routed layout fills 52.1% of the core.
 
 The released arrangement needs 218.7 um of width, 7.8 um more than the core.
-The node SRAMs, the node-logic column and the port strip keep their widths,
-and the three bank channels give up the difference. In R0, from east to west:
+The node SRAMs, the node-logic column and the port strip keep about their
+released widths, and the three bank channels give up the difference. In R0,
+from east to west:
 
 .. list-table::
    :header-rows: 1
