@@ -16,6 +16,24 @@ pce_engine,setup_slack_ns,0.052381
 pce_engine,synth_cells,10231
 pce_engine,timed_endpoints,21242
 pce_engine,wire_length_um,395308
+pce_engine_compact,aspect,1
+pce_engine_compact,bench_keys_per_cycle,1
+pce_engine_compact,bench_max_latency_cycles,16
+pce_engine_compact,bench_parity_errors,14891
+pce_engine_compact,bench_stream_end_ns,49153.5
+pce_engine_compact,bench_stream_start_ns,45041.5
+pce_engine_compact,cell_area_um2,3185.82
+pce_engine_compact,core_area_um2,44466.2
+pce_engine_compact,die_area_um2,45381.8
+pce_engine_compact,excepted_endpoints,0
+pce_engine_compact,exceptions,2
+pce_engine_compact,hold_slack_ns,0.02485
+pce_engine_compact,period_ns,1
+pce_engine_compact,power_mw,118.684
+pce_engine_compact,setup_slack_ns,0.089134
+pce_engine_compact,synth_cells,11502
+pce_engine_compact,timed_endpoints,21242
+pce_engine_compact,wire_length_um,418173
 pce_engine_eco,aspect,1.09651
 pce_engine_eco,bench_keys_per_cycle,1
 pce_engine_eco,bench_max_latency_cycles,16
