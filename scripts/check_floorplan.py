@@ -2,14 +2,18 @@
 """Floorplan and scan targets of the placed engine partition."""
 
 import argparse
+import os
 import re
 import sys
+import tomllib
 
 UTILIZATION_PCT = (49.0, 55.0)
 ASPECT = (0.9, 1.1)
 CHANNEL_UM = (18.0, 22.0)
 ROUTING_LAYERS = ("M2", "M6")
 MIDDLE_TOLERANCE = 0.02
+CHANNEL_TOLERANCE_UM = 0.06
+ROW_HEIGHT_UM = 0.27
 
 # DEF orientation names of R0, MY, MX and R180
 R0, MY, MX, R180 = "N", "FN", "FS", "S"
@@ -114,6 +118,45 @@ def expand_order(order, pins):
     return expanded
 
 
+def read_goals(path, seen=None):
+    """Goals of a sign-off configuration and of the files it includes."""
+    seen = seen if seen is not None else set()
+    path = os.path.abspath(path)
+    if path in seen:
+        return [], []
+    seen.add(path)
+    with open(path, "rb") as source:
+        settings = tomllib.load(source)
+    root = os.path.dirname(os.path.dirname(path))
+    goals = list(settings.get("goal", []))
+    unread = []
+    for name in settings.get("include", []):
+        included = os.path.join(root, name)
+        if os.path.exists(included):
+            more, missing = read_goals(included, seen)
+            goals += more
+            unread += missing
+        else:
+            unread.append(name)
+    return goals, unread
+
+
+def goal_checks(goals, figure, figures):
+    """Value, minimum and maximum of each goal on one figure, its value
+    worked out from the die where the goal gives an expression."""
+    found = []
+    for goal in goals:
+        if goal.get("figure") != figure:
+            continue
+        expression = goal.get("value", figure)
+        try:
+            value = eval(expression, {"__builtins__": {}}, dict(figures))
+        except Exception as error:
+            raise SystemExit(f"FAIL  goals: {figure} = '{expression}' not understood ({error})")
+        found.append((value, goal.get("min"), goal.get("max")))
+    return found
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -129,6 +172,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--goals", help="sign-off configuration whose die area and aspect goals the die must meet")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("MIN", "MAX"), default=UTILIZATION_PCT,
+                        help="utilization window in percent; with --goals a die at its largest area may exceed it")
     args = parser.parse_args()
 
     report = Report()
@@ -152,6 +198,22 @@ def main():
     aspect = die_width / die_height
     report.check(ASPECT[0] <= aspect <= ASPECT[1], f"aspect {aspect:.3f} within {ASPECT[0]} to {ASPECT[1]}")
 
+    # Die area and aspect against the level's sign-off goals
+    area_limit = None
+    if args.goals:
+        goals, unread = read_goals(args.goals)
+        for name in unread:
+            print(f"note  {args.goals} includes {name}, which does not exist yet; its goals are not read")
+        figures = {"die_width_um": die_width, "die_height_um": die_height, "die_area_um2": die_width * die_height}
+        for figure, digits in (("die_area_um2", 0), ("aspect", 3)):
+            checks = goal_checks(goals, figure, figures)
+            passed = bool(checks) and all((low is None or value >= low) and (high is None or value <= high)
+                                          for value, low, high in checks)
+            text = ", ".join(f"{value:.{digits}f} against {low} to {high}" for value, low, high in checks)
+            report.check(passed, f"{figure} goal: {text or 'no goal set'}")
+        highs = [high for value, low, high in goal_checks(goals, "die_area_um2", figures) if high is not None]
+        area_limit = min(highs) if highs else None
+
     # Every instance placed, and of a known master
     unknown = sorted({c[0] for c in components.values() if c[0] not in masters})
     report.check(not unknown, "every master has a LEF" + (f" (missing: {' '.join(unknown[:5])})" if unknown else ""))
@@ -171,8 +233,15 @@ def main():
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"      cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
-    report.check(UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1],
-                 f"utilization {utilization:.1f}% within {UTILIZATION_PCT[0]} to {UTILIZATION_PCT[1]}%")
+    low, high = args.utilization
+    # A die that cannot grow by one row in either direction without passing
+    # the area goal stops there, and its higher utilization stands
+    at_area_limit = area_limit is not None and min((die_width + ROW_HEIGHT_UM) * die_height,
+                                                   die_width * (die_height + ROW_HEIGHT_UM)) > area_limit
+    if at_area_limit and utilization > high:
+        report.check(True, f"utilization {utilization:.1f}% over {high}%, with the die at the {area_limit} um2 goal")
+    else:
+        report.check(low <= utilization <= high, f"utilization {utilization:.1f}% within {low} to {high}%")
 
     # Routing layers of the partition
     report.check((settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")) == ROUTING_LAYERS,
@@ -239,6 +308,11 @@ def main():
         else:
             report.check(False, f"macro {name} has no planned place")
     plan = {}
+    if "BANK_CHANNEL" in settings:
+        configured = float(settings["BANK_CHANNEL"])
+        channel_window = (configured - CHANNEL_TOLERANCE_UM, configured + CHANNEL_TOLERANCE_UM)
+    else:
+        channel_window = CHANNEL_UM
     for bank, halves in banks.items():
         lo, hi = halves.get("low"), halves.get("high")
         report.check(lo is not None and hi is not None, f"bank {bank} has a lo and a hi SRAM")
@@ -247,7 +321,7 @@ def main():
         north_row = boxes[lo][1] >= (core[1] + core[3]) / 2
         plan[lo], plan[hi] = (R180, MX) if north_row else (MY, R0)
         channel = boxes[hi][0] - boxes[lo][2]
-        report.check(CHANNEL_UM[0] <= channel <= CHANNEL_UM[1] and boxes[lo][1] == boxes[hi][1],
+        report.check(channel_window[0] <= channel <= channel_window[1] and boxes[lo][1] == boxes[hi][1],
                      f"bank {bank}: lo west of hi across a {channel:.2f} um channel")
     for level, name in levels.items():
         plan[name] = R0

@@ -78,10 +78,9 @@ def scan_chain_broken(block, settings):
     raise RuntimeError("no flop fed by another flop's scan output")
 
 
-def die_taller(block, settings):
+def die_taller(block, settings, grow=8):
     # Grow the die and the core by 8 um at the north and the south, which
     # keeps the aspect, the pin edge and its middle and lowers the utilization
-    grow = 8
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     block.setDieArea(odb.Rect(die.xMin(), die.yMin() - grow * dbu, die.xMax(), die.yMax() + grow * dbu))
@@ -97,6 +96,24 @@ def routing_to_m7(block, settings):
     return "export MAX_ROUTING_LAYER = M7\n"
 
 
+def die_over_area(block, settings):
+    # 3 um at the north and the south take every outline within the area
+    # goal's 45,400 um2 and the aspect window over it
+    return die_taller(block, settings, 3)
+
+
+def bank_channel_wider(block, settings):
+    # Widen one channel by ten sites, which the released 18 to 22 um window
+    # would still pass
+    sram = max((inst for inst in block.getInsts() if re.search(r"bank\\?\[\d+\\?\].*u_sram_high", inst.getName())),
+               key=lambda inst: inst.getBBox().xMax())
+    x, y = sram.getLocation()
+    status = sram.getPlacementStatus()
+    sram.setPlacementStatus("PLACED")
+    sram.setLocation(x + round(0.54 * block.getDbUnitsPerMicron()), y)
+    sram.setPlacementStatus(status)
+
+
 CASES = [
     (pin_off_edge, "(not: key_data[50])"),
     (pin_on_m5, "(not: result_hit)"),
@@ -107,9 +124,15 @@ CASES = [
     (routing_to_m7, "routing layers"),
 ]
 
+# Faults of the targets that --goals and the configured channel add
+GOAL_CASES = [
+    (die_over_area, "die_area_um2 goal"),
+    (bank_channel_wider, ": lo west of hi across"),
+]
 
-def check(config, layout, lefs):
-    command = ["python3", CHECK, "--config", config, "--def", layout, "--lef", *lefs]
+
+def check(config, layout, lefs, options):
+    command = ["python3", CHECK, "--config", config, "--def", layout, "--lef", *lefs, *options]
     run = subprocess.run(command, capture_output=True, text=True, timeout=900)
     failed = [line[6:] for line in run.stdout.splitlines() if line.startswith("FAIL  ")]
     return run.returncode, failed
@@ -122,18 +145,22 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--goals")
+    parser.add_argument("--utilization", nargs=2)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     settings = open(args.config).read()
-    total = len(CASES) + 2
+    options = (["--goals", args.goals] if args.goals else []) + (["--utilization", *args.utilization] if args.utilization else [])
+    cases = CASES + (GOAL_CASES if args.goals else [])
+    total = len(cases) + 2
     caught = 0
 
     # The original and an unchanged copy must pass
-    status, failed = check(args.config, args.def_file, args.lef)
+    status, failed = check(args.config, args.def_file, args.lef, options)
     caught += status == 0 and not failed
     print(f"{'PASS' if status == 0 and not failed else 'FAIL'} original: exit {status}, failed {failed}", flush=True)
 
-    for fault, expected in [(None, None)] + CASES:
+    for fault, expected in [(None, None)] + cases:
         name = fault.__name__ if fault else "unchanged"
         db = odb.dbDatabase.create()
         odb.read_lef(db, args.tech_lef)
@@ -147,7 +174,7 @@ def main():
         config = os.path.join(args.work, f"{name}.mk")
         with open(config, "w") as out:
             out.write(settings + (changed or ""))
-        status, failed = check(config, layout, args.lef)
+        status, failed = check(config, layout, args.lef, options)
         if fault:
             ok = status != 0 and any(expected in line for line in failed)
         else:
