@@ -7,8 +7,10 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -28,6 +30,7 @@ MIN_ASPECT = 1.01
 MAX_CHANNEL_UM = 12.0
 KEEPOUT_SPINE_GAP_UM = 35.0
 KEEPOUT_SIZE_UM = 20.0
+MIDDLE_TOLERANCE = 0.02
 
 results = []
 
@@ -75,10 +78,17 @@ def signal_shapes(block):
             while paths.getNextShape(shape):
                 item = shape.shape
                 if item.isVia():
-                    for via_box in odb.dbShape.getViaBoxes(item, []):
-                        yield net, via_box.getTechLayer().getName(), via_box
+                    yield from via_shapes(net, item)
                 else:
                     yield net, item.getTechLayer().getName(), item
+
+
+def via_shapes(net, item):
+    """Yield (net, layer name, box) for each layer of a via in a routed wire."""
+    via = item.getTechVia() or item.getVia()
+    x, y = item.getViaXY()
+    for box in via.getBoxes():
+        yield net, box.getTechLayer().getName(), odb.Rect(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
 
 
 def add_strap(crossings, net, shape, box, orientation):
@@ -103,11 +113,61 @@ def read_config(path):
     return settings
 
 
+def read_goals(path, seen=None):
+    """Goals of a sign-off configuration and of the files it includes."""
+    seen = seen if seen is not None else set()
+    path = os.path.abspath(path)
+    if path in seen:
+        return [], []
+    seen.add(path)
+    with open(path, "rb") as source:
+        settings = tomllib.load(source)
+    root = os.path.dirname(os.path.dirname(path))
+    goals = list(settings.get("goal", []))
+    unread = []
+    for name in settings.get("include", []):
+        included = os.path.join(root, name)
+        if os.path.exists(included):
+            more, missing = read_goals(included, seen)
+            goals += more
+            unread += missing
+        else:
+            unread.append(name)
+    return goals, unread
+
+
+def goal_checks(goals, figure, figures):
+    """Value, minimum and maximum of each goal on one figure, its value
+    worked out from the die where the goal gives an expression."""
+    found = []
+    for goal in goals:
+        if goal.get("figure") != figure:
+            continue
+        expression = goal.get("value", figure)
+        try:
+            value = eval(expression, {"__builtins__": {}}, dict(figures))
+        except Exception as error:
+            raise SystemExit(f"FAIL goals: {figure} = '{expression}' not understood ({error})")
+        found.append((value, goal.get("min"), goal.get("max")))
+    return found
+
+
+def report_goals(label, checks, digits, unit=""):
+    """Report a figure's goals, failing where none is set."""
+    passed = bool(checks) and all((low is None or value >= low) and (high is None or value <= high)
+                                  for value, low, high in checks)
+    text = ", ".join(f"{value:.{digits}f}{unit} against {low} to {high}" for value, low, high in checks)
+    report(label, passed, text or "no goal set")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Top floorplan check")
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--goals", help="sign-off configuration whose die area and aspect goals the die must meet")
+    parser.add_argument("--spine-pins", action="store_true",
+                        help="hold every partition copy's pins to its spine edge in one order")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -131,6 +191,16 @@ def main():
     aspect = die.dy() / die.dx()
     report("aspect", aspect >= MIN_ASPECT,
            f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, height / width {aspect:.3f}")
+
+    # Die area and aspect against the level's sign-off goals
+    if args.goals:
+        goals, unread = read_goals(args.goals)
+        for name in unread:
+            print(f"note: {args.goals} includes {name}, which does not exist yet; its goals are not read", flush=True)
+        figures = {"die_width_um": um(die.dx()), "die_height_um": um(die.dy()),
+                   "die_area_um2": um(die.dx()) * um(die.dy())}
+        report_goals("die area goal", goal_checks(goals, "die_area_um2", figures), 0, " um2")
+        report_goals("aspect goal", goal_checks(goals, "aspect", figures), 3)
 
     # Partition instances, orientation and column
     boxes = {}
@@ -174,10 +244,16 @@ def main():
     hard = [b for b in block.getBlockages() if not b.isSoft() and covers(b.getBBox(), x1, y1, x2, y2)]
     report("keep-out placement blockage", len(hard) > 0, f"{len(hard)} hard blockage(s) cover {where}")
 
+    # The routed layout keeps only the placement blockage, so there the
+    # shapes in the box below decide
+    routed = [net for net in block.getNets() if net.getWire() is not None]
     for layer in BLOCKED_LAYERS:
         found = [o for o in block.getObstructions()
                  if o.getBBox().getTechLayer().getName() == layer and covers(o.getBBox(), x1, y1, x2, y2)]
-        report(f"keep-out obstruction {layer}", len(found) > 0, f"{len(found)} obstruction(s) cover the box")
+        if found or not routed:
+            report(f"keep-out obstruction {layer}", len(found) > 0, f"{len(found)} obstruction(s) cover the box")
+        else:
+            print(f"note: keep-out obstruction {layer}: none in the routed layout, not judged", flush=True)
 
     cells = [i.getName() for i in block.getInsts() if overlaps(i.getBBox(), x1, y1, x2, y2)]
     report("keep-out free of cells", not cells, f"{len(cells)} instance(s) {cells[:5]}")
@@ -190,7 +266,6 @@ def main():
     report("keep-out free of supply shapes on M1 to M7", not supply_in_box,
            f"{len(supply_in_box)} shape(s) {supply_in_box[:5]}")
 
-    routed = [net for net in block.getNets() if net.getWire() is not None]
     signal_in_box = [(n.getName(), layer) for n, layer, box in signal_shapes(block)
                      if layer in BLOCKED_LAYERS and overlaps(box, x1, y1, x2, y2)]
     report("keep-out free of signal routing on M1 to M7", not signal_in_box,
@@ -236,6 +311,37 @@ def main():
     report("pin layers", not bad_layer, f"off M2 to M7: {bad_layer[:5]}")
     report("supply pins on M9", sorted(supply_pins) == ["VDD", "VSS"]
            and all(layers == ["M9"] for layers in supply_pins.values()), f"{supply_pins}")
+
+    # Partition pins on the spine edge of every copy, in one order
+    if args.spine_pins:
+        offsets = {}
+        off_edge = []
+        for name, (orientation, column, row) in ENGINES.items():
+            box = boxes[name]
+            spine_edge = box.xMax() if column == "west" else box.xMin()
+            pins = {}
+            for iterm in block.findInst(name).getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin_box = iterm.getBBox()
+                pin_name = iterm.getMTerm().getName()
+                touches = pin_box.xMax() == spine_edge if column == "west" else pin_box.xMin() == spine_edge
+                if not touches:
+                    off_edge.append(f"{name}/{pin_name}")
+                pins[pin_name] = pin_box.yMin() - box.yMin()
+            offsets[name] = pins
+        reference = offsets["u_engine_nw"]
+        report("partition pins on the spine edge", bool(reference) and not off_edge,
+               f"{len(reference)} pins a copy, off the spine edge {off_edge[:5]}")
+        differ = [name for name in offsets if offsets[name] != reference]
+        report("partition pin order alike in every copy", bool(reference) and not differ,
+               f"north to south from {max(reference, key=reference.get, default=None)} "
+               f"to {min(reference, key=reference.get, default=None)}, copies that differ {differ}")
+        height = nw.yMax() - nw.yMin()
+        clock = reference.get("clk")
+        offset = abs(clock - height / 2) / height if clock is not None else 1.0
+        report("partition clock pin in the middle of its edge", offset <= MIDDLE_TOLERANCE,
+               f"clk {offset * 100:.1f}% of the edge from its middle")
 
     # Routing layers: signals M2 to M7, M8 and M9 for power only
     low_name = settings.get("MIN_ROUTING_LAYER", "unset")

@@ -7,6 +7,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 
@@ -114,6 +115,30 @@ def square_die(block):
     block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMin() + die.dy(), die.yMax()))
 
 
+def die_over_area(block):
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + 20 * block.getDbUnitsPerMicron()))
+
+
+def partition_pin_off_edge(block):
+    # The layout stays as it is; the pin moves in a copy of the partition's LEF
+    return None
+
+
+def move_lef_pin(text, name, dx):
+    """Partition LEF with one pin moved west by dx um, off its edge."""
+    block = re.search(r"\n  PIN " + re.escape(name) + r"\n.*?\n  END " + re.escape(name) + r"\n", text, re.S)
+    if block is None:
+        raise RuntimeError(f"no pin {name} in the partition LEF")
+
+    def shift(match):
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        return f"RECT  {x1 - dx:.3f} {y1} {x2 - dx:.3f} {y2} ;"
+
+    moved = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", shift, block.group(0))
+    return text[:block.start()] + moved + text[block.end():]
+
+
 CASES = [
     (flip_partition, "partition u_engine_ne orientation"),
     (widen_channel, "channel west"),
@@ -127,6 +152,14 @@ CASES = [
     (square_die, "aspect"),
 ]
 
+# Faults of the targets that --goals and --spine-pins add
+GOAL_CASES = [
+    (die_over_area, "die area goal"),
+]
+SPINE_PIN_CASES = [
+    (partition_pin_off_edge, "partition pins on the spine edge"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description="Faults for the top floorplan check")
@@ -134,12 +167,16 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--goals")
+    parser.add_argument("--spine-pins", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     settings = open(args.config).read()
+    options = (["--goals", args.goals] if args.goals else []) + (["--spine-pins"] if args.spine_pins else [])
+    cases = CASES + (GOAL_CASES if args.goals else []) + (SPINE_PIN_CASES if args.spine_pins else [])
 
     caught = 0
-    for fault, expected in CASES:
+    for fault, expected in cases:
         db = odb.dbDatabase.create()
         for path in args.lef:
             odb.read_lef(db, path)
@@ -151,15 +188,22 @@ def main():
         config = os.path.join(args.work, f"{fault.__name__}.mk")
         with open(config, "w") as out:
             out.write(settings + (changed or ""))
-        command = ["openroad", "-python", "-exit", CHECK, "--config", config, "--def", layout, "--lef", *args.lef]
+        lefs = list(args.lef)
+        if fault is partition_pin_off_edge:
+            original = next(path for path in lefs if os.path.basename(path) == "pce_engine.lef")
+            moved = os.path.join(args.work, "pce_engine.lef")
+            with open(moved, "w") as out:
+                out.write(move_lef_pin(open(original).read(), "key_data[50]", 5.0))
+            lefs[lefs.index(original)] = moved
+        command = ["openroad", "-python", "-exit", CHECK, "--config", config, "--def", layout, "--lef", *lefs, *options]
         run = subprocess.run(command, capture_output=True, text=True, timeout=900)
         failed_items = [line[5:].split(":")[0] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
         ok = run.returncode != 0 and expected in failed_items
         caught += ok
         print(f"{'PASS' if ok else 'FAIL'} {fault.__name__}: exit {run.returncode}, failed {failed_items}",
               flush=True)
-    print(f"{caught} passed, {len(CASES) - caught} failed")
-    return 0 if caught == len(CASES) else 1
+    print(f"{caught} passed, {len(cases) - caught} failed")
+    return 0 if caught == len(cases) else 1
 
 
 sys.exit(main())
