@@ -11,6 +11,12 @@ FLAT_CORNERS = SS FF
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 ENGINE_INSTANCES = u_engine_nw u_engine_ne u_engine_sw u_engine_se
 
+# Least setup and hold slack in ps that each corner's sessions must show
+FLAT_SETUP_MIN_SS ?= 0
+FLAT_SETUP_MIN_FF ?= 0
+FLAT_HOLD_MIN_SS ?= 0
+FLAT_HOLD_MIN_FF ?= 0
+
 # Cell views of a corner in every threshold voltage, and the SRAM views
 flat_libs = $(foreach vt,L R SL,$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*)))) $(ENGINE_MACRO_LIBS)
 flat_mode = $(word 1,$(subst _, ,$(notdir $(1))))
@@ -23,6 +29,8 @@ $(FLAT_DIR)/%/verdict: export FLAT_MODE = $(call flat_mode,$*)
 $(FLAT_DIR)/%/verdict: export FLAT_CORNER = $(call flat_corner,$*)
 $(FLAT_DIR)/%/verdict: export FLAT_LIBS = $(call flat_libs,$(call flat_corner,$*))
 $(FLAT_DIR)/%/verdict: export FLAT_REPORT_DIR = $(@D)
+$(FLAT_DIR)/%/verdict: export FLAT_SETUP_MIN_PS = $(FLAT_SETUP_MIN_$(call flat_corner,$*))
+$(FLAT_DIR)/%/verdict: export FLAT_HOLD_MIN_PS = $(FLAT_HOLD_MIN_$(call flat_corner,$*))
 $(FLAT_DIR)/%/verdict: flat-force
 	@echo "== flat timing, $*"
 	@rm -rf $(@D)
@@ -78,6 +86,8 @@ flat-timing-top-faults: export FLAT_SDC = $(PROJECT_DIR)/constraints/pce_top.fun
 flat-timing-faults flat-timing-top-faults: export FLAT_MODE = func
 flat-timing-faults flat-timing-top-faults: export FLAT_CORNER = SS
 flat-timing-faults flat-timing-top-faults: export FLAT_LIBS = $(call flat_libs,SS)
+flat-timing-faults flat-timing-top-faults: export FLAT_SETUP_MIN_PS = $(FLAT_SETUP_MIN_SS)
+flat-timing-faults flat-timing-top-faults: export FLAT_HOLD_MIN_PS = $(FLAT_HOLD_MIN_SS)
 flat-timing-faults flat-timing-top-faults:
 	@echo "== faults that flat timing must catch, $(FLAT_DESIGN)"
 	python3 $(PROJECT_DIR)/tests/faults/flat_timing_faults.py --work $(FLAT_DIR)/faults/$(FLAT_DESIGN) \

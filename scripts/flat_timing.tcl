@@ -193,8 +193,18 @@ report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $rep
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/hold_paths.txt
 report_checks -path_delay min -group_path_count 200 -format end -digits 1 > $reports/hold_endpoints.txt
 
-# Slack in ps from the timer's own units
+# Slack in ps from the timer's own units, against the least slack that the
+# level asks for (0 unless set)
 set ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+foreach {check name} {setup FLAT_SETUP_MIN_PS hold FLAT_HOLD_MIN_PS} {
+  set target($check) [setting $name]
+  if {$target($check) eq ""} {
+    set target($check) 0
+  }
+  if {![string is double -strict $target($check)]} {
+    stop "$name is '$target($check)', not a slack in ps"
+  }
+}
 set summary {}
 foreach {check side} {setup max hold min} {
   set worst [expr {[sta::worst_slack -$side] * $ps}]
@@ -205,8 +215,10 @@ foreach {check side} {setup max hold min} {
     continue
   }
   lappend summary [format "%s WNS %.1f ps TNS %.1f ps" $check $worst $total]
-  if {$worst < 0} {
+  if {$target($check) == 0 && $worst < 0} {
     fail [format "%s slack %.1f ps, TNS %.1f ps (see %s)" $check $worst $total $reports/${check}_paths.txt]
+  } elseif {$worst < $target($check)} {
+    fail [format "%s slack %.1f ps, under the %.1f ps target (see %s)" $check $worst $target($check) $reports/${check}_paths.txt]
   }
 }
 

@@ -83,6 +83,8 @@ def cases(work):
          "unconstrained endpoints"),
         ("flop_views_missing", {"FLAT_LIBS": " ".join(lib for lib in libs if "_SEQ_" not in lib)},
          "does not link"),
+        ("setup_target_raised", {"FLAT_SETUP_MIN_PS": "1000000"}, "under the 1000000.0 ps target"),
+        ("hold_target_raised", {"FLAT_HOLD_MIN_PS": "1000000"}, "under the 1000000.0 ps target"),
     ]
 
     # The partition alone takes no SPEF at an instance. A top takes the
