@@ -238,6 +238,26 @@ versions into `build/handoff` (doc/integration.rst), `make engine-route`
 takes the partition to GDS and views, and `make help` lists the rest. Keep
 `build/` as a link to a folder outside the checkout.
 
+The compact derivative (`VARIANT=compact`) has checks of its own.
+`make VARIANT=compact compact-checks` runs them on its signed-off layouts in
+`build/signoff/pce_engine_compact` and `build/signoff/pce_top_compact` and on
+its placed and final DEFs: the four-state reset check on the parity ECO's
+sources, which are the derivative's RTL, scan shift through every chain of
+both levels, flat timing of both modes at SS and FF with setup at least +30 ps
+at SS and hold at least +15 ps at FF, the SLVT share, and the floorplan
+checks of both levels. These hold each die to the area and aspect
+goals of the level's sign-off configuration (`--goals`), the routed
+partition to 52% utilization within one point (or more, where the die
+cannot grow by one row within its area goal), the bank channels to
+`BANK_CHANNEL` where the configuration sets it, and the pins of every
+partition copy to its spine edge in one order (`--spine-pins`). On a routed
+top the DEF keeps only the keep-out's placement blockage, so there the
+keep-out is judged by the cells and shapes inside it.
+`make VARIANT=compact compact-faults` plants faults in the derivative's
+layouts and sources, and each check must fail on its own. `make signoff` runs
+both after the derivative's sign-off. Without these options the scripts judge
+the released levels as before.
+
 ## Layout of the repository
 
 | folder | contents |
