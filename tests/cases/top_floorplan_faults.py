@@ -4,6 +4,7 @@
 #   openroad -python -exit tests/cases/top_floorplan_faults.py --work DIR \
 #     --config CONFIG.mk --def TOP.def --lef TECH.lef CELLS.lef ... PARTITION.lef
 # Each case writes a copy with one fault and expects the check to fail on it.
+# The original must pass.
 
 import argparse
 import os
@@ -175,7 +176,14 @@ def main():
     options = (["--goals", args.goals] if args.goals else []) + (["--spine-pins"] if args.spine_pins else [])
     cases = CASES + (GOAL_CASES if args.goals else []) + (SPINE_PIN_CASES if args.spine_pins else [])
 
-    caught = 0
+    # The original must pass, or a fault proves nothing
+    command = ["openroad", "-python", "-exit", CHECK, "--config", args.config, "--def", args.def_file,
+               "--lef", *args.lef, *options]
+    run = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    failed_items = [line[5:].split(":")[0] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
+    caught = run.returncode == 0 and not failed_items
+    print(f"{'PASS' if caught else 'FAIL'} original: exit {run.returncode}, failed {failed_items}", flush=True)
+
     for fault, expected in cases:
         db = odb.dbDatabase.create()
         for path in args.lef:
@@ -202,8 +210,8 @@ def main():
         caught += ok
         print(f"{'PASS' if ok else 'FAIL'} {fault.__name__}: exit {run.returncode}, failed {failed_items}",
               flush=True)
-    print(f"{caught} passed, {len(cases) - caught} failed")
-    return 0 if caught == len(cases) else 1
+    print(f"{caught} passed, {len(cases) + 1 - caught} failed")
+    return 0 if caught == len(cases) + 1 else 1
 
 
 sys.exit(main())
