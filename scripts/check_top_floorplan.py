@@ -64,8 +64,9 @@ def special_shapes(block):
                     yield net, box.getTechLayer().getName(), box
 
 
-def signal_shapes(block):
-    """Yield (net, layer name, box) for every routed signal wire and via."""
+def signal_shapes(block, pin_vias=True):
+    """Yield (net, layer name, box) for every routed signal wire and via,
+    leaving out the M1 enclosures of vias where pin_vias is false."""
     for net in block.getNets():
         wire = net.getWire()
         if wire is None:
@@ -78,7 +79,9 @@ def signal_shapes(block):
             while paths.getNextShape(shape):
                 item = shape.shape
                 if item.isVia():
-                    yield from via_shapes(net, item)
+                    for shape_net, layer, box in via_shapes(net, item):
+                        if pin_vias or layer != "M1":
+                            yield shape_net, layer, box
                 else:
                     yield net, item.getTechLayer().getName(), item
 
@@ -349,7 +352,8 @@ def main():
     report("signal routing layers", (low_name, high_name) == ("M2", "M7"),
            f"flow settings {low_name} to {high_name}, expected M2 to M7")
 
-    signal_off_layers = [(n.getName(), layer) for n, layer, box in signal_shapes(block)
+    # A via down to a cell pin has its bottom enclosure on M1, which is no wire
+    signal_off_layers = [(n.getName(), layer) for n, layer, box in signal_shapes(block, pin_vias=False)
                          if layer.startswith("M") and layer not in SIGNAL_LAYERS]
     report("signal wires on M2 to M7", not signal_off_layers,
            f"{len(routed)} routed net(s), off-layer shapes {signal_off_layers[:5]}")
