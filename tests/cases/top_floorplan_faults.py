@@ -117,8 +117,10 @@ def square_die(block):
 
 
 def die_over_area(block):
+    # A tenth more height passes every area goal of both versions; 20 um
+    # stayed under 221,000 um2 on the compact top
     die = block.getDieArea()
-    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + 20 * block.getDbUnitsPerMicron()))
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + die.dy() // 10))
 
 
 def partition_pin_off_edge(block):
