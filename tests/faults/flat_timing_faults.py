@@ -77,7 +77,7 @@ def cases(work):
         ("period_tightened", {"FLAT_SDC": edit_sdc(sdc, work, "period_tightened",
                                                    r"-period 1000\b", "-period 900")}, "setup slack"),
         ("hold_uncertainty_raised", {"FLAT_SDC": edit_sdc(sdc, work, "hold_uncertainty_raised",
-                                                          r"-hold 8\b", "-hold 60")}, "hold slack"),
+                                                          r"-hold 8\b", "-hold 200")}, "hold slack"),
         ("result_delay_removed", {"FLAT_SDC": edit_sdc(sdc, work, "result_delay_removed",
                                                        r"^set_output_delay .*\$result_ports$", "")},
          "unconstrained endpoints"),
