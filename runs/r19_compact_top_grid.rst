@@ -185,12 +185,58 @@ gave::
    largest distance of partition registers from the spine mean: 7.6 ps
    partition and spine registers within 30 ps
 
+IR drop
+-------
+
+The partition's own drop was run on its routed layout, fed at the compact
+top's M7 crossings, with
+``signoff run signoff/pce_engine_compact.toml --only power,ir``. The top's
+drop was run with ``--only ir``. Sign-off takes a partition's power at the
+top only from a partition run that passed in whole, so that run counted the
+four partitions at 0 mW and read 0.49%, a figure of the spine alone. The top
+was therefore run once more from a copy of its configuration, outside the
+repository, that gives each partition the 118.68 mW of its own run as macro
+power. That figure is an estimate on a partial sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.0.1, ECO (r17)
+     - compact
+     - limit
+   * - partition power
+     - 117.4 mW
+     - 118.68 mW
+     - 119.4 mW
+   * - partition, VDD and VSS
+     - 0.359%, 0.329%
+     - 0.522%, 0.543%
+     - 0.75%
+   * - top, VDD and VSS
+     - 1.588%, 2.159%
+     - 2.207%, 1.388%
+     - 2.25%
+
+Report lines::
+
+   drop/VDD 0.52214 % (at most 0.75), 3.65 mV at macro_clock_delay_06702 (211.248, 106.65)
+   drop/VSS 0.54314 % (at most 0.75), 3.8 mV at macro_clock_delay_16703 (211.248, 106.38)
+   drop/VDD 2.2073 % (at most 2.25), 15.5 mV at u_engine_ne (341.253, 352.977)
+   drop/VSS 1.3879 % (at most 2.25), 9.71 mV at u_engine_sw (107.595, 127.953)
+
+The partition's worst points lie at its clock delay cells by the spine edge.
+At a 213.03 um partition the last M7 crossing of VDD over its M6 straps is at
+x = 207.144 um, 4.8 um from those cells, where the released partition had one
+2.5 um from its edge. At the top, VDD and VSS traded places against release
+1.0.1, because the partitions moved against the bump grids of the two rails.
+VDD keeps 0.04% of margin, which is thin.
+
 Not run or not reached
 ----------------------
 
-- Sign-off of the compact top, the IR drop at the top included. The top's
-  ``ir`` check reads the partition's own sign-off report, which did not
-  exist.
+- Sign-off of the compact top in whole. The top's drop in the table above
+  rests on the partition's partial run.
 - The floorplan check on the routed DEF. ``make top-check`` reads the placed
   DEF, and on ``final.def`` the check found no keep-out obstructions (the
   routed DEF does not carry them) and stopped in its signal-wire walk. A
