@@ -210,7 +210,7 @@ did not reach that stage.
      - 479.95 x 489.78 die
      - r17_release_1_0_1.rst
    * - r18
-     - 4b7b77e
+     - 102b2ed
      - pce_engine_compact
      - GDS and timing views, three SRAM arrangements tried; sign-off slack and electrical PASS, the other checks not run
      - +89.1

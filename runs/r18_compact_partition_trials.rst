@@ -193,7 +193,7 @@ Setup is +89.1 ps at SS in the functional mode (the root node compare, from
 +24.9 ps at FF (``u_key_pipeline.g_stage[8].key_q[51]`` into the scan input of
 ``g_stage[6].key_q[75]``), against the derivative's goals of +30 and +15 ps.
 
-The adopted layout is built by commit e413b0b. By the session above, its
+The adopted layout is built by commit 102b2ed. By the session above, its
 bucket address from ``u_level2.u_compare.thermometer[11]`` to the address of
 bank 3 has +125.5 ps. It has 15,664 placed cells without taps (LVT 1,688, RVT
 13,976, no SLVT) and 21,819 after routing, 3,186 um2 of cells and 19,966 um2 of
