@@ -194,9 +194,13 @@ $(ENGINE_ABSTRACT)/pce_engine.lef: $(ENGINE_ABSTRACT)/pce_engine_typical.lib
 engine-synth: $(ENGINE_NETLIST)
 engine-place: $(ENGINE_PLACED)
 
+# The derivative's floorplan is held to its own sign-off goals too
+ENGINE_CHECK_OPTIONS = $(ENGINE_CHECK_OPTIONS_$(ENGINE_LEVEL))
+ENGINE_CHECK_OPTIONS_pce_engine_compact = --goals $(PROJECT_DIR)/signoff/pce_engine_compact.toml
+
 engine-check: $(ENGINE_PLACED)
 	@echo "== floorplan and scan targets of $(ENGINE_LEVEL)"
-	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(ENGINE_PLACED) \
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(ENGINE_PLACED) $(ENGINE_CHECK_OPTIONS) \
 	  --config $(ENGINE_CONFIG_MK) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -122,15 +122,17 @@ top-timing: $(TOP_TIMING)
 
 # Floorplan targets of the placed top, and the faults that the check must catch
 TOP_CHECK_LEFS = $(TOP_LEFS) $(TOP_ENGINE_ABSTRACT)/pce_engine.lef
+TOP_CHECK_OPTIONS = $(TOP_CHECK_OPTIONS_$(TOP_LEVEL))
+TOP_CHECK_OPTIONS_pce_top_compact = --goals $(PROJECT_DIR)/signoff/pce_top_compact.toml --spine-pins
 top-check: $(TOP_PLACED)
 	@echo "== floorplan targets of $(TOP_LEVEL)"
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_top_floorplan.py \
-	  --config $(TOP_CONFIG_MK) --def $(TOP_PLACED) --lef $(TOP_CHECK_LEFS)
+	  --config $(TOP_CONFIG_MK) --def $(TOP_PLACED) $(TOP_CHECK_OPTIONS) --lef $(TOP_CHECK_LEFS)
 
 top-check-faults: $(TOP_PLACED)
 	@echo "== faults that the top floorplan check must catch"
 	openroad -python -exit $(PROJECT_DIR)/tests/cases/top_floorplan_faults.py --work $(TOP_DIR)/faults \
-	  --config $(TOP_CONFIG_MK) --def $(TOP_PLACED) --lef $(TOP_CHECK_LEFS)
+	  --config $(TOP_CONFIG_MK) --def $(TOP_PLACED) $(TOP_CHECK_OPTIONS) --lef $(TOP_CHECK_LEFS)
 
 # The top geometry on partition outlines alone: the released die, the
 # derivative's targets, and the stops on a die over its area target
