@@ -1107,6 +1107,169 @@ the frozen level's, its ``[frozen]`` table starts from the frozen routed
 database, and its goals are the parity run's error count, the cells added and the
 partition's power within the budget above.
 
+Compact derivative
+------------------
+
+Release 1.1 adds a compact derivative beside the released design. It lays out
+the parity ECO's function afresh in a smaller outline, and the frozen and ECO
+builds stay as they are. The levels are ``pce_engine_compact`` and
+``pce_top_compact``, with sign-off configurations and build folders of the
+same names. Modules, instance names, clocks, modes, ports and the partition
+port budgets are those of the released design. You build any target of the
+flow for the derivative with ``make VARIANT=compact``.
+
+The function is the frozen RTL with the parity ECO's patch, as ``make
+eco-tree`` writes it, and the testbench is the ECO's with the parity run.
+Synthesis of these sources with the released settings gives the ECO's netlist
+exactly, and the derivative then goes through scan insertion, placement,
+clock tree and routing afresh.
+
+Outline
+~~~~~~~
+
+The released partition is landscape, so two partitions side by side made the
+top about 480 um wide, and the top was taller than wide only because both
+bands were grown to about 37 um. The derivative's partition is square (see
+Compact partition in the Floorplan section), so the top's height comes from
+the partitions themselves, and the spine and the bands are sized from their
+contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - region
+     - released
+     - compact
+     - sized by
+   * - partition
+     - 220.86 x 201.42 um
+     - 213.03 x 213.03 um
+     - 52% utilization inside the locked 45,400 um2
+   * - spine
+     - 36.072 um
+     - 20.628 um
+     - its vertical wiring
+   * - north band
+     - 36.72 um
+     - 7.29 um
+     - the AXI4-Lite wires that run east to the slave
+   * - south partitions at
+     - y = 38.88 um
+     - y = 23.76 um
+     - the sensor keep-out and the partitions' 2 um halo
+   * - channel
+     - 10.26 um
+     - 11.61 um
+     - the 2.16 um partition step, at most 12 um
+   * - die
+     - 479.952 x 489.780 um
+     - 448.848 x 469.800 um
+     - sum of the above and two 1.08 um margins
+   * - die area
+     - 235,071 um2
+     - 210,869 um2
+     - target at most 221,000 um2
+
+The spine carries about 470 through-signals and its local wiring north and
+south on M3, M5 and M7. The released routed top has 607 vertical wires at the
+busiest cross-section, beside the north partitions' pins. After the M5 and M7
+straps these layers leave 59.0 tracks per um of width, and half of them are
+kept for detours and for the spine cells' pin access, so the spine needs
+607 / 29.5 = 20.6 um, rounded up to whole site pairs. The spine's cells are
+placed in its north end and along its length, so the north band holds little
+more than the 123 AXI4-Lite wires on M4 and M6. The die is taller than wide
+(469.80 / 448.85 = 1.047), which the square partition gives without any band
+height. The floorplan script stops with an error on a die over 221,000 um2.
+
+Power grid
+~~~~~~~~~~
+
+M8 and M9 are already at their densest legal grid (2.0 um straps, 1.0 um
+apart, 6.0 um a pair), so M7 is the only strap layer that could change. It
+keeps its 5.4 um per rail, with a VDD strap on the spine's centre line, and
+its straps are counted in the spine's width above. The bump model is
+unchanged: each rail on a 50 um grid, each bump a 16 um pad on M9. The M7
+crossings over a partition move with the spine width. In the partition's own
+frame the first VDD crossing is at (partition width + spine width / 2) modulo
+5.4 um, which is 1.944 um for the derivative, against 1.296 um in the released
+top. The partition's IR feed points (``signoff/pce_engine_compact.sources.toml``)
+are generated at those crossings, and its 0.75% is run against them.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk runs down the spine from the north clock pin to the branch point
+at the channel, and branches of 112.3 um north and 112.4 um south reach the
+partition clock pins in the middle of their spine edges, 6.5 um longer than
+the released branches. The SRAM clock lead in the partition is sized at FF as
+in the released design. The partition's register tree comes out deeper on the
+square outline, so the compact flow delays the SRAM tree at its root until the
+lead is back at about 80 ps at SS (Compact partition, Floorplan section).
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The released flows repair setup to 10 ps and hold to 15 ps, and routing and
+flat timing took the hold to +11.4 ps. The derivative's hold target of +15 ps
+at FF, at both levels and in flat timing, needs more. Flat timing adds about
+6 ps at the SRAM pins and routing takes a few more, so the compact top
+repairs hold to 25 ps and setup to 30 ps. The compact partition repairs hold
+to 30 ps, because routing took up to 19 ps from the repair's estimate on its
+long port input wires (run r18). The outline's 52% allows for the extra hold
+buffers.
+
+Targets
+~~~~~~~
+
+The derivative's targets stand beside the locked limits that both sign-off
+configurations include. The sign-off holds those marked as goals, and the
+project's own checks hold the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - target
+     - value
+     - held by
+   * - top die area
+     - at most 221,000 um2
+     - goal, floorplan script
+   * - top height over width
+     - at least 1.01
+     - locked goal, floorplan check
+   * - channel between partitions
+     - at most 12 um
+     - floorplan check
+   * - sensor keep-out
+     - clear of cells and of M1 to M7
+     - floorplan check
+   * - partition utilization
+     - 52%, or as measured where 45,400 um2 stops the outline
+     - floorplan check
+   * - pins
+     - on the spine edge only, one order for all four placements
+     - floorplan check
+   * - setup at SS, both levels, both modes
+     - at least +30 ps
+     - goals, flat timing
+   * - hold at FF, both levels, both modes
+     - at least +15 ps
+     - goals, flat timing
+   * - partition power
+     - at most 119.4 mW
+     - goal
+   * - IR drop
+     - partition 0.75%, top 2.25%
+     - sign-off
+   * - SLVT share
+     - at most 32%
+     - SLVT check
+   * - parity run and sustained workload
+     - as in the ECO
+     - sign-off bench
+
 Verification
 ------------
 
