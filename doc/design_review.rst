@@ -253,8 +253,10 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        routing and flat timing took hold to +11.4 ps, so a fresh layout with
        those settings misses +15 ps of hold and +30 ps of setup.
      - high
-     - Plan fixed. The compact flows repair hold to 25 ps and setup to 30 ps,
-       and the outline allows for the extra hold buffers.
+     - Plan fixed. The compact flows repair setup to 30 ps and hold to 25 ps
+       at the top and 30 ps in the partition, where routing took up to 19 ps
+       from the repair's estimate on port input wires (run r18). The outline
+       allows for the extra hold buffers.
      - signoff run pce_engine_compact and pce_top_compact (goals on setup at
        SS and hold at FF in both modes), and flat timing of the derivative,
        not run yet.
