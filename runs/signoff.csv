@@ -69,6 +69,24 @@ pce_top,setup_slack_ns,0.165585
 pce_top,synth_cells,4398
 pce_top,timed_endpoints,11306
 pce_top,wire_length_um,195784
+pce_top_compact,aspect,1.04668
+pce_top_compact,bench_keys_per_cycle,1
+pce_top_compact,bench_max_latency_cycles,16
+pce_top_compact,bench_parity_errors,14891
+pce_top_compact,bench_stream_end_ns,49153.5
+pce_top_compact,bench_stream_start_ns,45041.5
+pce_top_compact,cell_area_um2,1334.73
+pce_top_compact,core_area_um2,208889
+pce_top_compact,die_area_um2,210869
+pce_top_compact,excepted_endpoints,0
+pce_top_compact,exceptions,2
+pce_top_compact,hold_slack_ns,0.022083
+pce_top_compact,period_ns,1
+pce_top_compact,power_mw,479.086
+pce_top_compact,setup_slack_ns,0.109903
+pce_top_compact,synth_cells,4399
+pce_top_compact,timed_endpoints,11306
+pce_top_compact,wire_length_um,181074
 pce_top_eco,aspect,1.02048
 pce_top_eco,bench_keys_per_cycle,1
 pce_top_eco,bench_max_latency_cycles,16
