@@ -5,7 +5,7 @@
 .PHONY: top-routed-picture
 top-routed-picture: export LEF_FILES = $(TOP_CHECK_LEFS)
 top-routed-picture: export DEF_FILE = $(TOP_DIR)/final.def
-top-routed-picture: export PICTURE_FILE = $(PROJECT_DIR)/doc/images/pce_top_routed.png
+top-routed-picture: export PICTURE_FILE = $(PROJECT_DIR)/doc/images/$(TOP_LEVEL)_routed.png
 top-routed-picture: export PICTURE_WIDTH = 800
 top-routed-picture: export QT_QPA_PLATFORM = offscreen
 top-routed-picture: top-route

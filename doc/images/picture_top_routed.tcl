@@ -26,14 +26,16 @@ set channel_south [$die yMin]
 set channel_north [$die yMax]
 set north_band [$die yMin]
 set south_band [$die yMax]
+# Sort the partitions by their centres, since the compact top's south row
+# reaches past the die's middle line
 foreach inst $partitions {
   set box [$inst getBBox]
-  if { [$box xMax] < $middle_x } {
+  if { ([$box xMin] + [$box xMax]) / 2 < $middle_x } {
     set spine_west [expr { max($spine_west, [$box xMax]) }]
   } else {
     set spine_east [expr { min($spine_east, [$box xMin]) }]
   }
-  if { [$box yMax] < $middle_y } {
+  if { ([$box yMin] + [$box yMax]) / 2 < $middle_y } {
     set channel_south [expr { max($channel_south, [$box yMax]) }]
     set south_band [expr { min($south_band, [$box yMin]) }]
   } else {
