@@ -231,3 +231,14 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r19_compact_top_grid.rst
+   * - r20
+     - 290ba12
+     - pce_engine_compact, pce_top_compact
+     - first full pass: SIGNOFF PASS at both levels, own checks 9 of 9 and their faults 8 of 8; the top's hand-off view misses the view check by 0.8 ps
+     - +89.1 / +109.9
+     - 0
+     - +24.9 / +22.1 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r20_compact_first_pass.rst
