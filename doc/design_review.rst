@@ -258,8 +258,9 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        from the repair's estimate on port input wires (run r18). The outline
        allows for the extra hold buffers.
      - signoff run pce_engine_compact and pce_top_compact (goals on setup at
-       SS and hold at FF in both modes), and flat timing of the derivative,
-       not run yet.
+       SS and hold at FF in both modes: +89.1 and +24.9 ps, +109.9 and
+       +22.1 ps), and flat timing of the derivative (+89.1 ps, +22.9 ps), run
+       r20.
    * - D2
      - The plan strengthened M7 to M9 for IR, but M8 and M9 are already at
        their densest legal grid. The M7 offset over a partition also moves
@@ -269,8 +270,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - Plan fixed. M7 is the only strap layer that changes, counted in the
        spine's width, and the partition's feed points are generated from the
        derivative top's M7 pitch and spine width.
-     - signoff ``ir`` at both levels of the derivative, and the top grid's
-       run record, not run yet.
+     - signoff ``ir`` at both levels of the derivative (0.543% and 2.207%,
+       run r20), and the top grid's run record r19.
    * - D3
      - The SRAM count left out the 13.0 um node-logic column: 218.7 um are
        needed against a core of 199.8 um in portrait. Node SRAMs in the
@@ -280,16 +281,17 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - Plan fixed. The partition may be square or portrait, and the
        arrangement is chosen from trial placements and a routed trial of the
        narrowest bank channel.
-     - the run record of the trial placements and the routed channel trial,
-       and the derivative's sign-off, not run yet.
+     - run r18 (three arrangements placed and routed, the 17.35 um channel
+       adopted), and the derivative's sign-off, run r20.
    * - D4
      - A north band of about 19 um broke the area target once the two
        1.08 um margins and the 2.16 um partition step were counted.
      - low
      - Plan fixed. The band limit is derived with the margins and the step,
        and the floorplan script stops on a die over 221,000 um2.
-     - the die-area goal of pce_top_compact and the floorplan script's own
-       stop, seen to fail once, not run yet.
+     - the die-area goal of pce_top_compact (210,869 um2, run r20) and
+       ``make top-geometry-faults``, whose stop was seen to fail once when
+       taken out (run r19).
    * - D5
      - The derivative kept the ECO's 53.0% utilization, but the requirement
        is 52% and the derivative is a fresh layout.
@@ -297,8 +299,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - Plan fixed. The outline is sized for 52% from the derivative's
        measured area inside the locked 43,600 to 45,400 um2, and the measured
        figure is recorded where the maximum stops it.
-     - the derivative's floorplan check (utilization) and die-area goals,
-       not run yet.
+     - the derivative's floorplan check (52.1% routed in 45,382 um2, the
+       largest square under 45,400 um2) and die-area goals, run r20.
 
 The reviews also worked through these parts of the plan and found them sound:
 the 16-cycle latency against 18 and one key per cycle, the write ordering
