@@ -19,6 +19,59 @@ east (spine) edge where the pins are.*
 
 ## Status
 
+### Compact derivative (release 1.1)
+
+The compact derivative lays out the parity ECO's function afresh in a square
+partition of 213.03 um and a top of 448.848 x 469.800 um, 10.3% smaller than
+release 1.0.1's (specification, Compact derivative). The released design
+stays as it is and keeps rebuilding. Both levels of the derivative are signed
+off in the development build (run r20 in runs/, commit 290ba12): SIGNOFF PASS
+for `pce_engine_compact` and `pce_top_compact` with the derivative's goals,
+and every own check passing with its faults. The release run of 1.1 from a
+clean checkout (run r22) is not recorded yet, so release 1.1 is not made.
+
+![Routed compact top: four square partitions about a 20.6 um spine, the sensor keep-out in the south band](doc/images/pce_top_compact_routed.png)
+
+*The routed compact top of run r20 (`make VARIANT=compact top-routed-picture`).
+Each partition is drawn as its abstract.*
+
+The derivative's targets against release 1.0.1's ECO build, from run r20
+(commit 290ba12), with release 1.0.1's figures from runs r11 and r17:
+
+| target | limit | release 1.0.1, ECO | compact | run |
+|---|---|---|---|---|
+| sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS | r20 |
+| top die area | <= 221,000 um2 | 235,071 um2 | 210,869 um2 | r20 |
+| top height over width | >= 1.01 | 1.020 | 1.047 (448.848 x 469.800 um) | r20 |
+| spine, north band | from their wiring and contents | 36.072 um, 36.72 um | 20.628 um, 7.29 um | r19 |
+| channel between partitions | <= 12 um | 10.26 um | 11.61 um | r20 |
+| sensor keep-out | clear of cells and M1 to M7 | clear | clear | r20 |
+| partition die, aspect | 43,600 to 45,400 um2, 0.9 to 1.1 | 44,486 um2, 1.097 | 45,382 um2, 1.000 | r20 |
+| partition utilization | 52%, or as measured at 45,400 um2 | 53.0% | 52.1% (routed) | r18, r20 |
+| setup at SS, partition and top | >= +30 ps | +52.4 ps, +165.6 ps | +89.1 ps, +109.9 ps | r20 |
+| hold at FF, partition and top | >= +15 ps | +11.4 ps, +12.5 ps | +24.9 ps, +22.1 ps | r20 |
+| flat timing, both modes | setup >= +30 ps, hold >= +15 ps | +52.4 ps, +11.4 ps | +89.1 ps, +22.9 ps | r20 |
+| partition power | <= 119.4 mW | 117.4 mW | 118.7 mW | r20 |
+| IR drop | partition 0.75%, top 2.25% | 0.359%, 2.159% | 0.543%, 2.207% (estimates) | r20 |
+| SLVT share | <= 32% | 0% | 0% | r20 |
+| pins | spine edge, one order | 464, east | 464, east, one order in all four copies | r20 |
+| parity run | as the ECO | 14,891 error results | 14,891 error results | r20 |
+| DRC, router violations | 0 | 0 | 0 on the sampled windows, 0 | r20 |
+
+Open for release 1.1:
+
+- The release run from a clean checkout with the release bars (run r22) and
+  the byte-equal rebuild of release 1.0.1's four layouts that it is to show.
+- The hand-off view check of the compact top: the AXI4-Lite output group's
+  setup differs between the Liberty view and the layout by 15.8 ps at every
+  corner, against a tolerance of 15 ps (the view has the less slack). The
+  partition's views pass, and the hand-off SDCs name the sign-off's reference
+  registers in all 12 cases (run r20).
+- The top's IR drop of 2.207% is 0.043 points under its limit, and the
+  partition's power of 118.7 mW is 0.7 mW under its budget.
+
+### Release 1.0.1
+
 Release 1.0.1 is commit cb71c96. Both versions are signed off at both
 levels. `make signoff`, run from a clean checkout of that commit with an empty
 HOME, 8 threads and the release bars (run r17 in runs/), gave SIGNOFF PASS
@@ -231,10 +284,14 @@ Other targets: `make signoff` rebuilds every level of the frozen design to
 GDS, runs the whole sign-off of both levels and the project's own checks
 (flat timing, scan shift, SLVT share, four-state reset check, floorplan
 checks), then does the same for the parity ECO, whose stage runs on the
-frozen routed partition. `make eco-route` runs that stage alone, and
+frozen routed partition, and last for the compact derivative, which it lays
+out from synthesis. `make eco-route` runs the ECO's stage alone, and
 `make eco-tree` writes the ECO's patched sources (eco/*.patch applied to a
-copy) into `build/eco`. `make handoff` writes the hand-off views of both
-versions into `build/handoff` (doc/integration.rst), `make engine-route`
+copy) into `build/eco`. Any flow target runs on the derivative with
+`VARIANT=compact` (for example `make VARIANT=compact top-route`), in the
+folders `build/pce_engine_compact` and `build/pce_top_compact`. `make handoff`
+writes the hand-off views of all three versions into `build/handoff`
+(doc/integration.rst), `make engine-route`
 takes the partition to GDS and views, and `make help` lists the rest. Keep
 `build/` as a link to a folder outside the checkout.
 
@@ -267,7 +324,7 @@ the released levels as before.
 | model/ | the reference model and the case generator |
 | sim/models/ | simulation models of the SRAM macros and the clock gate cell |
 | constraints/ | SDC by level and mode |
-| flow/ | the layout flow and its hooks, by level, the ECO stage and the hand-off |
+| flow/ | the layout flow and its hooks, by level (the compact derivative's in flow/pce_engine_compact and flow/pce_top_compact), the ECO stage and the hand-off |
 | eco/ | the parity ECO's patches of the RTL, the model and the testbench |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
