@@ -10,10 +10,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``, once
-for the frozen design (``frozen/``) and once for the parity ECO (``eco/``).
+for the frozen design (``frozen/``), once for the parity ECO (``eco/``) and
+once for the compact derivative (``compact/``).
 Each version has a folder for the partition (``pce_engine/``) and one for the
 top (``pce_top/``), and every file name starts with the level's name.
-``make handoff-frozen`` and ``make handoff-eco`` write one version each, and
+``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-compact``
+write one version each, and
 ``HANDOFF_DIR`` names another folder. The targets hash the content of what
 each level reads, so a view is written again only when a layout, a view, a
 constraint file, the sign-off configuration or a hand-off script has changed. Logs and hashes are kept in
@@ -117,6 +119,23 @@ and pin order stand in for the frozen ones without change at the top.
 outline, the shape and layer of every pin, the place and orientation of every
 SRAM) and fails on any difference. ``make handoff-eco`` runs it before it
 writes a file.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is a layout of its own at both levels: a 213.03 um
+square partition and a 448.848 x 469.800 um top (Hackmanite-PCE
+specification, Compact derivative). Its views are not interchangeable with
+the released ones. The partition's ports, port order and budgets are the
+released ones, but its outline, pin positions and timing differ, and so do
+the top's outline, pin positions and the place of the sensor keep-out. Its
+views are written from its own layouts and sign-off runs, and its SDCs take
+the reference registers of its own sign-off.
+
+The top's Liberty view of the derivative does not yet meet the view check
+(see Timing views against the layouts): on the AXI4-Lite outputs it gives
+about 15.8 ps less setup slack than the layout at every corner, against the
+tolerance of 15 ps (run r20).
 
 Timing views
 ~~~~~~~~~~~~
