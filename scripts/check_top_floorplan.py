@@ -10,7 +10,9 @@ import fnmatch
 import os
 import re
 import sys
-import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import signoff_goals  # noqa: E402
 
 import odb
 
@@ -116,43 +118,11 @@ def read_config(path):
     return settings
 
 
-def read_goals(path, seen=None):
-    """Goals of a sign-off configuration and of the files it includes."""
-    seen = seen if seen is not None else set()
-    path = os.path.abspath(path)
-    if path in seen:
-        return [], []
-    seen.add(path)
-    with open(path, "rb") as source:
-        settings = tomllib.load(source)
-    root = os.path.dirname(os.path.dirname(path))
-    goals = list(settings.get("goal", []))
-    unread = []
-    for name in settings.get("include", []):
-        included = os.path.join(root, name)
-        if os.path.exists(included):
-            more, missing = read_goals(included, seen)
-            goals += more
-            unread += missing
-        else:
-            unread.append(name)
-    return goals, unread
-
-
 def goal_checks(goals, figure, figures):
-    """Value, minimum and maximum of each goal on one figure, its value
-    worked out from the die where the goal gives an expression."""
-    found = []
-    for goal in goals:
-        if goal.get("figure") != figure:
-            continue
-        expression = goal.get("value", figure)
-        try:
-            value = eval(expression, {"__builtins__": {}}, dict(figures))
-        except Exception as error:
-            raise SystemExit(f"FAIL goals: {figure} = '{expression}' not understood ({error})")
-        found.append((value, goal.get("min"), goal.get("max")))
-    return found
+    try:
+        return signoff_goals.goal_checks(goals, figure, figures)
+    except ValueError as error:
+        raise SystemExit(f"FAIL goals: {error}")
 
 
 def report_goals(label, checks, digits, unit=""):
@@ -197,9 +167,9 @@ def main():
 
     # Die area and aspect against the level's sign-off goals
     if args.goals:
-        goals, unread = read_goals(args.goals)
-        for name in unread:
-            print(f"note: {args.goals} includes {name}, which does not exist yet; its goals are not read", flush=True)
+        goals, missing = signoff_goals.read_goals(args.goals)
+        report("goals", not missing, f"goals read from {args.goals} and its includes"
+               + (f" (missing: {' '.join(missing)})" if missing else ""))
         figures = {"die_width_um": um(die.dx()), "die_height_um": um(die.dy()),
                    "die_area_um2": um(die.dx()) * um(die.dy())}
         report_goals("die area goal", goal_checks(goals, "die_area_um2", figures), 0, " um2")

@@ -152,7 +152,7 @@ def main():
     settings = open(args.config).read()
     options = (["--goals", args.goals] if args.goals else []) + (["--utilization", *args.utilization] if args.utilization else [])
     cases = CASES + (GOAL_CASES if args.goals else [])
-    total = len(cases) + 2
+    total = len(cases) + 2 + (1 if args.goals else 0)
     caught = 0
 
     # The original and an unchanged copy must pass
@@ -181,6 +181,19 @@ def main():
             ok = status == 0 and not failed
         caught += ok
         print(f"{'PASS' if ok else 'FAIL'} {name}: exit {status}, failed {failed}", flush=True)
+
+    # A goals file whose include is missing must fail, not pass unread
+    if args.goals:
+        folder = os.path.join(args.work, "goals", "signoff")
+        os.makedirs(folder, exist_ok=True)
+        goals = os.path.join(folder, os.path.basename(args.goals))
+        with open(goals, "w") as out:
+            out.write('include = ["signoff/missing.limits.toml"]\n')
+        options = ["--goals", goals] + (["--utilization", *args.utilization] if args.utilization else [])
+        status, failed = check(args.config, args.def_file, args.lef, options)
+        ok = status != 0 and any("goals read from" in line for line in failed)
+        caught += ok
+        print(f"{'PASS' if ok else 'FAIL'} goals_include_missing: exit {status}, failed {failed}", flush=True)
 
     print(f"{caught} passed, {total - caught} failed")
     return 0 if caught == total else 1

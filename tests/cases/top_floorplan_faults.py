@@ -212,8 +212,27 @@ def main():
         caught += ok
         print(f"{'PASS' if ok else 'FAIL'} {fault.__name__}: exit {run.returncode}, failed {failed_items}",
               flush=True)
-    print(f"{caught} passed, {len(cases) + 1 - caught} failed")
-    return 0 if caught == len(cases) + 1 else 1
+
+    # A goals file whose include is missing must fail, not pass unread
+    total = len(cases) + 1
+    if args.goals:
+        total += 1
+        folder = os.path.join(args.work, "goals", "signoff")
+        os.makedirs(folder, exist_ok=True)
+        goals = os.path.join(folder, os.path.basename(args.goals))
+        with open(goals, "w") as out:
+            out.write('include = ["signoff/missing.limits.toml"]\n')
+        options = ["--goals", goals] + (["--spine-pins"] if args.spine_pins else [])
+        command = ["openroad", "-python", "-exit", CHECK, "--config", args.config, "--def", args.def_file,
+                   "--lef", *args.lef, *options]
+        run = subprocess.run(command, capture_output=True, text=True, timeout=900)
+        failed_items = [line[5:].split(":")[0] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
+        ok = run.returncode != 0 and "goals" in failed_items
+        caught += ok
+        print(f"{'PASS' if ok else 'FAIL'} goals_include_missing: exit {run.returncode}, failed {failed_items}",
+              flush=True)
+    print(f"{caught} passed, {total - caught} failed")
+    return 0 if caught == total else 1
 
 
 sys.exit(main())
