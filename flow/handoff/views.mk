@@ -71,9 +71,12 @@ $(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.v $(ENGINE_OUT)/pce_engine
 	tail -1 $(LOG_DIR)/pce_engine_liberty.log
 
 # Partition parasitics. The kit's extraction rules have one corner, so one
-# file serves slow, typical and fast.
+# file serves slow, typical and fast. The extraction loads the slow corner's
+# views, as the partition's own slow view was written; another corner changes
+# only the last digit of a few values.
 $(ENGINE_OUT)/pce_engine.spef: export ODB_FILE = $(ENGINE_IN)/final.odb
 $(ENGINE_OUT)/pce_engine.spef: export SPEF_FILE = $@
+$(ENGINE_OUT)/pce_engine.spef: export SPEF_LIBS = $(CELL_LIBS_slow) $(MACRO_LIBS)
 $(ENGINE_OUT)/pce_engine.spef: $(ENGINE_STAMP)
 	@echo "== $(VERSION) pce_engine parasitics"
 	mkdir -p $(ENGINE_OUT)
@@ -143,10 +146,11 @@ $(LOG_DIR)/pce_top_liberty.log: $(TOP_LIBS)
 	mv $@.new $@
 	tail -1 $@
 
-# Parasitics of the top's own wires
+# Parasitics of the top's own wires, extracted with the partition's view
 $(TOP_OUT)/pce_top.spef: export ODB_FILE = $(TOP_DB)
 $(TOP_OUT)/pce_top.spef: export SPEF_FILE = $@
-$(TOP_OUT)/pce_top.spef: $(TOP_STAMP)
+$(TOP_OUT)/pce_top.spef: export SPEF_LIBS = $(CELL_LIBS_slow) $(ENGINE_OUT)/pce_engine_slow.lib
+$(TOP_OUT)/pce_top.spef: $(TOP_STAMP) $(ENGINE_OUT)/pce_engine_slow.lib
 	@echo "== $(VERSION) pce_top parasitics"
 	mkdir -p $(TOP_OUT)
 	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/spef.tcl,$(LOG_DIR)/pce_top_spef.log)
@@ -187,14 +191,11 @@ $(TOP_OUT)/pce_top_axi.sdc: $(PROJECT_DIR)/flow/handoff/pce_top_axi.sdc
 # port constraints, translated by view_timing.tcl. Every port group's worst
 # setup and hold slack must agree within the tolerance.
 #
-# Tolerance: 15 ps, half the setup uncertainty. The views are written by the
-# router on its own extraction, on which the partition's clock-to-output
-# paths come out about 8 ps slower at the slow corner than on the SPEF in
-# sta. The rest is the views' table interpolation and the port drivers,
-# which see the view's pin capacitance where the layout has its port wire.
-# The worst difference on release 1.0 was 13.4 ps (run r14), and the slow
-# partition view timed as the fast one failed 13 of its 14 slacks, by up to
-# 330 ps.
+# Tolerance: 15 ps, half the setup uncertainty. The views and the SPEF come
+# from one extraction, so what is left is the views' table interpolation and
+# the port drivers, which see the view's pin capacitance where the layout has
+# its port wire. The slow partition view timed as the fast one failed 13 of
+# its 14 slacks, by up to 330 ps (run r14).
 VIEW_TOLERANCE_PS = 15
 VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/handoff/,view_timing.tcl view_harness.py view_check.py)
 ENGINE_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_engine.$(corner).txt)
@@ -254,12 +255,13 @@ $(VIEW_CHECK).csv: $(ENGINE_VIEW_CHECKS) $(TOP_VIEW_CHECKS)
 
 # Faults that the hand-off checks must catch: SDCs that name a port or a
 # reference pin that the netlist lacks, a fast view that carries the slow
-# corner's delays, and the slow partition view timed as the fast one
+# corner's delays, the slow partition view timed as the fast one, and the
+# top's parasitics extracted without the partition's view
 FAULT_DIR = $(LOG_DIR)/faults
 faults: export READBACK_LIBS = $(CELL_LIBS_slow) $(MACRO_LIBS)
 faults: export READBACK_NETLIST = $(ENGINE_OUT)/pce_engine.v
 faults: export READBACK_TOP = pce_engine
-faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_engine.fast.txt
+faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_engine.fast.txt $(TOP_STAMP)
 	@echo "== faults that the hand-off checks must catch"
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
@@ -289,4 +291,9 @@ faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_
 	  --summary $(FAULT_DIR)/slow_view_at_fast.summary.csv > $(FAULT_DIR)/slow_view_at_fast.txt; then \
 	  cat $(FAULT_DIR)/slow_view_at_fast.txt; echo "FAIL the view check passed the slow view timed as the fast one"; exit 1; fi
 	cat $(FAULT_DIR)/slow_view_at_fast.txt
-	@echo "the hand-off checks failed all four faults, as they must"
+	@echo "== the top's parasitics without the partition's view"
+	@if ( export ODB_FILE=$(TOP_DB) SPEF_FILE=$(FAULT_DIR)/no_partition_view.spef SPEF_LIBS="$(CELL_LIBS_slow)"; \
+	  $(call run_layout_script,$(PROJECT_DIR)/flow/handoff/spef.tcl,$(FAULT_DIR)/no_partition_view.log) ) > /dev/null 2>&1; then \
+	  echo "FAIL the parasitics were written without the partition's view"; exit 1; fi
+	grep '^FAIL no timing view' $(FAULT_DIR)/no_partition_view.log
+	@echo "the hand-off checks failed all five faults, as they must"
