@@ -242,3 +242,14 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r20_compact_first_pass.rst
+   * - r21
+     - 7de7c9e
+     - both, frozen, ECO and compact
+     - hand-off views of the r17 and r20 layouts, SPEF extracted with the timing views loaded: view check worst 3.8 ps (compact top was -15.8 ps, FAIL), reference registers 36 of 36
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r21_compact_view_check.rst
