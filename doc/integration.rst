@@ -132,10 +132,6 @@ the top's outline, pin positions and the place of the sensor keep-out. Its
 views are written from its own layouts and sign-off runs, and its SDCs take
 the reference registers of its own sign-off.
 
-The top's Liberty view of the derivative does not yet meet the view check
-(see Timing views against the layouts): on the AXI4-Lite outputs it gives
-about 15.8 ps less setup slack than the layout at every corner, against the
-tolerance of 15 ps (run r20).
 
 Timing views
 ~~~~~~~~~~~~
@@ -263,17 +259,28 @@ it either, so the top's sign-off slack on these inputs is that much more
 optimistic than a chip run with the views. The harness takes the credit into
 its input delays, so that the comparison is between like figures.
 
-The tolerance is 15 ps, half the setup uncertainty. The views are written by
-the router on its own extraction, on which the partition's clock-to-output
-paths come out about 8 ps slower at SS than on the handed-off SPEF in sta.
-The rest comes from the views' table interpolation and from the port
-drivers, which see the view's pin capacitance where the layout has its port
-wire. A missing file, group or slack, or a failed session, fails the target
+The tolerance is 15 ps, half the setup uncertainty. The views and the
+handed-off SPEF come from one extraction by the router, each made with the
+slow corner's timing views loaded. What is left comes from the views' table
+interpolation and from the port drivers, which see the view's pin
+capacitance where the layout has its port wire.
+
+Note that the router extracts about 18% less wire resistance (median net)
+when no timing view is loaded. The SPEFs of releases 1.0 and 1.0.1 were
+written so, and are that much low in resistance. Against them the views were
+about 8 to 16 ps slower than the layouts, and the compact top's AXI4-Lite
+outputs failed the check by 0.8 ps (runs r20 and r21). The router's extraction
+still has about 7% more capacitance than the sign-off's, so the views differ
+from a timing of the layout on the sign-off's own SPEF by up to 17.7 ps (the
+compact top's results, setup at SS, where the views are optimistic), which no
+check of the hand-off covers. A missing file, group or slack, or a failed session, fails the target
 as well. A view of the wrong corner is off by far more than the tolerance
 (see Checks of the hand-off).
 
 The worst differences (view less layout) in run r14 were these, and run r17
-repeated them within 0.01 ps.
+repeated them within 0.01 ps. With the SPEF extracted as above, run r21 gave
+at most 3.8 ps at every level, corner and version, the compact derivative's
+included.
 
 .. list-table::
    :header-rows: 1

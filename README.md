@@ -62,11 +62,13 @@ Open for release 1.1:
 
 - The release run from a clean checkout with the release bars (run r22) and
   the byte-equal rebuild of release 1.0.1's four layouts that it is to show.
-- The hand-off view check of the compact top: the AXI4-Lite output group's
-  setup differs between the Liberty view and the layout by 15.8 ps at every
-  corner, against a tolerance of 15 ps (the view has the less slack). The
-  partition's views pass, and the hand-off SDCs name the sign-off's reference
-  registers in all 12 cases (run r20).
+- The hand-off of the release run. In run r20 the compact top's Liberty
+  view missed the view check by 0.8 ps on the AXI4-Lite outputs. The cause
+  was the hand-off SPEF, which the router extracted without timing views and
+  so with about 18% less wire resistance, in every version (run r21). With
+  the SPEF extracted as the views are, every view of the three versions agrees
+  with its layout within 3.8 ps. The SPEFs handed over with releases 1.0 and
+  1.0.1 were low in resistance by that much.
 - The top's IR drop of 2.207% is 0.043 points under its limit, and the
   partition's power of 118.7 mW is 0.7 mW under its budget.
 
