@@ -133,6 +133,15 @@ signoff-compact: signoff-eco-own
 
 signoff: signoff-compact
 
+# GDS digests without their time stamps, which compare the layouts of two
+# builds, and the faults that the digest must see
+.PHONY: gds-digests gds-digest-faults
+gds-digests:
+	python3 scripts/gds_digest.py $(foreach level,pce_engine pce_top pce_engine_eco pce_top_eco pce_engine_compact pce_top_compact,$(wildcard $(BUILD_DIR)/$(level)/final.gds))
+
+gds-digest-faults:
+	python3 tests/faults/gds_digest_faults.py
+
 # Pictures in the documentation, from the routed layouts
 .PHONY: doc-pictures
 doc-pictures: export LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
