@@ -22,15 +22,23 @@ TOP_RTL_INPUTS = $(TOP_FROZEN_RTL) $(PROJECT_DIR)/eco/rtl.patch
 endif
 
 # The partition's views: its LEF and one timing view a corner. A trial can
-# name another folder of views in TOP_ENGINE_ABSTRACT.
-TOP_ENGINE_ABSTRACT ?= $(ENGINE_ABSTRACT)
+# name another folder of views in TOP_ENGINE_ABSTRACT on the command line.
+# Only a command-line value is taken, because make signoff exports the
+# released level's value to the derivative's sub-make.
+ifneq ($(origin TOP_ENGINE_ABSTRACT),command line)
+TOP_ENGINE_ABSTRACT = $(ENGINE_ABSTRACT)
+endif
 TOP_ABSTRACT = $(TOP_ENGINE_ABSTRACT)/pce_engine.lef $(foreach corner,slow typical fast,$(TOP_ENGINE_ABSTRACT)/pce_engine_$(corner).lib)
 export TOP_ENGINE_ABSTRACT
 
 # The partition's routed layout, which the top's GDS takes in, and its mean
 # register clock latency at each corner, which the top's tree allows for
-TOP_ENGINE_GDS ?= $(ENGINE_FINAL)
-TOP_ENGINE_DB ?= $(ENGINE_DIR)/final.odb
+ifneq ($(origin TOP_ENGINE_GDS),command line)
+TOP_ENGINE_GDS = $(ENGINE_FINAL)
+endif
+ifneq ($(origin TOP_ENGINE_DB),command line)
+TOP_ENGINE_DB = $(ENGINE_DIR)/final.odb
+endif
 TOP_ENGINE_LATENCY = $(TOP_DIR)/engine_latency
 export TOP_ENGINE_GDS TOP_ENGINE_LATENCY
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
