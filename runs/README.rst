@@ -253,3 +253,14 @@ did not reach that stage.
      - -
      - -
      - r21_compact_view_check.rst
+   * - r22
+     - 290ba12
+     - all six
+     - release 1.1, make signoff from a clean checkout, --release: PASS at five levels, release 1.0.1's four layouts byte-equal; stopped at the compact top, which took the released partition's views (fixed in 1997e8b)
+     - as r17, r20
+     - 0
+     - as r17, r20
+     - 0
+     - 0
+     - 448.85 x 469.80 die planned, 464.51 x 473.85 built
+     - r22_release_1_1_first_attempt.rst
