@@ -71,7 +71,7 @@ takes the sha256 of the stream with those dates set to zero.
      - 16fba04a48e3bab5
      - c48b88908ca7128b
    * - ``pce_top_eco``
-     - a8e89eb77878988e
+     - a8e89eb778789889
      - ad4d13cf39419f6c
 
 The plain sha256 of every GDS differs between the runs, by the dates alone.
