@@ -67,9 +67,13 @@ endef
 signoff-compact-own: signoff-top
 	$(COMPACT_SUB_MAKE) -k compact-checks compact-faults
 
-# The checks on the derivative's signed-off layouts. The four-state check
-# runs on the parity ECO's sources, which are the derivative's RTL.
-compact-checks:
+# The checks on the derivative's signed-off layouts and its placed DEFs,
+# which make signoff does not write by itself. They are made with
+# VARIANT=compact only. The four-state check runs on the parity ECO's
+# sources, which are the derivative's RTL.
+COMPACT_PLACED = $(COMPACT_ENGINE_DIR)/placed.def $(COMPACT_TOP_DIR)/placed.def
+
+compact-checks: $(COMPACT_PLACED)
 	@rm -rf $(COMPACT_CHECK_DIR)
 	@mkdir -p $(COMPACT_CHECK_DIR)
 	$(call compact_run,$(COMPACT_CHECK_DIR),xcheck,$(COMPACT_SUB_MAKE) xcheck-eco XCHECK_DIR=$(BUILD_DIR)/xcheck_compact)
@@ -90,7 +94,7 @@ compact-checks:
 	$(call compact_total,$(COMPACT_CHECK_DIR)/verdicts)
 
 # The same checks on planted faults in the derivative's layouts and sources
-compact-faults:
+compact-faults: $(COMPACT_PLACED)
 	@rm -rf $(COMPACT_FAULT_DIR)
 	@mkdir -p $(COMPACT_FAULT_DIR)
 	$(call compact_run,$(COMPACT_FAULT_DIR),xcheck,$(COMPACT_SUB_MAKE) eco-tree && XCHECK_SOURCES=$(ECO_SRC) \
