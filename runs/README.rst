@@ -264,3 +264,14 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die planned, 464.51 x 473.85 built
      - r22_release_1_1_first_attempt.rst
+   * - r23
+     - 1997e8b
+     - all six
+     - release 1.1, make signoff from a clean checkout, --release: PASS at all six levels, layouts equal to r17 and r20; ended on the derivative's placed-DEF check, fixed in 8f3c34c and then passed on the same build; make handoff handoff-faults of all three versions passed
+     - +52.4 / +165.6, +89.1 / +109.9
+     - 0
+     - +11.4 / +12.5, +24.9 / +22.1 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r23_release_1_1_second_attempt.rst

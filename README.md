@@ -24,11 +24,19 @@ east (spine) edge where the pins are.*
 The compact derivative lays out the parity ECO's function afresh in a square
 partition of 213.03 um and a top of 448.848 x 469.800 um, 10.3% smaller than
 release 1.0.1's (specification, Compact derivative). The released design
-stays as it is and keeps rebuilding. Both levels of the derivative are signed
-off in the development build (run r20 in runs/, commit 290ba12): SIGNOFF PASS
-for `pce_engine_compact` and `pce_top_compact` with the derivative's goals,
-and every own check passing with its faults. The release run of 1.1 from a
-clean checkout (run r22) is not recorded yet, so release 1.1 is not made.
+stays as it is and keeps rebuilding. Release 1.1 is not made yet.
+
+`make signoff` from a clean checkout of commit 1997e8b with an empty HOME and
+the release bars (run r23 in runs/) gave SIGNOFF PASS at all six levels,
+`pce_engine`, `pce_top`, `pce_engine_eco`, `pce_top_eco`,
+`pce_engine_compact` and `pce_top_compact`, with the record check, and
+rebuilt release 1.0.1's four layouts equal to run r17's. It ended with an
+error all the same, because one of the derivative's own checks read the
+partition's placed DEF, which `make signoff` had not written. Commit 8f3c34c
+makes that DEF first, and the derivative's own checks then passed on the same
+build. The hand-offs of all three versions passed on the same build. A run
+of `make signoff` that passes from start to end on one commit is still to be
+made, and with it release 1.1.
 
 ![Routed compact top: four square partitions about a 20.6 um spine, the sensor keep-out in the south band](doc/images/pce_top_compact_routed.png)
 
@@ -36,11 +44,12 @@ clean checkout (run r22) is not recorded yet, so release 1.1 is not made.
 Each partition is drawn as its abstract.*
 
 The derivative's targets against release 1.0.1's ECO build, from run r20
-(commit 290ba12), with release 1.0.1's figures from runs r11 and r17:
+(commit 290ba12), whose layouts and sign-off figures run r23 (commit 1997e8b)
+repeated, with release 1.0.1's figures from runs r11 and r17:
 
 | target | limit | release 1.0.1, ECO | compact | run |
 |---|---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS | r20 |
+| sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS, release bars | r20, r23 |
 | top die area | <= 221,000 um2 | 235,071 um2 | 210,869 um2 | r20 |
 | top height over width | >= 1.01 | 1.020 | 1.047 (448.848 x 469.800 um) | r20 |
 | spine, north band | from their wiring and contents | 36.072 um, 36.72 um | 20.628 um, 7.29 um | r19 |
@@ -60,17 +69,24 @@ The derivative's targets against release 1.0.1's ECO build, from run r20
 
 Open for release 1.1:
 
-- The release run from a clean checkout with the release bars (run r22) and
-  the byte-equal rebuild of release 1.0.1's four layouts that it is to show.
-- The hand-off of the release run. In run r20 the compact top's Liberty
-  view missed the view check by 0.8 ps on the AXI4-Lite outputs. The cause
-  was the hand-off SPEF, which the router extracted without timing views and
-  so with about 18% less wire resistance, in every version (run r21). With
-  the SPEF extracted as the views are, every view of the three versions agrees
-  with its layout within 3.8 ps. The SPEFs handed over with releases 1.0 and
-  1.0.1 were low in resistance by that much.
+- One `make signoff` and `make handoff` from a clean checkout that pass from
+  start to end. Run r22 (commit 290ba12) stopped at the derivative's top,
+  which `make signoff`'s sub-make had built around the released partition's
+  views (fixed in commit 1997e8b), and run r23 ended on the placed DEF above
+  (fixed in commit 8f3c34c).
 - The top's IR drop of 2.207% is 0.043 points under its limit, and the
   partition's power of 118.7 mW is 0.7 mW under its budget.
+
+Found and fixed on the way (runs r21 to r23):
+
+- The hand-off SPEF of every version was extracted by the router with no
+  timing view loaded, and so with about 18% less wire resistance, which put
+  the compact top's Liberty view 0.8 ps outside the view check. With the
+  views loaded, every view of the three versions agrees with its layout within
+  3.8 ps. The SPEFs handed over with releases 1.0 and 1.0.1 were low in
+  resistance by that much.
+- A GDS carries the date on which it was written, so layouts of two builds
+  are compared by `make gds-digests`, which leaves the dates out.
 
 ### Release 1.0.1
 
