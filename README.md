@@ -289,13 +289,16 @@ generator, the four-state reset check and its faults, the scan shift cases,
 the partition through placement with its floorplan and scan check and the
 faults that check must catch, the equivalence of the placed partition with
 the RTL, a scan shift through its chains, its early sign-off, the routed
-partition's views and IR feed points, the top through placement with its
-floorplan check, its faults and its bump feed points, the SLVT share of both
+partition's views and IR feed points, the top floorplan's sizes and area
+stop on partition outlines (`make top-geometry-faults`), the top through
+placement with its floorplan check, its faults and its bump feed points, the
+SLVT share of both
 placed levels, the top's early sign-off, the parity ECO's patched sources
 with `signoff run signoff/pce_top_eco.toml --only lock,design,bench`, and
 the compact derivative's partition through placement with its floorplan and
 scan check, that check's faults, its equivalence with the RTL and its early
-sign-off. It takes about 15 minutes on a clean clone. It ends with a line
+sign-off. It takes about 15 minutes on a clean clone (14 minutes, 29 steps,
+on commit 8f3c34c). It ends with a line
 `N passed, N failed`.
 
 Other targets: `make signoff` rebuilds every level of the frozen design to
