@@ -275,3 +275,14 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r23_release_1_1_second_attempt.rst
+   * - r24
+     - c565c22
+     - all six
+     - release 1.1: make signoff from a clean checkout, --release, exit 0 in 81 min, SIGNOFF PASS at all six levels with the record check, every own check and fault set passing; release 1.0.1's four layouts equal to r17 (DEF sha256, GDS without dates), the derivative's equal to r20; make handoff handoff-faults exit 0 in 29 min
+     - +52.4 / +165.6, +89.1 / +109.9
+     - 0
+     - +11.4 / +12.5, +24.9 / +22.1 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r24_release_1_1.rst

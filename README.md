@@ -21,22 +21,24 @@ east (spine) edge where the pins are.*
 
 ### Compact derivative (release 1.1)
 
-The compact derivative lays out the parity ECO's function afresh in a square
-partition of 213.03 um and a top of 448.848 x 469.800 um, 10.3% smaller than
-release 1.0.1's (specification, Compact derivative). The released design
-stays as it is and keeps rebuilding. Release 1.1 is not made yet.
+Release 1.1 is commit c565c22. The compact derivative lays out the parity
+ECO's function afresh in a square partition of 213.03 um and a top of
+448.848 x 469.800 um, 10.3% smaller than release 1.0.1's (specification,
+Compact derivative). The released design stays as it is and keeps
+rebuilding.
 
-`make signoff` from a clean checkout of commit 1997e8b with an empty HOME and
-the release bars (run r23 in runs/) gave SIGNOFF PASS at all six levels,
-`pce_engine`, `pce_top`, `pce_engine_eco`, `pce_top_eco`,
-`pce_engine_compact` and `pce_top_compact`, with the record check, and
-rebuilt release 1.0.1's four layouts equal to run r17's. It ended with an
-error all the same, because one of the derivative's own checks read the
-partition's placed DEF, which `make signoff` had not written. Commit 8f3c34c
-makes that DEF first, and the derivative's own checks then passed on the same
-build. The hand-offs of all three versions passed on the same build. A run
-of `make signoff` that passes from start to end on one commit is still to be
-made, and with it release 1.1.
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+commit c565c22 with an empty HOME (run r24 in runs/) ended with exit status
+0 in 81 minutes: SIGNOFF PASS at all six levels, `pce_engine`, `pce_top`,
+`pce_engine_eco`, `pce_top_eco`, `pce_engine_compact` and `pce_top_compact`,
+the record check at each, and every own check and planted-fault set of the
+three versions passing. Release 1.0.1's four layouts rebuilt equal to run
+r17's (DEFs byte for byte, GDS by `make gds-digests`, which leaves out the
+dates that a GDS carries), and the derivative's equal to run r20's. `make
+handoff handoff-faults` then ended with exit status 0 in 29 minutes: the
+views of all three versions, each Liberty view within 3.9 ps of its layout,
+the sign-off's reference registers in 12 of 12 cases per version, and every
+planted hand-off fault caught.
 
 ![Routed compact top: four square partitions about a 20.6 um spine, the sensor keep-out in the south band](doc/images/pce_top_compact_routed.png)
 
@@ -44,12 +46,13 @@ made, and with it release 1.1.
 Each partition is drawn as its abstract.*
 
 The derivative's targets against release 1.0.1's ECO build, from run r20
-(commit 290ba12), whose layouts and sign-off figures run r23 (commit 1997e8b)
-repeated, with release 1.0.1's figures from runs r11 and r17:
+(commit 290ba12), whose layouts and sign-off figures runs r23 (commit 1997e8b)
+and r24 (commit c565c22, release 1.1) repeated, with release 1.0.1's figures
+from runs r11 and r17:
 
 | target | limit | release 1.0.1, ECO | compact | run |
 |---|---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS, release bars | r20, r23 |
+| sign-off, partition and top | SIGNOFF PASS | PASS, PASS | PASS, PASS, release bars | r20, r24 |
 | top die area | <= 221,000 um2 | 235,071 um2 | 210,869 um2 | r20 |
 | top height over width | >= 1.01 | 1.020 | 1.047 (448.848 x 469.800 um) | r20 |
 | spine, north band | from their wiring and contents | 36.072 um, 36.72 um | 20.628 um, 7.29 um | r19 |
@@ -66,16 +69,21 @@ repeated, with release 1.0.1's figures from runs r11 and r17:
 | pins | spine edge, one order | 464, east | 464, east, one order in all four copies | r20 |
 | parity run | as the ECO | 14,891 error results | 14,891 error results | r20 |
 | DRC, router violations | 0 | 0 | 0 on the sampled windows, 0 | r20 |
+| size | about 94,000 cells, 40 SRAMs | 79,651 placed cells, 56 SRAMs | 96,767 placed cells (4 x 21,819 + 9,491), 56 SRAMs | r24 |
 
-Open for release 1.1:
+Thin margins and open items after release 1.1:
 
-- One `make signoff` and `make handoff` from a clean checkout that pass from
-  start to end. Run r22 (commit 290ba12) stopped at the derivative's top,
-  which `make signoff`'s sub-make had built around the released partition's
-  views (fixed in commit 1997e8b), and run r23 ended on the placed DEF above
-  (fixed in commit 8f3c34c).
+- The derivative places 96,767 cells, near the requirements' 94,000, but by
+  repair, not by function: its partition holds 8,543 buffers against the ECO
+  partition's 5,003 (final netlists of run r24), with the same function. The
+  size item stays pending (signoff/pending, size_94000) for the released
+  block.
 - The top's IR drop of 2.207% is 0.043 points under its limit, and the
   partition's power of 118.7 mW is 0.7 mW under its budget.
+- The hand-off views agree with the router's extraction of each layout; the
+  sign-off extracts about 7% less capacitance, and against its SPEF the
+  compact top's views differ by up to 17.7 ps (results setup at SS,
+  optimistic). No check compares them.
 
 Found and fixed on the way (runs r21 to r23):
 
@@ -87,6 +95,12 @@ Found and fixed on the way (runs r21 to r23):
   resistance by that much.
 - A GDS carries the date on which it was written, so layouts of two builds
   are compared by `make gds-digests`, which leaves the dates out.
+- Run r22 stopped at the derivative's top, which `make signoff`'s sub-make
+  had built around the released partition's views taken from the
+  environment; only a value on the command line overrides them now (commit
+  1997e8b). Run r23 ended on the derivative's placed-partition floorplan
+  check, whose placed DEF `make signoff` had not written; the derivative's
+  own checks now make both placed DEFs first (commit 8f3c34c).
 
 ### Release 1.0.1
 
