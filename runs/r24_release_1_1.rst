@@ -72,6 +72,12 @@ Flat timing of the derivative across both levels:
    flat pce_top shift FF: setup WNS 7567.0 ps TNS 0.0 ps, hold WNS 22.9 ps TNS 0.0 ps
    PASS  total: SLVT 0.0% of 96767 cells, limit 32%
 
+The flat timing notes 1,704 drivers without loads (8 for the ECO build). In
+the partition's final netlist, 425 of its 464 FAx1 cells have a carry output
+(CON) that nothing reads: the derivative's synthesis uses the full adder's
+sum output as a three-input XOR. Four partitions give 1,700, and the top's
+four unused AXI4-Lite address bits the other four.
+
 The scan shift passed through every chain at both levels (4,417 bits compared
 at the partition, 18,867 at the top), and the floorplan checks found the
 partition at 213.03 x 213.03 um, 52.1% routed (50.9% placed, within the
