@@ -409,6 +409,38 @@ Responses
 A write address and its data are taken together: ``axi_awready`` and
 ``axi_wready`` rise in the same cycle, once both valid signals are high.
 
+Reserved rule values
+~~~~~~~~~~~~~~~~~~~~
+
+The metal-only ECO of the compact derivative (``pce_top_compact_metal``)
+refuses a rule row that could tie with the parity ECO's error result. In that
+build the COMMAND rows of the response table above read as follows. All other
+rows are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - request
+     - response
+   * - write COMMAND, mapped row, operation 1, bits 30:14 zero, all four
+       strobes set, table 8 to 7 + ``NUM_RULE_BANKS``, and the staged row
+       holds 16'hFFFF in its priority (STAGE3 bits 23:8) or its action
+       (STAGE7 bits 23:8)
+     - SLVERR at once. No command is issued and COMMAND keeps its value.
+   * - write COMMAND, mapped row, operation 1, bits 30:14 zero, all four
+       strobes set, otherwise
+     - One row write is issued. OKAY once the write has reached every table
+       stage in the engine. Node tables (0 to 2) are written whatever these
+       bits hold.
+   * - write COMMAND otherwise
+     - SLVERR at once. No command is issued and COMMAND keeps its value.
+
+A refused command leaves the tables, the staging registers and COMMAND as they
+were, so a row read and every lookup return what they returned before it.
+Software that needs a rule with either field at 16'hFFFF must choose another
+value, since such a rule could not be told from a parity error.
+
 Ordering and collisions
 -----------------------
 

@@ -1270,6 +1270,98 @@ project's own checks hold the rest.
      - as in the ECO
      - sign-off bench
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.2 gives both compact levels spare cells, so that a late fix to
+their logic costs only metal masks, and makes the first such fix on the
+compact top. The released frozen and ECO builds are unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds 13 cells at the smallest size that the flow's dont-use
+list allows (x1, since the xp33 and xp5 sizes are excluded) and one tie cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``
+     - 2
+     - inversion, such as the staging flops' QN
+   * - ``BUFx2``
+     - 1
+     - a long net (the kit's smallest buffer that the list allows)
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - three-input logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or terms
+   * - ``AO22x1``
+     - 1
+     - a multiplexer, which the kit does not have
+   * - ``DFFHQNx1``
+     - 1
+     - a register, clock and data tied
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+The gates are RVT, since a spare draws only leakage until it is used. Every
+input is tied, every cell but the flop is dont_touch, and every cell is placed
+fixed, so that no later step of the flow moves, resizes or removes it. The
+flop is left free because the clock tree builder stops on a dont_touch
+register.
+
+The groups are added after global placement. The script finds the
+standard-cell area by query (the rows less the SRAMs, their halos, the
+partitions and the keep-out) and adds groups until every standard cell of the
+level lies within 25 um of the centre of a whole group. The top's north band,
+which holds the AXI4-Lite slave, the staging registers and the row scheduler,
+is covered within 17.7 um (25 um divided by the square root of 2), which gives
+it about twice the density of groups, and at least six groups lie within 25 um
+of a staging register. The spine's tightest section, beside the north
+partitions' row data pins, where release 1.1's global route reached 104% of
+capacity, gets no group. The counts that this gives are in the table below.
+They add under 0.2% to either level's utilization.
+
+Metal-only ECO: reserved rule values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parity ECO returns priority and action 16'hFFFF for a row that fails its
+parity. A rule that software writes with either field at 16'hFFFF could tie
+with that error result. The metal-only ECO makes the slave refuse such a rule,
+in the level ``pce_top_compact_metal``. The partition is
+``pce_engine_compact`` unchanged.
+
+A write of COMMAND that the slave would otherwise accept, to a rule bank
+(table 8 to 7 + ``NUM_RULE_BANKS``), is refused when the staged row holds
+16'hFFFF in its priority (row bits 119:104, STAGE3 bits 23:8) or in its action
+(row bits 247:232, STAGE7 bits 23:8). The response is SLVERR at once, no
+command is issued and COMMAND keeps its value, as for every refused command.
+Node tables are not checked, since these bits hold boundaries there. Every
+other response, the lookups and their latency are unchanged. The response
+table of this build is in the *Hackmanite-PCE interface*, section Reserved
+rule values.
+
+The logic is about 25 gates in the ``axi_clk`` domain: two 16-input ANDs of
+the staging bits, their OR, table bit 3 of the command (the rule banks, since
+tables 14 and 15 are already refused as unmapped) and the join into the
+COMMAND decode. No register is added, so the scan chains and the clock tree
+are unchanged. The gates are mapped onto free spare cells near the staging
+registers on the routed base top, and only their new wires are routed, on M1
+to M4. The change is a patch to the RTL after the parity ECO's, and the
+testbench and reference model have patches of their own, since the locked
+files stay as they are.
+
 Verification
 ------------
 
