@@ -76,6 +76,27 @@ $(ENGINE_SOURCES): $(ENGINE_FINAL) $(ENGINE_SOURCES_STAMP)
 engine-sources: engine-route $(ENGINE_SOURCES)
 	diff -I '^#' $(ENGINE_SOURCES) signoff/$(ENGINE_LEVEL).sources.toml > /dev/null || { echo "signoff/$(ENGINE_LEVEL).sources.toml is stale: regenerate it"; exit 1; }
 
+# The committed feed points and the options above against the M7 crossings
+# of the built top in all four placements. The top is built after the
+# partition, so this runs before the top's sign-off. ENGINE_FEEDS_STAGE=place
+# takes the placed top.
+.PHONY: engine-sources-top engine-sources-faults engine-sources-top-faults
+ENGINE_FEEDS_STAGE = route
+ENGINE_FEEDS_TOP_DEF = $(TOP_DIR)/$(if $(filter place,$(ENGINE_FEEDS_STAGE)),placed,final).def
+ENGINE_FEEDS_ENGINE_DEF = $(ENGINE_DIR)/final.def
+ENGINE_FEEDS_ARGUMENTS = --top-def $(ENGINE_FEEDS_TOP_DEF) --def $(ENGINE_FEEDS_ENGINE_DEF) \
+  --sources signoff/$(ENGINE_LEVEL).sources.toml $(ENGINE_SOURCES_OPTIONS)
+engine-sources-top: engine-route top-$(ENGINE_FEEDS_STAGE)
+	python3 scripts/check_partition_feeds.py $(ENGINE_FEEDS_ARGUMENTS)
+
+# Planted faults of the feed point check: on a small layout that the script
+# writes, and on the built top
+engine-sources-faults:
+	python3 tests/faults/partition_feeds_faults.py
+
+engine-sources-top-faults: engine-route top-$(ENGINE_FEEDS_STAGE)
+	python3 tests/faults/partition_feeds_faults.py --work $(TOP_DIR)/feed_faults $(ENGINE_FEEDS_ARGUMENTS)
+
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
@@ -83,7 +104,7 @@ signoff-engine: engine-route engine-sources
 	signoff run signoff/$(ENGINE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's sign-off reads the partition's passing run (check levels)
-signoff-top: signoff-engine top-route top-sources-check
+signoff-top: signoff-engine top-route top-sources-check engine-sources-top
 	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks of the signed-off layouts
