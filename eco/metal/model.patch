@@ -23,17 +23,30 @@
  
      def name_row(self, phase, next_state, engine, table, row, value):
          """A row that the bench writes itself, and the state it leads to"""
-@@ -582,7 +583,8 @@
+@@ -580,9 +581,11 @@
  
- def build_reads(num_banks, seed=4004):
+ # Reads of one row in several engines
+ 
+-def build_reads(num_banks, seed=4004):
++def build_reads(num_banks, seed=4004, name="reads", refuse_reserved=False):
      rng = random.Random(seed)
 -    case = Case("reads", num_banks)
-+    # The all-ones rule rows hold the reserved values, which only the register map without the refusal accepts.
-+    case = Case("reads", num_banks, refuse_reserved=False)
++    # The all-ones rule rows hold the reserved values. Where the register map refuses them, bit 0 of each reserved
++    # field is cleared instead.
++    case = Case(name, num_banks, refuse_reserved)
      places = [(TABLE_ROOT, 0), (TABLE_LEVEL1, 5), (TABLE_LEVEL2, 33), (TABLE_RULE0, 77),
                (TABLE_RULE0 + num_banks - 1, 200)]
      patterns = [
-@@ -1122,6 +1124,156 @@
+@@ -595,6 +598,8 @@
+         for engine in range(NUM_ENGINES):
+             value = patterns[engine]()
+             if table >= TABLE_RULE0:
++                if refuse_reserved:
++                    value = without_reserved(value)
+                 value = fix_parity(value)
+             case.load(engine, table, row, value)
+ 
+@@ -1122,6 +1127,164 @@
      return case
  
  
@@ -53,6 +66,14 @@
 +        row = row & ~(MASK16 << 104) | (priority << 104)
 +    if action is not None:
 +        row = row & ~(MASK16 << 232) | (action << 232)
++    return row
++
++
++def without_reserved(row):
++    """The row with bit 0 of a reserved priority or action cleared"""
++    for low in (104, 232):
++        if bits(row, low + 15, low) == RESERVED:
++            row &= ~(1 << low)
 +    return row
 +
 +
@@ -190,7 +211,7 @@
  def summary(case, results):
      hits = [result for result in results[0] if result.hit]
      engines = sorted({result.engine for result in hits})
-@@ -1152,8 +1304,12 @@
+@@ -1152,8 +1315,13 @@
      print("parity: every bank and half fails, beside matches and hits")
      walk = build_parity_walk(banks)
      print("parity walk: each bit of every bank's row fails alone, for every engine")
@@ -200,7 +221,8 @@
 +    print(f"reserved: {refused} commands refused, {len(reserved.snapshots) - 1} accepted")
      cases = [workload, priority, build_update(banks), build_nodes(banks), build_reads(banks), build_errors(banks),
 -             build_reset(banks), parity, walk]
-+             build_reset(banks), parity, walk, reserved]
++             build_reset(banks), parity, walk, reserved,
++             build_reads(banks, name="reads_metal", refuse_reserved=True)]
  
      for case in cases:
          results = case.write_files(options.out)

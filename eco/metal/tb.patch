@@ -1,5 +1,16 @@
 --- a/tb/pce_tb.sv
 +++ b/tb/pce_tb.sv
+@@ -1178,8 +1178,8 @@
+   endtask
+ 
+   // One row of every engine read back to back, without and between lookups.
+-  task automatic test_reads();
+-    load_case("reads");
++  task automatic test_reads(string name);
++    load_case(name);
+     start_up();
+     load_rows(0);
+     $display("cycle %0d: reads without lookups", cycle);
 @@ -1342,6 +1342,72 @@
      $display("cycle %0d: %0d failing rows read back", cycle, failing);
    endtask
@@ -73,7 +84,14 @@
    // Offer a row access, and assert rst_n the given number of edges after it is accepted. A second access,
    // if given, is offered as soon as the first is accepted and waits through the reset.
    task automatic access_under_core_reset(access_t access, output outcome_t outcome, input int offset,
-@@ -1742,6 +1808,7 @@
+@@ -1736,12 +1802,14 @@
+       "update": watchdog_cycles = 10000;
+       "nodes": watchdog_cycles = 40000;
+       "reads": watchdog_cycles = 70000;
++      "reads_metal": watchdog_cycles = 70000;
+       "errors": watchdog_cycles = 120000;
+       "core_reset": watchdog_cycles = 90000;
+       "axi_reset": watchdog_cycles = 50000;
        "both_resets": watchdog_cycles = 90000;
        "parity": watchdog_cycles = 800000;
        "parity_walk": watchdog_cycles = 750000;
@@ -81,7 +99,16 @@
        default: ;
      endcase
      case (test_name)
-@@ -1756,6 +1823,7 @@
+@@ -1749,13 +1817,15 @@
+       "priority": test_priority();
+       "update": test_rewrites("update", 0);
+       "nodes": test_rewrites("nodes", 10);
+-      "reads": test_reads();
++      "reads": test_reads("reads");
++      "reads_metal": test_reads("reads_metal");
+       "errors": test_errors();
+       "core_reset": test_core_reset();
+       "axi_reset": test_axi_reset();
        "both_resets": test_both_resets();
        "parity": test_parity();
        "parity_walk": test_parity_walk();
