@@ -15,6 +15,7 @@ include $(PROJECT_DIR)/flow/level_checks.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/eco_tree.mk
 -include $(PROJECT_DIR)/flow/eco_bench_faults.mk
+-include $(PROJECT_DIR)/flow/reserved_bench_faults.mk
 -include $(PROJECT_DIR)/flow/eco_layout.mk
 -include $(PROJECT_DIR)/flow/compact_checks.mk
 
