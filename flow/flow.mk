@@ -88,6 +88,9 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
 	cp $< $@
 	echo "source $(PROJECT_DIR)/constraints/pce_engine.flow.sdc" > $(ENGINE_RESULTS)/1_2_yosys.sdc
 
+# Spare cells, which only the derivative's levels place
+SPARE_SCRIPTS = $(if $(VARIANT),$(addprefix $(PROJECT_DIR)/flow/common/,spare_cells.tcl spare_sites.py))
+
 # Placement through the stock flow, with the project's hooks. It reads the
 # flow constraints through 1_2_yosys.sdc, and every stage reads config.mk
 # and rc.tcl.
@@ -96,7 +99,7 @@ ENGINE_CONFIG = $(ENGINE_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl
 ENGINE_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
 ENGINE_PLACE_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).place,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
   $(addprefix $(PROJECT_DIR)/flow/common/,dont_use.tcl pins.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl) \
-  $(sort $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/*.tcl)),$(ENGINE_LAYOUT_SETTINGS))
+  $(sort $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/*.tcl)) $(SPARE_SCRIPTS),$(ENGINE_LAYOUT_SETTINGS))
 ENGINE_PLACE_ODB = $(ENGINE_RESULTS)/3_place.odb
 $(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_PLACE_STAMP)
 	@echo "== layout of $(ENGINE_LEVEL) through placement"

@@ -12,9 +12,12 @@ STAMP_DIR = $(BUILD_DIR)/stamps
 SDC_HELPER = /opt/signoff/sdc.tcl
 
 # Write a stamp where its sums changed, and print "changed" then. A missing
-# input removes the stamp: $(1) stamp, $(2) input files, $(3) settings text
+# input removes the stamp: $(1) stamp, $(2) input files, $(3) settings text.
+# Paths in the settings count from the project and the build folder, so that
+# two checkouts on one build folder write the same stamps.
+stamp_settings = $(subst $(PROJECT_DIR)/,,$(subst $(BUILD_DIR)/,build/,$(strip $(1))))
 stamp_script = mkdir -p $(STAMP_DIR) && cd $(PROJECT_DIR) && \
-  { sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(2)) && printf '%s\n' '$(strip $(3))' | sha256sum; } > $(1).$$$$ && \
+  { sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(2)) && printf '%s\n' '$(call stamp_settings,$(3))' | sha256sum; } > $(1).$$$$ && \
   if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1) && echo changed; fi || rm -f $(1) $(1).$$$$
 
 # Stamp of one stage, as a prerequisite: $(1) name, $(2) input files,

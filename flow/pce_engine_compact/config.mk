@@ -61,6 +61,12 @@ export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
+# Spare groups and the reset register after global placement. Every
+# standard cell lies within 25 um of a group.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pce_engine_compact/global_place_post.tcl
+export SPARE_REACH = 25
+export SPARE_VT = R
+
 # Placement
 export PLACE_DENSITY = 0.60
 
@@ -96,10 +102,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/pce_engine_compact/cts_post.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
-# Hold is repaired to 30 ps. The repair times the long port input wires from
-# the global route about 20 ps slower than the routed extraction (rst_n into
-# the reset register), and a 25 ps margin left +10.9 ps after routing.
-export HOLD_SLACK_MARGIN = 30
+# Hold is repaired to 25 ps. The reset register stands beside the rst_n pin
+# (global_place_post.tcl), since the repair timed its long input wire about
+# 20 ps slower than the routed extraction.
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 30
 
 # GDS. The platform ships no layout of the fakeram SRAMs, so they stay

@@ -83,7 +83,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 # The derivative's own hooks, where it has any, count as well
 TOP_CONFIG_MK = $(PROJECT_DIR)/flow/$(TOP_LEVEL)/config.mk
 TOP_CONFIG = $(TOP_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl
-TOP_VARIANT_HOOKS = $(if $(VARIANT),$(sort $(wildcard $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.tcl $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.py)))
+TOP_VARIANT_HOOKS = $(if $(VARIANT),$(sort $(wildcard $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.tcl $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.py)) $(SPARE_SCRIPTS))
 TOP_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
 TOP_PLACE_STAMP := $(call stage_stamp,$(TOP_LEVEL).place,$(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_VARIANT_HOOKS) \
   $(addprefix $(PROJECT_DIR)/flow/pce_top/,geometry.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_stitch.tcl) \

@@ -43,6 +43,15 @@ export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/pce_top/scan_stitch.tcl
 
+# Spare groups after global placement: every standard cell within 25 um of
+# a group, the north band within 17.7 um, six groups or more within 25 um of
+# the staging registers, and none in the spine's tightest section, where run
+# r19's global route peaked at 104% (y = 299.8 um), 15 um either side
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pce_top_compact/global_place_post.tcl
+export SPARE_REACH = 25
+export SPARE_VT = R
+export TOP_SPARE_HELD_Y = 284.8 314.8
+
 # Placement
 export PLACE_DENSITY = 0.60
 
