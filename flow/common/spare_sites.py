@@ -94,6 +94,12 @@ def candidates(layout):
     return found
 
 
+def clashes(box, taken):
+    """A place that overlaps a chosen group, or comes within 1 um of it"""
+    grown = (box[0] - 1, box[1] - 1, box[2] + 1, box[3] + 1)
+    return any(overlaps(grown, other) for other in taken)
+
+
 def row_level(layout, y):
     """Number of the row at y, counted from the lowest row"""
     if "lowest_row" not in layout:
@@ -168,6 +174,8 @@ def main():
         if heap and (-gain, index) > heap[0]:
             heapq.heappush(heap, (-gain, index))
             continue
+        if clashes(places[index][0], taken):
+            continue
         chosen.append(index)
         taken.append(places[index][0])
         uncovered -= covers[index]
@@ -184,7 +192,7 @@ def main():
             if near_groups() >= layout["near_count"]:
                 break
             box = places[index][0]
-            if index in chosen or any(overlaps((box[0] - 1, box[1] - 1, box[2] + 1, box[3] + 1), other) for other in taken):
+            if index in chosen or clashes(box, taken):
                 continue
             chosen.append(index)
             taken.append(box)
