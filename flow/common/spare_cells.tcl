@@ -116,7 +116,7 @@ proc insert_spare_groups {dense_boxes held_boxes near_insts near_count} {
   while {[gets $in line] >= 0} {
     lassign $line index x y orient
     set name [format "spare_%03d" $index]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_low]
     set x_dbu [ord::microns_to_dbu $x]
     set y_dbu [ord::microns_to_dbu $y]
     foreach {role type} $::spare_group_cells {
@@ -141,7 +141,6 @@ proc insert_spare_groups {dense_boxes held_boxes near_insts near_count} {
         set_dont_touch [get_cells [$inst getName]]
       }
     }
-    set_dont_touch [get_nets [$tie_net getName]]
     incr groups
   }
   close $in

@@ -244,7 +244,6 @@ foreach gate $gates {
   foreach term $pins input $inputs {
     set tie [$term getNet]
     if {$tie ne "NULL" && [lsearch $ties $tie] < 0} {
-      unset_dont_touch [get_nets [$tie getName]]
       lappend ties $tie
     }
     $term disconnect
@@ -268,9 +267,6 @@ foreach net [concat [list $joined] $ties] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-}
-foreach net $ties {
-  set_dont_touch [get_nets [$net getName]]
 }
 foreach net [concat [list $joined $decode_pre] $ties [lmap gate $gates {dict get $nets [lindex $gate 0]}] [dict values $signals]] {
   set_net_routing -layers M2-M4 [get_nets [$net getName]]
