@@ -18,6 +18,7 @@ include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/reserved_bench_faults.mk
 -include $(PROJECT_DIR)/flow/eco_layout.mk
 -include $(PROJECT_DIR)/flow/compact_checks.mk
+-include $(PROJECT_DIR)/flow/metal_eco.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early
@@ -32,9 +33,10 @@ help:
 	@echo "make top-route     top to GDS: clock tree, routing, final DEF, netlist and GDS"
 	@echo "make top-clock     partition and spine clock arrivals on the routed top"
 	@echo "make early         early sign-off of both levels"
-	@echo "make signoff       every level of the frozen design, the ECO and the compact derivative to GDS, and its sign-off"
+	@echo "make signoff       every level of the frozen design, the ECO, the compact derivative and its metal ECO to GDS, and its sign-off"
 	@echo "make compact-place the compact partition through global placement (VARIANT=compact runs any target on the derivative)"
 	@echo "make eco-route     the parity ECO on the frozen routed partition"
+	@echo "make metal-route   the metal-only ECO on the routed compact top"
 	@echo "make handoff       hand-off views of the frozen design, the ECO and the compact derivative"
 
 # Generated test cases
@@ -153,7 +155,17 @@ compact-top-route:
 signoff-compact: signoff-eco-own
 	$(COMPACT_MAKE) signoff-compact-own
 
-signoff: signoff-compact
+# The metal-only ECO on the compact top: its layout, then its sign-off
+METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+.PHONY: metal-route signoff-metal
+metal-route:
+	$(COMPACT_MAKE) metal-layout
+
+signoff-metal: signoff-compact
+	$(COMPACT_MAKE) metal-layout
+	signoff run signoff/pce_top_compact_metal.toml -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_FLAGS)
+
+signoff: signoff-metal
 
 # GDS digests without their time stamps, which compare the layouts of two
 # builds, and the faults that the digest must see
