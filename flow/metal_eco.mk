@@ -71,3 +71,28 @@ $(METAL_FINAL): $(METAL_FINAL_GDS) $(TOP_FINAL) $(TOP_ENGINE_GDS) $(PROJECT_DIR)
 .PHONY: metal-layout metal-synth
 metal-synth: $(METAL_NETLIST)
 metal-layout: $(METAL_FINAL) $(METAL_NETLIST)
+
+# Equivalence of the changed layout's netlist with the patched sources, and
+# with the unpatched ones, which must fail
+METAL_EQUIV_RTL = $(METAL_RTL)
+metal-equiv metal-equiv-fault: export DESIGN_NAME = pce_top
+metal-equiv metal-equiv-fault: export EQUIV_LIBS = $(ENGINE_CELL_LIBS) $(TOP_ENGINE_ABSTRACT)/pce_engine_slow.lib
+metal-equiv metal-equiv-fault: export EQUIV_STAGES = $(METAL_DIR)/stages
+metal-equiv metal-equiv-fault: export EQUIV_SCAN_OUT = scan_out
+metal-equiv metal-equiv-fault: export EQUIV_SCAN_ENABLE = scan_en
+metal-equiv: export EQUIV_RTL = $(METAL_RTL)
+metal-equiv-fault: export EQUIV_RTL = $(TOP_RTL)
+
+.PHONY: metal-equiv metal-equiv-fault
+metal-equiv: $(METAL_FINAL) $(METAL_NETLIST)
+	@echo "== equivalence of $(METAL_LEVEL)'s netlist with the patched RTL"
+	$(call run_equivalence,$(METAL_DIR)/equiv,$(METAL_DIR)/final.v)
+
+metal-equiv-fault: $(METAL_FINAL) $(METAL_NETLIST) | eco-tree
+	@echo "== equivalence of $(METAL_LEVEL)'s netlist with the RTL before the ECO, which must fail"
+	@if $(call run_equivalence,$(METAL_DIR)/equiv_fault,$(METAL_DIR)/final.v) > $(METAL_DIR)/equiv_fault.log 2>&1; then \
+	  tail -5 $(METAL_DIR)/equiv_fault.log; echo "FAIL: the netlist proved equal to the sources without the refusal"; exit 1; \
+	else \
+	  grep -E "NOT equivalent|no answer|refused" $(METAL_DIR)/equiv_fault.log; \
+	  grep -q "NOT equivalent" $(METAL_DIR)/equiv_fault.log && echo "PASS: the sources without the refusal differ"; \
+	fi
