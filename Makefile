@@ -167,6 +167,12 @@ signoff-metal: signoff-compact
 
 signoff: signoff-metal
 
+# Two checkouts on one build folder agree on every stage stamp, and a stamp
+# with absolute paths is seen to differ
+.PHONY: stamp-paths-check
+stamp-paths-check:
+	python3 tests/faults/stamp_paths.py --work $(BUILD_DIR)/stamp_paths
+
 # GDS digests without their time stamps, which compare the layouts of two
 # builds, and the faults that the digest must see
 .PHONY: gds-digests gds-digest-faults

@@ -42,6 +42,10 @@ step front signoff_step PARTIAL signoff/pce_top.toml --only lock,design,bench,co
 step eco-tree make eco-tree
 step eco-front signoff_step PARTIAL signoff/pce_top_eco.toml --only lock,design,bench
 step eco-bench-faults make eco-bench-faults
+step eco-metal-tree make eco-metal-tree
+step metal-front signoff_step PARTIAL signoff/pce_top_compact_metal.toml --only lock,design,bench
+step stamp-paths make stamp-paths-check
+step engine-sources-faults make engine-sources-faults
 step engine-place make engine-place NUM_CORES=8
 step engine-floorplan make engine-check
 step engine-floorplan-faults make engine-check-faults
@@ -55,6 +59,7 @@ step top-place make top-place NUM_CORES=8
 step top-floorplan make top-check
 step top-sources make top-sources-check
 step top-floorplan-faults make top-check-faults
+step engine-sources-top make engine-sources-top ENGINE_FEEDS_STAGE=place
 step vt-share make vt-share VT_TOP=build/pce_top/placed.def VT_ENGINE=build/pce_engine/placed.def
 step vt-share-cases make vt-share-cases
 step top-early signoff_step PARTIAL signoff/pce_top.toml --early build/pce_top/placed.def
