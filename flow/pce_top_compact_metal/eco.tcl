@@ -43,8 +43,43 @@ proc buffered_port_net {port} {
   return $net
 }
 
+# Nets that carry a signal: its own, and the outputs of the buffers and
+# inverters that it drives. A new branch is tapped on the first whose wire
+# lies on M1 to M4, since the router would otherwise reroute the net on the
+# held layers. Returns the net and 1 for the signal, 0 for its inverse.
+proc held_free {net} {
+  foreach layer [wire_layers $net] {
+    if {[lsearch $::held_layers $layer] >= 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc choose_tap {net allow_inverted label} {
+  set taps [list $net 1]
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $loads] {
+    switch -glob [[$inst getMaster] getName] {
+      BUF* {lappend taps [output_net $inst Y] 1}
+      INV* {
+        if {$allow_inverted} {
+          lappend taps [output_net $inst Y] 0
+        }
+      }
+    }
+  }
+  foreach {tap polarity} $taps {
+    puts $::record "$label on [$tap getName] ([expr {$polarity ? {true} : {inverted}}]): [wire_layers $tap]"
+    if {[held_free $tap]} {
+      return [list $tap $polarity]
+    }
+  }
+  utl::error FLW 968 "$label runs on the held layers on every net that carries it"
+}
+
 # Find the staging bits: priority is row bits 119:104 (lanes 13 and 14),
-# action row bits 247:232 (lanes 29 and 30)
+# action row bits 247:232 (lanes 29 and 30). The gates take their QN.
 set signals {}
 foreach {field first_lane} {P 13 A 29} {
   for {set bit 0} {$bit < 16} {incr bit} {
@@ -54,7 +89,7 @@ foreach {field first_lane} {P 13 A 29} {
     if {$inst eq "NULL"} {
       utl::error FLW 961 "staging register $name not found"
     }
-    dict set signals $field$bit [output_net $inst QN]
+    dict set signals $field$bit [lindex [choose_tap [output_net $inst QN] 0 "staging bit $field$bit"] 0]
   }
 }
 
@@ -63,51 +98,49 @@ foreach {field first_lane} {P 13 A 29} {
 # decode and nothing else, so the refusal is joined there.
 set table_bit [buffered_port_net {axi_wdata[11]}]
 set operation [buffered_port_net {axi_wdata[31]}]
+
+# Gates that a net reaches through buffers
+proc gate_loads {net} {
+  set gates {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set gates [concat $gates [gate_loads [output_net $inst Y]]]
+    } else {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# The staging registers' data gates drive their D pins, through buffers
+proc feeds_staging {inst} {
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [gate_loads [$term getNet]] {
+      if {[string match u_axi_slave.u_row_staging.* [$load getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set decode {}
-foreach term [$operation getITerms] {
-  if {![$term isInputSignal]} continue
-  set inst [$term getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} continue
-  lappend decode $inst
+foreach inst [gate_loads $operation] {
+  if {![feeds_staging $inst]} {
+    lappend decode $inst
+  }
 }
 if {[llength $decode] != 1} {
-  utl::error FLW 962 "axi_wdata\[31\] reaches [llength $decode] gates besides the staging registers' buffers"
+  utl::error FLW 962 "axi_wdata\[31\] reaches [llength $decode] gates besides the staging registers' data gates"
 }
 set decode [lindex $decode 0]
 set joined [output_net $decode Y]
 puts $record "decode gate [$decode getName] ([[$decode getMaster] getName]), output net [$joined getName]"
 
-# Tap table bit 3 where its wire lies on M1 to M4: on its own net, or on
-# the output of a buffer or inverter that it drives. A new branch would
-# otherwise reroute the net on the held layers.
-proc held_free {net} {
-  foreach layer [wire_layers $net] {
-    if {[lsearch $::held_layers $layer] >= 0} {
-      return 0
-    }
-  }
-  return 1
-}
-set taps [list $table_bit 1]
-foreach term [$table_bit getITerms] {
-  if {![$term isInputSignal]} continue
-  set inst [$term getInst]
-  switch -glob [[$inst getMaster] getName] {
-    BUF* {lappend taps [output_net $inst Y] 1}
-    INV* {lappend taps [output_net $inst Y] 0}
-  }
-}
-set table_tap ""
-foreach {net polarity} $taps {
-  puts $record "table bit 3 on [$net getName] ([expr {$polarity ? {true} : {inverted}}]): [wire_layers $net]"
-  if {$table_tap eq "" && [held_free $net]} {
-    set table_tap $net
-    set table_polarity $polarity
-  }
-}
-if {$table_tap eq ""} {
-  utl::error FLW 968 "table bit 3 runs on the held layers on every net that carries it"
-}
+# Tap table bit 3 where its wire lies on M1 to M4, in either polarity
+lassign [choose_tap $table_bit 1 "table bit 3"] table_tap table_polarity
 dict set signals [expr {$table_polarity ? "W11" : "W11N"}] $table_tap
 
 # List the layers of every net that changes, before any spare is chosen
