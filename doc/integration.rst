@@ -133,6 +133,42 @@ views are written from its own layouts and sign-off runs, and its SDCs take
 the reference registers of its own sign-off.
 
 
+Metal-only ECO of the compact top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pce_top_compact_metal`` is the compact top with the reserved-value refusal
+(Hackmanite-PCE interface, Reserved rule values). It changes only M1 to M4
+and the vias V1 to V3 of the compact top, so the base layers and M5 to M9
+masks of the compact derivative stand, and so do its die, pins, pin order,
+LEF, placement and clock tree. Its partition is ``pce_engine_compact``
+unchanged, with the same LEF, Liberty views and GDS.
+
+You take the metal ECO's GDS, netlist, SPEF, Liberty views and SDC in place of
+the compact top's. ``changed_layers.txt`` in its hand-off folder lists, for
+every layer, whether its wires or vias differ from the compact top's, and the
+ECO stage stops before it writes a GDS if any of M5 to M9 or V4 to V8 has
+changed. A chip that has taped out the compact top's base and upper layers
+needs new masks for M1 to M4 and V1 to V3 only.
+
+The ECO adds paths from ``axi_wdata[11]`` and ``axi_wdata[31]`` into the
+COMMAND decode of the slave, through about 25 spare gates near the staging
+registers. With the chip-level AXI4-Lite constraints below, and without the
+clock reconvergence credit that the top's own sign-off takes on these inputs,
+they keep at least 30 ps of setup slack in the harness (Checks of the
+hand-off). Software sees one change: a rule-bank COMMAND whose staged priority
+or action is 16'hFFFF is refused with SLVERR.
+
+Spare cells
+~~~~~~~~~~~
+
+Both compact levels carry spare groups (Hackmanite-PCE specification, Spare
+cells). Each partition holds 34 groups and the top 65. The spares are fixed,
+their inputs are tied low through the group's TIELOx1, and their outputs are
+open. Keep them in any further ECO as dont_touch cells, and map new logic onto
+them by type. A group used by the metal ECO is no longer free: the ECO's run
+record lists the cells that it took.
+
+
 Timing views
 ~~~~~~~~~~~~
 

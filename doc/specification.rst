@@ -1330,8 +1330,39 @@ is covered within 17.7 um (25 um divided by the square root of 2), which gives
 it about twice the density of groups, and at least six groups lie within 25 um
 of a staging register. The spine's tightest section, beside the north
 partitions' row data pins, where release 1.1's global route reached 104% of
-capacity, gets no group. The counts that this gives are in the table below.
-They add under 0.2% to either level's utilization.
+capacity, gets no group. That section is held as the spine's width between
+y = 284.8 and 314.8 um, 15 um either side of the peak of run r19's global
+route. The counts that this gives are in the table below (run r25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level and region
+     - groups
+     - cells
+   * - ``pce_engine_compact``: bank channels, node column, port strip
+     - 34
+     - 476 (each of the four partitions)
+   * - ``pce_top_compact``: north band
+     - 21
+     - 294
+   * - ``pce_top_compact``: spine, less the held section
+     - 13
+     - 182
+   * - ``pce_top_compact``: channel
+     - 15
+     - 210
+   * - ``pce_top_compact``: south band
+     - 16
+     - 224
+   * - whole block
+     - 201
+     - 2,814
+
+A group covers 1.59 um2 (5.886 um of one row), so the spares take 0.12% of the
+partition's core and 0.05% of the top's core (0.35% of the top's standard-cell
+area outside the partitions).
 
 Metal-only ECO: reserved rule values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
