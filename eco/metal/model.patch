@@ -46,7 +46,7 @@
                  value = fix_parity(value)
              case.load(engine, table, row, value)
  
-@@ -1122,6 +1127,164 @@
+@@ -1122,6 +1127,167 @@
      return case
  
  
@@ -139,7 +139,8 @@
 +            case.read(row_window_address(engine, table, row, word))
 +
 +    def refuse(engine, table, row, value):
-+        """A refused command, which the keys would see had it been written"""
++        """A refused command, which the keys would see had it been written, then COMMAND, the staged fields and
++        the row read back unchanged"""
 +        before = lookups()
 +        saved = classifier.engines[engine].read_row(table, row)
 +        classifier.engines[engine].write_row(table, row, value)
@@ -147,6 +148,8 @@
 +        classifier.engines[engine].write_row(table, row, saved)
 +        command(engine, table, row, value, SLVERR)
 +        case.read(ADDRESS_COMMAND)
++        case.read(ADDRESS_STAGE + 12)
++        case.read(ADDRESS_STAGE + 28)
 +        read_back(engine, table, row)
 +
 +    # The reserved bits in every node table of every engine. The root and level-1 rows on the lanes' path keep
@@ -211,7 +214,7 @@
  def summary(case, results):
      hits = [result for result in results[0] if result.hit]
      engines = sorted({result.engine for result in hits})
-@@ -1152,8 +1315,13 @@
+@@ -1152,8 +1318,13 @@
      print("parity: every bank and half fails, beside matches and hits")
      walk = build_parity_walk(banks)
      print("parity walk: each bit of every bank's row fails alone, for every engine")
