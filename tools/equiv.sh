@@ -42,6 +42,28 @@ if count != 1:
 open(target, "w").write(header + ";" + body)
 PY
 
+# At the top, the layout puts the spine's scan segment in front of one
+# partition's scan_in. The copy gives that pin the scan_in port again, as the
+# RTL does. The partition reads the pin only in shift, and scan_en is held at
+# 0 below, as the sign-off holds it.
+if [ -n "${EQUIV_BOX_SCAN_IN:-}" ]; then
+  echo "== $EQUIV_BOX_SCAN_IN/scan_in back on the scan_in port"
+  python3 - "$inputs/net.v" "$EQUIV_BOX_SCAN_IN" <<'PY'
+import re, sys
+target, instance = sys.argv[1:]
+text = open(target).read()
+found = re.search(r"\b" + re.escape(instance) + r"\s*\(", text)
+if not found:
+    sys.exit(f"no instance {instance} in {target}")
+start = text.index(".scan_in(", found.end())
+if text.find(";", found.end()) < start:
+    sys.exit(f"{instance} has no scan_in connection")
+end = text.index(")", text.index("}", start) if text[start + 9] == "{" else start)
+text = text[:start] + ".scan_in(scan_in)" + text[end + 1:]
+open(target, "w").write(text)
+PY
+fi
+
 # Job: scan enable held low, the stages as hints
 echo "== job"
 lib_list=$(printf "'%s', " $EQUIV_LIBS)
