@@ -80,6 +80,7 @@ metal-equiv metal-equiv-fault: export EQUIV_LIBS = $(ENGINE_CELL_LIBS) $(TOP_ENG
 metal-equiv metal-equiv-fault: export EQUIV_STAGES = $(METAL_DIR)/stages
 metal-equiv metal-equiv-fault: export EQUIV_SCAN_OUT = scan_out
 metal-equiv metal-equiv-fault: export EQUIV_SCAN_ENABLE = scan_en
+metal-equiv metal-equiv-fault: export EQUIV_BOX_SCAN_IN = u_engine_nw
 metal-equiv: export EQUIV_RTL = $(METAL_RTL)
 metal-equiv-fault: export EQUIV_RTL = $(TOP_RTL)
 
