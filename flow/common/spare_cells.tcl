@@ -128,7 +128,7 @@ proc insert_spare_groups {dense_boxes held_boxes near_insts near_count} {
       set x_dbu [expr {$x_dbu + [$master getWidth]}]
       foreach term [$inst getITerms] {
         set mterm [$term getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         if {[$mterm getIoType] eq "OUTPUT"} {
           if {$role eq "tie"} {
             $term connect $tie_net
