@@ -63,13 +63,13 @@
       "+test=update",
       "+test=nodes",
       "+test=priority",
-      "+test=reads",
+      "+test=reads_metal +cases=build/eco_metal/tests/cases",
       "+test=errors",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=parity +cases=build/eco_metal/tests/cases",
-      "+test=reserved"
+      "+test=reserved +cases=build/eco_metal/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
