@@ -1415,3 +1415,24 @@ Every result is compared with the reference model, and the run prints
 sign-off holds to at least 14,891 (2,603 before the walk and 12,288 in it, run
 r13). Its cases are generated into the ECO's source copy and found there with
 ``+cases``.
+
+The metal-only ECO's testbench adds the run ``test=reserved``, whose case the
+patched reference model generates into the ECO's source copy. In every rule
+bank of every engine it writes COMMAND with 16'hFFFF staged in the priority,
+in the action and in both. Each such command must be answered SLVERR no later
+than a STAGE write is. COMMAND, STAGE3, STAGE7, the whole target row and the
+result of every key must then be as before. In each bank the run then writes
+the 16 priorities and the 16 actions that are 16'hFFFF with one bit cleared,
+the priorities in one engine and the actions in another. Each row must be
+accepted, read back as written, and hit by its own key with its priority and
+action. The three reserved patterns are also written to the root, a level-1
+and a level-2 row of every engine and read back. In every bank a refused
+command is followed at once by an accepted one to a level-2 row. With
+``NUM_RULE_BANKS`` = 6 the run refuses 78 commands and accepts 234 in 85,242
+cycles. The frozen ``reads`` case loads two all-ones rule rows, which this
+build refuses, so the build runs ``test=reads_metal`` in its place: the same
+case with bit 0 of each reserved field cleared. ``make reserved-bench-faults``
+checks that ``test=reserved`` passes on the patched copy and fails on five
+faults of the slave: the parity ECO's slave, priority bit 12 left out of the
+check, the action check reading the priority field, the table decode left
+out, and a refused command that is still issued.
