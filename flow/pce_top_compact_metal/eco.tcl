@@ -304,6 +304,17 @@ foreach net [concat [list $joined] $ties] {
 foreach net [concat [list $joined $decode_pre] $ties [lmap gate $gates {dict get $nets [lindex $gate 0]}] [dict values $signals]] {
   set_net_routing -layers M2-M4 [get_nets [$net getName]]
 }
+# Fix the wires of every other net: the router may otherwise move a sound
+# wire on a held layer to make way for a new branch (dont_touch did not stop
+# it), and it keeps fixed wires where they are
+set routed [concat [list $joined $decode_pre] $ties [lmap gate $gates {dict get $nets [lindex $gate 0]}] [dict values $signals]]
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact $routed $net] >= 0} continue
+  $net setWireType FIXED
+  incr held_nets
+}
+puts $record "\nnets whose wires are fixed while the ECO routes: $held_nets"
 puts $record "\nnets routed anew: [$joined getName] and the ties [lmap net $ties {$net getName}]"
 puts $record "new nets: [lsort -unique [lmap gate $gates {[dict get $nets [lindex $gate 0]] getName}]] [$decode_pre getName]"
 close $record
@@ -312,6 +323,12 @@ global_route -end_incremental
 # Route the new branches in detail
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 set_propagated_clock [all_clocks]
+
+foreach net [$block getNets] {
+  if {[lsearch -exact $routed $net] < 0 && ![$net isSpecial]} {
+    $net setWireType ROUTED
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
