@@ -17,3 +17,8 @@ xcheck-eco: eco-tree
 # check that every deliberate fault makes it fail
 xcheck-faults:
 	bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/faults $(XCHECK_FAULTS)
+
+# the same on the metal ECO's patched sources
+.PHONY: xcheck-metal
+xcheck-metal: eco-metal-tree
+	XCHECK_SOURCES=$(ECO_METAL_SRC) bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/metal
