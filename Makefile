@@ -19,6 +19,7 @@ include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/eco_layout.mk
 -include $(PROJECT_DIR)/flow/compact_checks.mk
 -include $(PROJECT_DIR)/flow/metal_eco.mk
+-include $(PROJECT_DIR)/flow/metal_checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early
@@ -162,8 +163,9 @@ metal-route:
 	$(COMPACT_MAKE) metal-layout
 
 signoff-metal: signoff-compact
-	$(COMPACT_MAKE) metal-layout
+	$(COMPACT_MAKE) metal-layout metal-equiv metal-equiv-fault
 	signoff run signoff/pce_top_compact_metal.toml -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-metal-own
 
 signoff: signoff-metal
 
