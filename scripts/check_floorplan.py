@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import signoff_goals  # noqa: E402
+import spare_check  # noqa: E402
 
 UTILIZATION_PCT = (49.0, 55.0)
 ASPECT = (0.9, 1.1)
@@ -33,21 +34,30 @@ def read_config(path):
 
 
 def read_lef(paths):
-    """Size and class of each macro in the LEF files."""
+    """Size, class and pin directions of each macro in the LEF files."""
     masters = {}
     for path in paths:
-        name = None
+        name = pin = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "size": None}
-            elif name and words[0] == "CLASS":
+                masters[name] = {"class": "", "size": None, "pins": {}}
+            elif name and words[0] == "CLASS" and pin is None:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = (None, "SIGNAL")
+            elif pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = (words[1], masters[name]["pins"][pin][1])
+            elif pin and words[0] == "USE":
+                masters[name]["pins"][pin] = (masters[name]["pins"][pin][0], words[1])
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return masters
@@ -95,8 +105,9 @@ def read_def(path):
                 "special": special,
             }
         elif section == "NETS":
+            # Connections only, not the points of routed wires
             name = body.split()[1]
-            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", body)
+            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", body.split(" + ")[0])
     return design
 
 
@@ -145,6 +156,9 @@ def main():
     parser.add_argument("--goals", help="sign-off configuration whose die area and aspect goals the die must meet")
     parser.add_argument("--utilization", nargs=2, type=float, metavar=("MIN", "MAX"), default=UTILIZATION_PCT,
                         help="utilization window in percent; with --goals a die at its largest area may exceed it")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare groups (spare_NNN) or cells, one a line, that an ECO has used: "
+                             "left out of the tie and load checks")
     args = parser.parse_args()
 
     report = Report()
@@ -307,6 +321,18 @@ def main():
     report.check(len(levels) == 2 and all(boxes[n][0] >= bank_east for n in levels.values()),
                  "node SRAMs east of the rule banks")
 
+    # Spare groups, where the level asks for them
+    spares = set()
+    if "SPARE_REACH" in settings:
+        def spare_report(passed, name, detail):
+            report.check(passed, f"{name}: {detail}")
+
+        layout = spare_check.layout_from_def(design, masters)
+        spares = spare_check.check_spares(layout, settings, spare_report, dont_use=spare_check.read_dont_use(),
+                                          used_file=args.used_spares)
+    elif args.used_spares:
+        report.check(False, "spare used list: the configuration asks for no spares")
+
     # Scan chains from scan_in[k] to scan_out[k], through buffers and inverters
     chains = int(settings["SCAN_CHAINS"])
     loads = {}
@@ -316,8 +342,10 @@ def main():
             loads.setdefault(net, []).append((instance, pin))
             drivers.setdefault((instance, pin), net)
     scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
-    plain_flops = [n for n, c in components.items() if re.match(r"(DFF|ASYNC)", c[0])]
-    report.check(not plain_flops, f"{len(scan_flops)} scan flops, no other flops")
+    plain_flops = [n for n, c in components.items() if re.match(r"(DFF|ASYNC)", c[0]) and n not in spares]
+    spare_flops = sum(1 for n in spares if re.match(r"(DFF|ASYNC)", components[n][0]))
+    report.check(not plain_flops, f"{len(scan_flops)} scan flops, no other flops"
+                 + (f" but {spare_flops} spares" if spares else ""))
     repeaters = re.compile(r"(CK)?(BUF|INV)|HB")
     visited = set()
     lengths = []

@@ -13,6 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import signoff_goals  # noqa: E402
+import spare_check  # noqa: E402
 
 import odb
 
@@ -141,6 +142,9 @@ def main():
     parser.add_argument("--goals", help="sign-off configuration whose die area and aspect goals the die must meet")
     parser.add_argument("--spine-pins", action="store_true",
                         help="hold every partition copy's pins to its spine edge in one order")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare groups (spare_NNN) or cells, one a line, that an ECO has used: "
+                             "left out of the tie and load checks")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -315,6 +319,23 @@ def main():
         offset = abs(clock - height / 2) / height if clock is not None else 1.0
         report("partition clock pin in the middle of its edge", offset <= MIDDLE_TOLERANCE,
                f"clk {offset * 100:.1f}% of the edge from its middle")
+
+    # Spare groups, where the level asks for them: the north band above the
+    # partitions, and the held section of the spine between the north pair
+    if "SPARE_REACH" in settings:
+        held = None
+        if len(settings.get("TOP_SPARE_HELD_Y", "").split()) == 2:
+            low, high = (float(value) for value in settings["TOP_SPARE_HELD_Y"].split())
+            held = (um(nw.xMax()), low, um(ne.xMin()), high)
+        else:
+            report("spare held section", False, "TOP_SPARE_HELD_Y is not two numbers in the configuration")
+        band_above = um(max(box.yMax() for box in boxes.values()))
+        layout = spare_check.layout_from_block(block)
+        spare_check.check_spares(layout, settings, lambda passed, name, detail: report(name, passed, detail),
+                                 dont_use=spare_check.read_dont_use(), used_file=args.used_spares,
+                                 band_above=band_above, held=held, staging=True)
+    elif args.used_spares:
+        report("spare used list", False, "the configuration asks for no spares")
 
     # Routing layers: signals M2 to M7, M8 and M9 for power only
     low_name = settings.get("MIN_ROUTING_LAYER", "unset")

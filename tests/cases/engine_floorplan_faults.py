@@ -14,6 +14,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "faults"))
+import spare_faults  # noqa: E402
+
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_floorplan.py")
 
 
@@ -130,6 +133,24 @@ GOAL_CASES = [
     (bank_channel_wider, ": lo west of hi across"),
 ]
 
+# Faults of the spare groups, where the configuration asks for them. A case
+# without an expected line must pass. The last item adds names to the list
+# of used spares.
+SPARE_CASES = [
+    (spare_faults.group_removed, "spare group numbers", None),
+    (spare_faults.core_group_away, "spare reach", None),
+    (spare_faults.group_overlapped, "spare overlaps", None),
+    (spare_faults.spare_resized, "spare masters", None),
+    (spare_faults.spare_low_vt, "spare threshold voltage", None),
+    (spare_faults.stray_spare, "spare names", None),
+    (spare_faults.reach_setting_wider, "spare reach setting", None),
+    (spare_faults.spare_placed, "spare placement", None),
+    (spare_faults.input_untied, "spare ties", None),
+    (spare_faults.output_loaded, "spare loads", None),
+    (spare_faults.group_used, None, lambda block: [spare_faults.first_group_name(block)]),
+    (spare_faults.unknown_group_named, "spare used list", lambda block: ["spare_999"]),
+]
+
 
 def check(config, layout, lefs, options):
     command = ["python3", CHECK, "--config", config, "--def", layout, "--lef", *lefs, *options]
@@ -147,35 +168,43 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--goals")
     parser.add_argument("--utilization", nargs=2)
+    parser.add_argument("--used-spares")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     settings = open(args.config).read()
+    spare_faults.load_used(args.used_spares)
     options = (["--goals", args.goals] if args.goals else []) + (["--utilization", *args.utilization] if args.utilization else [])
-    cases = CASES + (GOAL_CASES if args.goals else [])
+    cases = [(fault, expected, None) for fault, expected in CASES + (GOAL_CASES if args.goals else [])]
+    if re.search(r"^\s*export\s+SPARE_REACH\b", settings, re.M):
+        cases += SPARE_CASES
     total = len(cases) + 2 + (1 if args.goals else 0)
     caught = 0
 
     # The original and an unchanged copy must pass
-    status, failed = check(args.config, args.def_file, args.lef, options)
+    used = spare_faults.used_options(args.used_spares, None)
+    status, failed = check(args.config, args.def_file, args.lef, options + used)
     caught += status == 0 and not failed
     print(f"{'PASS' if status == 0 and not failed else 'FAIL'} original: exit {status}, failed {failed}", flush=True)
 
-    for fault, expected in [(None, None)] + cases:
+    for fault, expected, more_used in [(None, None, None)] + cases:
         name = fault.__name__ if fault else "unchanged"
         db = odb.dbDatabase.create()
         odb.read_lef(db, args.tech_lef)
         for path in args.lef:
             odb.read_lef(db, path)
         odb.read_def(db.getTech(), args.def_file)
-        changed = fault(db.getChip().getBlock(), settings) if fault else None
+        block = db.getChip().getBlock()
+        used = spare_faults.used_options(args.used_spares, os.path.join(args.work, f"{name}.used"),
+                                         more_used(block) if more_used else None)
+        changed = fault(block, settings) if fault else None
         layout = os.path.join(args.work, f"{name}.def")
         odb.write_def(db.getChip().getBlock(), layout)
         odb.dbDatabase.destroy(db)
         config = os.path.join(args.work, f"{name}.mk")
         with open(config, "w") as out:
             out.write(settings + (changed or ""))
-        status, failed = check(config, layout, args.lef, options)
-        if fault:
+        status, failed = check(config, layout, args.lef, options + used)
+        if expected:
             ok = status != 0 and any(expected in line for line in failed)
         else:
             ok = status == 0 and not failed
@@ -190,7 +219,7 @@ def main():
         with open(goals, "w") as out:
             out.write('include = ["signoff/missing.limits.toml"]\n')
         options = ["--goals", goals] + (["--utilization", *args.utilization] if args.utilization else [])
-        status, failed = check(args.config, args.def_file, args.lef, options)
+        status, failed = check(args.config, args.def_file, args.lef, options + spare_faults.used_options(args.used_spares, None))
         ok = status != 0 and any("goals read from" in line for line in failed)
         caught += ok
         print(f"{'PASS' if ok else 'FAIL'} goals_include_missing: exit {status}, failed {failed}", flush=True)

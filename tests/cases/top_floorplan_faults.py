@@ -14,6 +14,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "faults"))
+import spare_faults  # noqa: E402
+
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_top_floorplan.py")
 
 
@@ -163,6 +166,27 @@ SPINE_PIN_CASES = [
     (partition_pin_off_edge, "partition pins on the spine edge"),
 ]
 
+# Faults of the spare groups, where the configuration asks for them. A case
+# without an expected line must pass. The last item adds names to the list
+# of used spares.
+SPARE_CASES = [
+    (spare_faults.group_removed, "spare group numbers", None),
+    (spare_faults.core_group_away, "spare reach", None),
+    (spare_faults.band_group_away, "spare reach in the north band", None),
+    (spare_faults.group_in_held_section, "spare held section", None),
+    (spare_faults.staging_groups_removed, "spare groups near the staging registers", None),
+    (spare_faults.group_overlapped, "spare overlaps", None),
+    (spare_faults.spare_resized, "spare masters", None),
+    (spare_faults.spare_low_vt, "spare threshold voltage", None),
+    (spare_faults.stray_spare, "spare names", None),
+    (spare_faults.reach_setting_wider, "spare reach setting", None),
+    (spare_faults.spare_placed, "spare placement", None),
+    (spare_faults.input_untied, "spare ties", None),
+    (spare_faults.output_loaded, "spare loads", None),
+    (spare_faults.group_used, None, lambda block: [spare_faults.first_group_name(block)]),
+    (spare_faults.unknown_group_named, "spare used list", lambda block: ["spare_999"]),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description="Faults for the top floorplan check")
@@ -172,26 +196,37 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--goals")
     parser.add_argument("--spine-pins", action="store_true")
+    parser.add_argument("--used-spares")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     settings = open(args.config).read()
+    spare_faults.load_used(args.used_spares)
     options = (["--goals", args.goals] if args.goals else []) + (["--spine-pins"] if args.spine_pins else [])
-    cases = CASES + (GOAL_CASES if args.goals else []) + (SPINE_PIN_CASES if args.spine_pins else [])
+    cases = [(fault, expected, None) for fault, expected in
+             CASES + (GOAL_CASES if args.goals else []) + (SPINE_PIN_CASES if args.spine_pins else [])]
+    if re.search(r"^\s*export\s+SPARE_REACH\b", settings, re.M):
+        cases += SPARE_CASES
 
     # The original must pass, or a fault proves nothing
     command = ["openroad", "-python", "-exit", CHECK, "--config", args.config, "--def", args.def_file,
-               "--lef", *args.lef, *options]
+               "--lef", *args.lef, *options, *spare_faults.used_options(args.used_spares, None)]
     run = subprocess.run(command, capture_output=True, text=True, timeout=900)
     failed_items = [line[5:].split(":")[0] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
     caught = run.returncode == 0 and not failed_items
     print(f"{'PASS' if caught else 'FAIL'} original: exit {run.returncode}, failed {failed_items}", flush=True)
 
-    for fault, expected in cases:
+    for fault, expected, more_used in cases:
         db = odb.dbDatabase.create()
         for path in args.lef:
             odb.read_lef(db, path)
         odb.read_def(db.getTech(), args.def_file)
-        changed = fault(db.getChip().getBlock())
+        block = db.getChip().getBlock()
+        used = spare_faults.used_options(args.used_spares, os.path.join(args.work, f"{fault.__name__}.used"),
+                                         more_used(block) if more_used else None)
+        if fault.__module__ == spare_faults.__name__:
+            changed = fault(block, settings)
+        else:
+            changed = fault(block)
         layout = os.path.join(args.work, f"{fault.__name__}.def")
         odb.write_def(db.getChip().getBlock(), layout)
         odb.dbDatabase.destroy(db)
@@ -205,10 +240,14 @@ def main():
             with open(moved, "w") as out:
                 out.write(move_lef_pin(open(original).read(), "key_data[50]", 5.0))
             lefs[lefs.index(original)] = moved
-        command = ["openroad", "-python", "-exit", CHECK, "--config", config, "--def", layout, "--lef", *lefs, *options]
+        command = ["openroad", "-python", "-exit", CHECK, "--config", config, "--def", layout, "--lef", *lefs,
+                   *options, *used]
         run = subprocess.run(command, capture_output=True, text=True, timeout=900)
         failed_items = [line[5:].split(":")[0] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
-        ok = run.returncode != 0 and expected in failed_items
+        if expected:
+            ok = run.returncode != 0 and expected in failed_items
+        else:
+            ok = run.returncode == 0 and not failed_items
         caught += ok
         print(f"{'PASS' if ok else 'FAIL'} {fault.__name__}: exit {run.returncode}, failed {failed_items}",
               flush=True)
@@ -224,7 +263,7 @@ def main():
             out.write('include = ["signoff/missing.limits.toml"]\n')
         options = ["--goals", goals] + (["--spine-pins"] if args.spine_pins else [])
         command = ["openroad", "-python", "-exit", CHECK, "--config", args.config, "--def", args.def_file,
-                   "--lef", *args.lef, *options]
+                   "--lef", *args.lef, *options, *spare_faults.used_options(args.used_spares, None)]
         run = subprocess.run(command, capture_output=True, text=True, timeout=900)
         failed_items = [line[5:].split(":")[0] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
         ok = run.returncode != 0 and "goals" in failed_items
