@@ -81,6 +81,8 @@ def cases(work):
         ("result_delay_removed", {"FLAT_SDC": edit_sdc(sdc, work, "result_delay_removed",
                                                        r"^set_output_delay .*\$result_ports$", "")},
          "unconstrained endpoints"),
+        ("clock_removed", {"FLAT_SDC": edit_sdc(sdc, work, "clock_removed",
+                                                r"^create_clock -name clk .*$", "")}, "gaps in the constraints"),
         ("flop_views_missing", {"FLAT_LIBS": " ".join(lib for lib in libs if "_SEQ_" not in lib)},
          "does not link"),
         ("setup_target_raised", {"FLAT_SETUP_MIN_PS": "1000000"}, "under the 1000000.0 ps target"),
