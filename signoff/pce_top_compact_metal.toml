@@ -64,7 +64,7 @@ min = 14891
 # the metal-only ECO keeps the base top's cells, places and clock tree, and
 # wires only on M1 to M4
 [frozen]
-start = "build/pce_top_compact/orfs/results/asap7/pce_top/base/6_final.odb"
+start = "build/pce_top_compact/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "the reserved-value refusal is mapped onto the base top's spare cells, so only the metal layers up to M4 and their vias change"
