@@ -1,40 +1,82 @@
-# Hand-off views of both levels, for the frozen design, the ECO and the
-# compact derivative
+# Hand-off views of both levels, one set for each version
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
+
+# Every version is a block of variables below under its prefix. make handoff
+# writes those in HANDOFF_VERSIONS, and make handoff-faults plants its faults
+# in those in HANDOFF_FAULT_VERSIONS.
+HANDOFF_ALL_VERSIONS = FROZEN ECO COMPACT METAL
+HANDOFF_VERSIONS ?= FROZEN ECO COMPACT
+HANDOFF_FAULT_VERSIONS ?= FROZEN COMPACT
 
 # The frozen design as its flow leaves it
+FROZEN_NAME = frozen
+FROZEN_LABEL = frozen
+FROZEN_TITLE = the frozen design
 FROZEN_BUILD ?= engine-route top-route
 FROZEN_ENGINE_DIR ?= $(ENGINE_DIR)
 FROZEN_ENGINE_CONFIG ?= signoff/pce_engine.toml
+FROZEN_ENGINE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_engine
 FROZEN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 FROZEN_TOP_DEF ?= $(TOP_DIR)/final.def
 FROZEN_TOP_NETLIST ?= $(TOP_DIR)/final.v
 FROZEN_TOP_GDS ?= $(TOP_DIR)/final.gds
+FROZEN_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_top
+FROZEN_FAULT_SPEF_RUN ?= $(HANDOFF_SIGNOFF)/pce_engine_eco
 
 # The ECO: the partition after the ECO stage, and the frozen top with the
 # ECO partition's layout streamed in. The build checks that the ECO
 # partition keeps the frozen outline, pins and SRAM places.
+ECO_NAME = eco
+ECO_LABEL = ECO
+ECO_TITLE = the ECO
 ECO_BUILD ?= eco-route eco-top-gds eco-check
 ECO_ENGINE_DIR ?= $(BUILD_DIR)/pce_engine_eco
-ECO_TOP_DIR ?= $(BUILD_DIR)/pce_top_eco
 ECO_ENGINE_CONFIG ?= signoff/pce_engine_eco.toml
+ECO_ENGINE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_engine_eco
+ECO_TOP_DIR ?= $(BUILD_DIR)/pce_top_eco
 ECO_TOP_DB ?= $(FROZEN_TOP_DB)
 ECO_TOP_DEF ?= $(FROZEN_TOP_DEF)
 ECO_TOP_NETLIST ?= $(FROZEN_TOP_NETLIST)
 ECO_TOP_GDS ?= $(ECO_TOP_DIR)/final.gds
+ECO_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_top_eco
 
 # The compact derivative: both levels laid out afresh by the released flow
 # from the ECO's sources, in folders of their own
+COMPACT_NAME = compact
+COMPACT_LABEL = compact
+COMPACT_TITLE = the compact derivative
 COMPACT_BUILD ?= compact-engine-route compact-top-route
 COMPACT_ENGINE_DIR ?= $(BUILD_DIR)/pce_engine_compact
-COMPACT_TOP_DIR ?= $(BUILD_DIR)/pce_top_compact
 COMPACT_ENGINE_CONFIG ?= signoff/pce_engine_compact.toml
+COMPACT_ENGINE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_engine_compact
+COMPACT_TOP_DIR ?= $(BUILD_DIR)/pce_top_compact
 COMPACT_TOP_DB ?= $(COMPACT_TOP_DIR)/orfs/results/asap7/pce_top/base/6_final.odb
 COMPACT_TOP_DEF ?= $(COMPACT_TOP_DIR)/final.def
 COMPACT_TOP_NETLIST ?= $(COMPACT_TOP_DIR)/final.v
 COMPACT_TOP_GDS ?= $(COMPACT_TOP_DIR)/final.gds
+COMPACT_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_top_compact
+COMPACT_FAULT_SPEF_RUN ?= $(HANDOFF_SIGNOFF)/pce_engine_eco
+
+# The metal-only ECO: the compact top after the ECO stage, around the
+# compact partition unchanged. Its hand-off adds the layers whose shapes the
+# stage changed.
+METAL_NAME = metal
+METAL_LABEL = metal
+METAL_TITLE = the metal-only ECO
+METAL_BUILD ?=
+METAL_ENGINE_DIR ?= $(COMPACT_ENGINE_DIR)
+METAL_ENGINE_CONFIG ?= $(COMPACT_ENGINE_CONFIG)
+METAL_ENGINE_SIGNOFF ?= $(COMPACT_ENGINE_SIGNOFF)
+METAL_TOP_DIR ?= $(BUILD_DIR)/pce_top_compact_metal
+METAL_TOP_DB ?= $(METAL_TOP_DIR)/final.odb
+METAL_TOP_DEF ?= $(METAL_TOP_DIR)/final.def
+METAL_TOP_NETLIST ?= $(METAL_TOP_DIR)/final.v
+METAL_TOP_GDS ?= $(METAL_TOP_DIR)/final.gds
+METAL_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_top_compact_metal
+METAL_TOP_CHANGED_LAYERS ?= $(METAL_TOP_DIR)/changed_layers.txt
 
 # Cell views of each corner, without the SRAMs, whose views are typical only.
 # ASAP7's views count time in ps and capacitance in fF.
@@ -44,37 +86,28 @@ HANDOFF_VIEWS = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/handoff/view
   UNITS="-time ps -capacitance fF" TIME_UNIT_NS=0.001 \
   CELL_LIBS_slow="$(call handoff_cell_libs,SS)" CELL_LIBS_typical="$(call handoff_cell_libs,TT)" \
   CELL_LIBS_fast="$(call handoff_cell_libs,FF)" MACRO_LIBS="$(ENGINE_MACRO_LIBS)"
-HANDOFF_FROZEN = $(HANDOFF_VIEWS) VERSION=frozen OUT=$(HANDOFF_DIR)/frozen LOG_DIR=$(HANDOFF_LOGS)/frozen \
-  ENGINE_IN=$(FROZEN_ENGINE_DIR) ENGINE_CONFIG=$(FROZEN_ENGINE_CONFIG) TOP_DB=$(FROZEN_TOP_DB) \
-  TOP_DEF=$(FROZEN_TOP_DEF) TOP_NETLIST=$(FROZEN_TOP_NETLIST) TOP_GDS=$(FROZEN_TOP_GDS)
-HANDOFF_ECO = $(HANDOFF_VIEWS) VERSION=ECO OUT=$(HANDOFF_DIR)/eco LOG_DIR=$(HANDOFF_LOGS)/eco \
-  ENGINE_IN=$(ECO_ENGINE_DIR) ENGINE_CONFIG=$(ECO_ENGINE_CONFIG) TOP_DB=$(ECO_TOP_DB) \
-  TOP_DEF=$(ECO_TOP_DEF) TOP_NETLIST=$(ECO_TOP_NETLIST) TOP_GDS=$(ECO_TOP_GDS)
-HANDOFF_COMPACT = $(HANDOFF_VIEWS) VERSION=compact OUT=$(HANDOFF_DIR)/compact LOG_DIR=$(HANDOFF_LOGS)/compact \
-  ENGINE_IN=$(COMPACT_ENGINE_DIR) ENGINE_CONFIG=$(COMPACT_ENGINE_CONFIG) TOP_DB=$(COMPACT_TOP_DB) \
-  TOP_DEF=$(COMPACT_TOP_DEF) TOP_NETLIST=$(COMPACT_TOP_NETLIST) TOP_GDS=$(COMPACT_TOP_GDS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-compact handoff-faults handoff-faults-frozen handoff-faults-compact
-handoff: handoff-frozen handoff-eco handoff-compact
+# Targets of one version: $(1) prefix. HANDOFF_<prefix> runs the views'
+# make file on that version.
+define handoff_version
+HANDOFF_$(1) = $$(HANDOFF_VIEWS) VERSION=$$($(1)_LABEL) OUT=$$(HANDOFF_DIR)/$$($(1)_NAME) LOG_DIR=$$(HANDOFF_LOGS)/$$($(1)_NAME) \
+  ENGINE_IN=$$($(1)_ENGINE_DIR) ENGINE_CONFIG=$$($(1)_ENGINE_CONFIG) ENGINE_SIGNOFF=$$($(1)_ENGINE_SIGNOFF) \
+  TOP_DB=$$($(1)_TOP_DB) TOP_DEF=$$($(1)_TOP_DEF) TOP_NETLIST=$$($(1)_TOP_NETLIST) TOP_GDS=$$($(1)_TOP_GDS) \
+  TOP_SIGNOFF=$$($(1)_TOP_SIGNOFF) TOP_CHANGED_LAYERS=$$($(1)_TOP_CHANGED_LAYERS) FAULT_SPEF_RUN=$$($(1)_FAULT_SPEF_RUN)
 
-handoff-frozen: $(FROZEN_BUILD)
-	@echo "== hand-off views of the frozen design"
-	@$(HANDOFF_FROZEN) views
+.PHONY: handoff-$$($(1)_NAME) handoff-faults-$$($(1)_NAME)
+handoff-$$($(1)_NAME): $$($(1)_BUILD)
+	@echo "== hand-off views of $$($(1)_TITLE)"
+	@$$(HANDOFF_$(1)) views
 
-handoff-eco: $(ECO_BUILD)
-	@echo "== hand-off views of the ECO"
-	@$(HANDOFF_ECO) views
+handoff-faults-$$($(1)_NAME): handoff-$$($(1)_NAME)
+	@$$(HANDOFF_$(1)) faults
+endef
+$(foreach version,$(HANDOFF_ALL_VERSIONS),$(eval $(call handoff_version,$(version))))
 
-handoff-compact: $(COMPACT_BUILD)
-	@echo "== hand-off views of the compact derivative"
-	@$(HANDOFF_COMPACT) views
-
-# The hand-off checks on faulty copies of the frozen views, and again on the
-# derivative's, whose layouts, views and reference registers are its own
-handoff-faults: handoff-faults-frozen handoff-faults-compact
-
-handoff-faults-frozen: handoff-frozen
-	@$(HANDOFF_FROZEN) faults
-
-handoff-faults-compact: handoff-compact
-	@$(HANDOFF_COMPACT) faults
+# make handoff-faults runs the checks on faulty copies of the frozen views,
+# and again on the derivative's, whose layouts, views and reference
+# registers are its own
+.PHONY: handoff handoff-faults
+handoff: $(foreach version,$(HANDOFF_VERSIONS),handoff-$($(version)_NAME))
+handoff-faults: $(foreach version,$(HANDOFF_FAULT_VERSIONS),handoff-faults-$($(version)_NAME))

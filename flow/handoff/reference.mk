@@ -2,13 +2,8 @@
 
 # Each level's sign-off run of this version: its layout, extraction and
 # constraints as read
-REFERENCE_SIGNOFF ?= $(or $(BUILD_DIR),$(PROJECT_DIR)/build)/signoff
-REFERENCE_CONFIG = $(basename $(notdir $(ENGINE_CONFIG)))
-REFERENCE_RUN_pce_engine = $(REFERENCE_SIGNOFF)/$(REFERENCE_CONFIG)
-REFERENCE_RUN_pce_top = $(REFERENCE_SIGNOFF)/$(subst pce_engine,pce_top,$(REFERENCE_CONFIG))
-REFERENCE_CORNER_slow = SS
-REFERENCE_CORNER_typical = TT
-REFERENCE_CORNER_fast = FF
+REFERENCE_RUN_pce_engine = $(ENGINE_SIGNOFF)
+REFERENCE_RUN_pce_top = $(TOP_SIGNOFF)
 REFERENCE_LIMIT_PS = 1.0
 REFERENCE_DIR = $(LOG_DIR)/reference
 REFERENCE_CASES = $(foreach level,pce_engine pce_top,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
@@ -20,19 +15,23 @@ reference_level = $(word 1,$(subst ., ,$(1)))
 reference_mode = $(word 2,$(subst ., ,$(1)))
 reference_corner = $(word 3,$(subst ., ,$(1)))
 reference_run = $(REFERENCE_RUN_$(call reference_level,$(1)))
-reference_spef = $(call reference_run,$(1))/parasitics/$(REFERENCE_CORNER_$(call reference_corner,$(1))).spef
-reference_signoff_sdc = $(call reference_run,$(1))/timing/$(call reference_mode,$(1))/$(REFERENCE_CORNER_$(call reference_corner,$(1)))/effective.sdc
+reference_spef = $(call reference_run,$(1))/parasitics/$(SIGNOFF_CORNER_$(call reference_corner,$(1))).spef
+reference_signoff_sdc = $(call reference_run,$(1))/timing/$(call reference_mode,$(1))/$(SIGNOFF_CORNER_$(call reference_corner,$(1)))/effective.sdc
 reference_handoff_sdc = $(OUT)/$(call reference_level,$(1))/$(1).sdc
 reference_constraints = $(PROJECT_DIR)/constraints/$(call reference_level,$(1)).$(call reference_mode,$(1)).sdc
 
 # The sign-off's libraries of one corner. The top takes the partition's
-# view of the same corner and version, as the sign-off does.
+# view that its sign-off read, the one that the partition flow wrote.
 reference_libs = $(CELL_LIBS_$(call reference_corner,$(1))) \
-  $(if $(filter pce_top,$(call reference_level,$(1))),$(ENGINE_OUT)/pce_engine_$(call reference_corner,$(1)).lib,$(MACRO_LIBS))
+  $(if $(filter pce_top,$(call reference_level,$(1))),$(ENGINE_IN)/abstract/pce_engine_$(call reference_corner,$(1)).lib,$(MACRO_LIBS))
 
 # A file of the sign-off run that is not there stops the check
-$(REFERENCE_SIGNOFF)/%:
-	@echo "FAIL  $@ is missing: run the sign-off of the $(VERSION) design first"
+$(ENGINE_SIGNOFF)/%:
+	@echo "FAIL  $@ is missing: run the sign-off of the $(VERSION) pce_engine first"
+	@exit 1
+
+$(TOP_SIGNOFF)/%:
+	@echo "FAIL  $@ is missing: run the sign-off of the $(VERSION) pce_top first"
 	@exit 1
 
 .PHONY: reference

@@ -32,7 +32,8 @@ foreach file $::env(VIEW_LIBS) {
 read_verilog $::env(VIEW_NETLIST)
 if {$role eq "layout"} {
   link_design $level
-  read_spef $::env(VIEW_SPEF)
+  source [file dirname [info script]]/parasitics.tcl
+  read_signoff_spef $::env(VIEW_SPEF)
 } else {
   link_design ${level}_harness
 
@@ -154,10 +155,11 @@ if {$role ne "layout"} {
 #
 # On an input delay against a generated clock, the timer credits the clock
 # reconvergence pessimism of the path up to the generated clock's pin, shared
-# by the reference register and the capturing one (38 ps on the top's
-# AXI4-Lite inputs at the slow corner). It credits none against clk and none
-# on output delays. The view cannot carry that credit, so the harness delay
-# takes it in: less on -max and more on -min.
+# by the reference register and the capturing one (39.5 ps on the frozen
+# top's AXI4-Lite inputs and 45.0 ps on the compact top's at the slow corner).
+# It credits none against clk and none on output delays. The view cannot
+# carry that credit, so the harness delay takes it in: less on -max and more
+# on -min.
 set harness {}
 set arrivals {}
 foreach line $kept {

@@ -8,49 +8,61 @@ FORCE:
 
 CORNERS = slow typical fast
 MODES = func shift
-HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/view_%,$(wildcard $(addprefix $(PROJECT_DIR)/flow/handoff/*.,tcl py mk sdc))) \
-                  $(PROJECT_DIR)/flow/common/abstract.tcl
-RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export PLATFORM_DIR RCX_RULES
+SIGNOFF_CORNER_slow = SS
+SIGNOFF_CORNER_typical = TT
+SIGNOFF_CORNER_fast = FF
+HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/view_%,$(wildcard $(addprefix $(PROJECT_DIR)/flow/handoff/*.,tcl py mk sdc)))
 
 ENGINE_OUT = $(OUT)/pce_engine
 TOP_OUT = $(OUT)/pce_top
 VIEW_CHECK = $(LOG_DIR)/view_check
 ENGINE_LIBS = $(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine_$(corner).lib)
 TOP_LIBS = $(foreach corner,$(CORNERS),$(TOP_OUT)/pce_top_$(corner).lib)
+ENGINE_SPEFS = $(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine_$(corner).spef)
+TOP_SPEFS = $(foreach corner,$(CORNERS),$(TOP_OUT)/pce_top_$(corner).spef)
 ENGINE_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine.$(mode).$(corner).sdc))
 TOP_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TOP_OUT)/pce_top.$(mode).$(corner).sdc))
 
-views: $(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.spef $(ENGINE_SDCS) \
+views: $(ENGINE_STAMP) $(TOP_STAMP) $(ENGINE_OUT)/pce_engine.gds $(LOG_DIR)/pce_engine_liberty.log $(ENGINE_SPEFS) $(ENGINE_SDCS) \
        $(ENGINE_OUT)/pce_engine_budgets.csv $(ENGINE_OUT)/pce_engine_pins.csv \
        $(TOP_OUT)/pce_top.gds $(TOP_OUT)/pce_top.lef $(LOG_DIR)/pce_top_liberty.log \
-       $(TOP_OUT)/pce_top.spef $(TOP_SDCS) $(TOP_OUT)/pce_top_pins.csv $(TOP_OUT)/pce_top_axi.sdc \
-       $(VIEW_CHECK).csv
+       $(TOP_SPEFS) $(TOP_SDCS) $(TOP_OUT)/pce_top_pins.csv $(TOP_OUT)/pce_top_axi.sdc \
+       $(if $(TOP_CHANGED_LAYERS),$(TOP_OUT)/pce_top_changed_layers.txt) $(VIEW_CHECK).csv
 	@echo "$(VERSION) hand-off views in $(OUT)"
 
 include $(PROJECT_DIR)/flow/handoff/reference.mk
 views: reference
 
-# Content of each level's inputs. A stamp is rewritten only when a hash
-# changes, so a rebuilt layout with the same content redoes nothing.
+# Content of each level's inputs, its sign-off run's among them. A stamp is
+# rewritten only when a hash changes, so a rebuilt layout with the same
+# content redoes nothing. A missing input stops the version with its name.
+signoff_files = $(1)/report.json $(foreach corner,$(CORNERS),$(1)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 ENGINE_INPUTS = $(addprefix $(ENGINE_IN)/,final.gds final.v final.odb final.def abstract/pce_engine.lef) \
                 $(foreach corner,$(CORNERS),$(ENGINE_IN)/abstract/pce_engine_$(corner).lib) \
+                $(call signoff_files,$(ENGINE_SIGNOFF)) \
                 $(PROJECT_DIR)/$(ENGINE_CONFIG) $(wildcard $(PROJECT_DIR)/constraints/pce_engine.*.sdc) $(HANDOFF_SCRIPTS)
-TOP_INPUTS = $(TOP_DB) $(TOP_DEF) $(TOP_NETLIST) $(TOP_GDS) $(ENGINE_IN)/abstract/pce_engine.lef \
+TOP_INPUTS = $(TOP_DB) $(TOP_DEF) $(TOP_NETLIST) $(TOP_GDS) $(TOP_CHANGED_LAYERS) $(ENGINE_IN)/abstract/pce_engine.lef \
              $(foreach corner,$(CORNERS),$(ENGINE_IN)/abstract/pce_engine_$(corner).lib) \
+             $(call signoff_files,$(TOP_SIGNOFF)) \
              $(wildcard $(PROJECT_DIR)/constraints/pce_top.*.sdc) $(HANDOFF_SCRIPTS)
 ENGINE_STAMP = $(LOG_DIR)/pce_engine.inputs
 TOP_STAMP = $(LOG_DIR)/pce_top.inputs
 
-$(ENGINE_STAMP): FORCE
+# Write stamp $(1) of level $(2) from files $(3)
+define write_stamp
 	@mkdir -p $(LOG_DIR)
-	@sha256sum $(ENGINE_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(VERSION) pce_engine inputs changed"; fi
+	@missing=0; for file in $(3); do \
+	  [ -f $$file ] || { echo "FAIL  the $(VERSION) $(2) hand-off has no input $$file"; missing=1; }; \
+	done; [ $$missing = 0 ]
+	@sha256sum $(3) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "== $(VERSION) $(2) inputs changed"; fi
+endef
+
+$(ENGINE_STAMP): FORCE
+	$(call write_stamp,$@,pce_engine,$(ENGINE_INPUTS))
 
 $(TOP_STAMP): FORCE
-	@mkdir -p $(LOG_DIR)
-	@sha256sum $(TOP_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(VERSION) pce_top inputs changed"; fi
+	$(call write_stamp,$@,pce_top,$(TOP_INPUTS))
 
 # Read a written SDC back onto the handed-off netlist in sta, into log
 # file $(1). Any warning after the libraries and the netlist, such as an
@@ -59,28 +71,50 @@ read_back = sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/readback.tcl > $(1)
   ! sed -n '/^reading /,$$p' $(1) | grep -E 'Warning|Error' && grep '^read back' $(1)
 
 # Partition layout, netlist and abstract, as the partition flow wrote them
-$(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.v $(ENGINE_OUT)/pce_engine.lef $(ENGINE_LIBS) &: $(ENGINE_STAMP)
+$(ENGINE_OUT)/pce_engine.gds $(ENGINE_OUT)/pce_engine.v $(ENGINE_OUT)/pce_engine.lef &: $(ENGINE_STAMP)
 	@echo "== $(VERSION) pce_engine layout, netlist and abstract"
 	mkdir -p $(ENGINE_OUT)
 	cp $(ENGINE_IN)/final.gds $(ENGINE_OUT)/pce_engine.gds
 	cp $(ENGINE_IN)/final.v $(ENGINE_OUT)/pce_engine.v
-	cp $(ENGINE_IN)/abstract/pce_engine.lef $(ENGINE_LIBS:$(ENGINE_OUT)/%=$(ENGINE_IN)/abstract/%) $(ENGINE_OUT)/
+	cp $(ENGINE_IN)/abstract/pce_engine.lef $(ENGINE_OUT)/
+
+# Parasitics of each level and corner: the sign-off's own SPEF, taken only
+# where the run's report names the handed-off DEF and the SPEF's nets are
+# the DEF's routed nets
+$(ENGINE_SPEFS): $(ENGINE_OUT)/pce_engine_%.spef: $(ENGINE_STAMP)
+	@echo "== $(VERSION) pce_engine parasitics, $* corner"
+	mkdir -p $(ENGINE_OUT)
+	python3 $(PROJECT_DIR)/flow/handoff/signoff_spef.py --run $(ENGINE_SIGNOFF) --corner $(SIGNOFF_CORNER_$*) \
+	  --def $(ENGINE_IN)/final.def --out $@ > $(LOG_DIR)/pce_engine_$*.spef.log || { cat $(LOG_DIR)/pce_engine_$*.spef.log; exit 1; }
+	tail -1 $(LOG_DIR)/pce_engine_$*.spef.log
+
+$(TOP_SPEFS): $(TOP_OUT)/pce_top_%.spef: $(TOP_STAMP)
+	@echo "== $(VERSION) pce_top parasitics, $* corner"
+	mkdir -p $(TOP_OUT)
+	python3 $(PROJECT_DIR)/flow/handoff/signoff_spef.py --run $(TOP_SIGNOFF) --corner $(SIGNOFF_CORNER_$*) \
+	  --def $(TOP_DEF) --out $@ > $(LOG_DIR)/pce_top_$*.spef.log || { cat $(LOG_DIR)/pce_top_$*.spef.log; exit 1; }
+	tail -1 $(LOG_DIR)/pce_top_$*.spef.log
+
+# Partition timing views, one corner a session on the sign-off's SPEF of
+# that corner
+$(ENGINE_LIBS): export ODB_FILE = $(ENGINE_IN)/final.odb
+$(ENGINE_LIBS): export LIBERTY_SDC = $(PROJECT_DIR)/constraints/pce_engine.func.sdc
+$(ENGINE_LIBS): export LIBERTY_LIBS = $(CELL_LIBS_$*) $(MACRO_LIBS)
+$(ENGINE_LIBS): export LIBERTY_SPEF = $(ENGINE_OUT)/pce_engine_$*.spef
+$(ENGINE_LIBS): export LIBERTY_NAME = pce_engine_$*
+$(ENGINE_LIBS): export LIBERTY_CELL = pce_engine
+$(ENGINE_LIBS): export LIBERTY_FILE = $@
+$(ENGINE_LIBS): export LIBERTY_LEF =
+$(ENGINE_LIBS): $(ENGINE_OUT)/pce_engine_%.lib: $(ENGINE_OUT)/pce_engine_%.spef $(ENGINE_STAMP)
+	@echo "== $(VERSION) pce_engine timing view, $* corner"
+	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/liberty.tcl,$(LOG_DIR)/pce_engine_$*.lib.log)
+
+$(LOG_DIR)/pce_engine_liberty.log: $(ENGINE_LIBS)
 	python3 $(PROJECT_DIR)/flow/handoff/check_liberty.py --slow $(ENGINE_OUT)/pce_engine_slow.lib \
 	  --typical $(ENGINE_OUT)/pce_engine_typical.lib --fast $(ENGINE_OUT)/pce_engine_fast.lib \
-	  > $(LOG_DIR)/pce_engine_liberty.log || { cat $(LOG_DIR)/pce_engine_liberty.log; rm -f $(ENGINE_LIBS); exit 1; }
-	tail -1 $(LOG_DIR)/pce_engine_liberty.log
-
-# Partition parasitics. The kit's extraction rules have one corner, so one
-# file serves slow, typical and fast. The extraction loads the slow corner's
-# views, as the partition's own slow view was written; another corner changes
-# only the last digit of a few values.
-$(ENGINE_OUT)/pce_engine.spef: export ODB_FILE = $(ENGINE_IN)/final.odb
-$(ENGINE_OUT)/pce_engine.spef: export SPEF_FILE = $@
-$(ENGINE_OUT)/pce_engine.spef: export SPEF_LIBS = $(CELL_LIBS_slow) $(MACRO_LIBS)
-$(ENGINE_OUT)/pce_engine.spef: $(ENGINE_STAMP)
-	@echo "== $(VERSION) pce_engine parasitics"
-	mkdir -p $(ENGINE_OUT)
-	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/spef.tcl,$(LOG_DIR)/pce_engine_spef.log)
+	  > $@.new || { cat $@.new; rm -f $(ENGINE_LIBS); exit 1; }
+	mv $@.new $@
+	tail -1 $@
 
 # Partition constraints of each mode and corner, resolved on the layout
 $(ENGINE_SDCS): export ODB_FILE = $(ENGINE_IN)/final.odb
@@ -122,20 +156,20 @@ $(TOP_OUT)/pce_top.gds $(TOP_OUT)/pce_top.v &: $(TOP_STAMP)
 	cp $(TOP_GDS) $(TOP_OUT)/pce_top.gds
 	cp $(TOP_NETLIST) $(TOP_OUT)/pce_top.v
 
-# Top timing views, one corner a session with the partition's view of the
-# same corner, and the LEF from the typical session
-$(TOP_LIBS): export DESIGN_NAME = pce_top
+# Top timing views, one corner a session on the sign-off's SPEF with the
+# partition's view of the same corner, and the LEF from the typical session
 $(TOP_LIBS): export ODB_FILE = $(TOP_DB)
-$(TOP_LIBS): export ABSTRACT_SDC = $(PROJECT_DIR)/constraints/pce_top.func.sdc
-$(TOP_LIBS): export ABSTRACT_LIBS = $(CELL_LIBS_$*) $(ENGINE_OUT)/pce_engine_$*.lib
-$(TOP_LIBS): export ABSTRACT_NAME = pce_top_$*
-$(TOP_LIBS): export ABSTRACT_LIB = $@
-$(TOP_LIBS): export ABSTRACT_LEF =
-$(TOP_OUT)/pce_top_typical.lib: export ABSTRACT_LEF = $(TOP_OUT)/pce_top.lef
-$(TOP_LIBS): $(TOP_OUT)/pce_top_%.lib: $(TOP_STAMP) $(ENGINE_OUT)/pce_engine_%.lib
+$(TOP_LIBS): export LIBERTY_SDC = $(PROJECT_DIR)/constraints/pce_top.func.sdc
+$(TOP_LIBS): export LIBERTY_LIBS = $(CELL_LIBS_$*) $(ENGINE_OUT)/pce_engine_$*.lib
+$(TOP_LIBS): export LIBERTY_SPEF = $(TOP_OUT)/pce_top_$*.spef
+$(TOP_LIBS): export LIBERTY_NAME = pce_top_$*
+$(TOP_LIBS): export LIBERTY_CELL = pce_top
+$(TOP_LIBS): export LIBERTY_FILE = $@
+$(TOP_LIBS): export LIBERTY_LEF =
+$(TOP_OUT)/pce_top_typical.lib: export LIBERTY_LEF = $(TOP_OUT)/pce_top.lef
+$(TOP_LIBS): $(TOP_OUT)/pce_top_%.lib: $(TOP_OUT)/pce_top_%.spef $(TOP_STAMP) $(ENGINE_OUT)/pce_engine_%.lib
 	@echo "== $(VERSION) pce_top timing view, $* corner"
-	mkdir -p $(TOP_OUT)
-	$(call run_layout_script,$(PROJECT_DIR)/flow/common/abstract.tcl,$(LOG_DIR)/pce_top_$*.lib.log)
+	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/liberty.tcl,$(LOG_DIR)/pce_top_$*.lib.log)
 
 $(TOP_OUT)/pce_top.lef: $(TOP_OUT)/pce_top_typical.lib
 
@@ -145,15 +179,6 @@ $(LOG_DIR)/pce_top_liberty.log: $(TOP_LIBS)
 	  > $@.new || { cat $@.new; rm -f $(TOP_LIBS); exit 1; }
 	mv $@.new $@
 	tail -1 $@
-
-# Parasitics of the top's own wires, extracted with the partition's view
-$(TOP_OUT)/pce_top.spef: export ODB_FILE = $(TOP_DB)
-$(TOP_OUT)/pce_top.spef: export SPEF_FILE = $@
-$(TOP_OUT)/pce_top.spef: export SPEF_LIBS = $(CELL_LIBS_slow) $(ENGINE_OUT)/pce_engine_slow.lib
-$(TOP_OUT)/pce_top.spef: $(TOP_STAMP) $(ENGINE_OUT)/pce_engine_slow.lib
-	@echo "== $(VERSION) pce_top parasitics"
-	mkdir -p $(TOP_OUT)
-	$(call run_layout_script,$(PROJECT_DIR)/flow/handoff/spef.tcl,$(LOG_DIR)/pce_top_spef.log)
 
 # Top constraints of each mode and corner, with the partition's view
 $(TOP_SDCS): export ODB_FILE = $(TOP_DB)
@@ -180,22 +205,31 @@ $(TOP_OUT)/pce_top_pins.csv: $(TOP_STAMP)
 	  --block pce_engine --placements $(TOP_OUT)/pce_top_partitions.csv \
 	  --label "final.def of the $(VERSION) pce_top"
 
+# Layers whose shapes the ECO stage changed against the base top
+$(TOP_OUT)/pce_top_changed_layers.txt: $(TOP_STAMP)
+	@echo "== $(VERSION) pce_top changed layers"
+	@[ -s $(TOP_CHANGED_LAYERS) ] || { echo "FAIL  $(TOP_CHANGED_LAYERS) is empty"; exit 1; }
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_CHANGED_LAYERS) $@
+	cat $@
+
 # Chip-level AXI4-Lite constraints of the top's views
 $(TOP_OUT)/pce_top_axi.sdc: $(PROJECT_DIR)/flow/handoff/pce_top_axi.sdc
 	mkdir -p $(TOP_OUT)
 	{ echo "# Copied by flow/handoff/views.mk from flow/handoff/pce_top_axi.sdc"; cat $<; } > $@
 
 # Timing views against their layouts. Each level and corner is timed twice
-# in sta, one corner a session: on its netlist with its SPEF and its written
-# functional SDC, and as its Liberty view alone in a harness under the same
-# port constraints, translated by view_timing.tcl. Every port group's worst
-# setup and hold slack must agree within the tolerance.
+# in sta, one corner a session: on its netlist with the sign-off's SPEF of
+# that corner and its written functional SDC, and as its Liberty view alone
+# in a harness under the same port constraints, translated by
+# view_timing.tcl. Every port group's worst setup and hold slack must agree
+# within the tolerance.
 #
-# Tolerance: 15 ps, half the setup uncertainty. The views and the SPEF come
-# from one extraction, so what is left is the views' table interpolation and
-# the port drivers, which see the view's pin capacitance where the layout has
-# its port wire. The slow partition view timed as the fast one failed 13 of
-# its 14 slacks, by up to 330 ps (run r14).
+# Tolerance: 15 ps, half the setup uncertainty. The views are written on the
+# same SPEF, so what is left is the views' table interpolation and the port
+# drivers, which see the view's pin capacitance where the layout has its port
+# wire. The slow partition view timed as the fast one failed 13 of its 14
+# slacks, by up to 330 ps (run r14).
 VIEW_TOLERANCE_PS = 15
 VIEW_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/handoff/,view_timing.tcl view_harness.py view_check.py)
 ENGINE_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_engine.$(corner).txt)
@@ -204,7 +238,7 @@ TOP_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_top.$(corner).tx
 # Port group slack in sta: $(1) level, $(2) corner, $(3) role, $(4) libraries,
 # $(5) netlist, $(6) SDC, $(7) slack table name, $(8) chip-level SDC
 view_timing = VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ROLE=$(3) VIEW_LIBS="$(4)" VIEW_NETLIST=$(5) \
-  VIEW_SDC=$(6) VIEW_SPEF=$(OUT)/$(1)/$(1).spef VIEW_WORK=$(VIEW_CHECK)/$(1).$(2) \
+  VIEW_SDC=$(6) VIEW_SPEF=$(OUT)/$(1)/$(1)_$(2).spef VIEW_WORK=$(VIEW_CHECK)/$(1).$(2) \
   VIEW_SLACKS=$(VIEW_CHECK)/$(1).$(2)/$(7).csv VIEW_HARNESS_SDC=$(VIEW_CHECK)/$(1).$(2)/harness_constraints.sdc \
   VIEW_EXTRA_SDC=$(8) sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/view_timing.tcl \
   > $(VIEW_CHECK)/$(1).$(2)/$(7).log 2>&1 || { grep -v '^Warning' $(VIEW_CHECK)/$(1).$(2)/$(7).log | tail -5; exit 1; }
@@ -216,7 +250,7 @@ view_compare = python3 $(PROJECT_DIR)/flow/handoff/view_check.py --layout $(VIEW
   --label "$(VERSION),$(1),$(2),$(4)" --summary $(VIEW_CHECK)/$(1).$(2)/summary.csv
 
 $(ENGINE_VIEW_CHECKS): $(VIEW_CHECK)/pce_engine.%.txt: $(ENGINE_OUT)/pce_engine_%.lib $(ENGINE_OUT)/pce_engine.func.%.sdc \
-  $(ENGINE_OUT)/pce_engine.spef $(ENGINE_OUT)/pce_engine.v $(VIEW_SCRIPTS)
+  $(ENGINE_OUT)/pce_engine_%.spef $(ENGINE_OUT)/pce_engine.v $(VIEW_SCRIPTS) $(PROJECT_DIR)/flow/handoff/parasitics.tcl
 	@echo "== $(VERSION) pce_engine timing view against the layout, $* corner"
 	rm -rf $(VIEW_CHECK)/pce_engine.$*
 	mkdir -p $(VIEW_CHECK)/pce_engine.$*
@@ -232,7 +266,8 @@ $(ENGINE_VIEW_CHECKS): $(VIEW_CHECK)/pce_engine.%.txt: $(ENGINE_OUT)/pce_engine_
 # every group must agree, and without it, where the AXI4-Lite setup slacks
 # must come out one clk period (1 ns) short of the layout's.
 $(TOP_VIEW_CHECKS): $(VIEW_CHECK)/pce_top.%.txt: $(TOP_OUT)/pce_top_%.lib $(TOP_OUT)/pce_top.func.%.sdc \
-  $(TOP_OUT)/pce_top.spef $(TOP_OUT)/pce_top.v $(ENGINE_OUT)/pce_engine_%.lib $(TOP_OUT)/pce_top_axi.sdc $(VIEW_SCRIPTS)
+  $(TOP_OUT)/pce_top_%.spef $(TOP_OUT)/pce_top.v $(ENGINE_OUT)/pce_engine_%.lib $(TOP_OUT)/pce_top_axi.sdc $(VIEW_SCRIPTS) \
+  $(PROJECT_DIR)/flow/handoff/parasitics.tcl
 	@echo "== $(VERSION) pce_top timing view against the layout, $* corner"
 	rm -rf $(VIEW_CHECK)/pce_top.$*
 	mkdir -p $(VIEW_CHECK)/pce_top.$*
@@ -255,14 +290,17 @@ $(VIEW_CHECK).csv: $(ENGINE_VIEW_CHECKS) $(TOP_VIEW_CHECKS)
 
 # Faults that the hand-off checks must catch: SDCs that name a port or a
 # reference pin that the netlist lacks, a fast view that carries the slow
-# corner's delays, the slow partition view timed as the fast one, and the
-# top's parasitics extracted without the partition's view
+# corner's delays, the slow partition view timed as the fast one, the top's
+# timing view written without the partition's view, the sign-off SPEF of
+# another layout ($(FAULT_SPEF_RUN)), both as the hand-off SPEF and in the
+# layout's timing
 FAULT_DIR = $(LOG_DIR)/faults
 faults: export READBACK_LIBS = $(CELL_LIBS_slow) $(MACRO_LIBS)
 faults: export READBACK_NETLIST = $(ENGINE_OUT)/pce_engine.v
 faults: export READBACK_TOP = pce_engine
 faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_engine.fast.txt $(TOP_STAMP)
 	@echo "== faults that the hand-off checks must catch"
+	@[ -n "$(FAULT_SPEF_RUN)" ] || { echo "FAIL  no sign-off run of another layout (FAULT_SPEF_RUN)"; exit 1; }
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
 	cp $(ENGINE_OUT)/pce_engine.func.slow.sdc $(FAULT_DIR)/missing_port.sdc
@@ -291,9 +329,24 @@ faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_
 	  --summary $(FAULT_DIR)/slow_view_at_fast.summary.csv > $(FAULT_DIR)/slow_view_at_fast.txt; then \
 	  cat $(FAULT_DIR)/slow_view_at_fast.txt; echo "FAIL the view check passed the slow view timed as the fast one"; exit 1; fi
 	cat $(FAULT_DIR)/slow_view_at_fast.txt
-	@echo "== the top's parasitics without the partition's view"
-	@if ( export ODB_FILE=$(TOP_DB) SPEF_FILE=$(FAULT_DIR)/no_partition_view.spef SPEF_LIBS="$(CELL_LIBS_slow)"; \
-	  $(call run_layout_script,$(PROJECT_DIR)/flow/handoff/spef.tcl,$(FAULT_DIR)/no_partition_view.log) ) > /dev/null 2>&1; then \
-	  echo "FAIL the parasitics were written without the partition's view"; exit 1; fi
+	@echo "== the top's timing view without the partition's view"
+	@if ( export ODB_FILE=$(TOP_DB) LIBERTY_SDC=$(PROJECT_DIR)/constraints/pce_top.func.sdc LIBERTY_LIBS="$(CELL_LIBS_slow)" \
+	  LIBERTY_SPEF=$(TOP_OUT)/pce_top_slow.spef LIBERTY_NAME=pce_top_slow LIBERTY_CELL=pce_top \
+	  LIBERTY_FILE=$(FAULT_DIR)/no_partition_view.lib LIBERTY_LEF=; \
+	  $(call run_layout_script,$(PROJECT_DIR)/flow/handoff/liberty.tcl,$(FAULT_DIR)/no_partition_view.log) ) > /dev/null 2>&1; then \
+	  echo "FAIL the top's view was written without the partition's view"; exit 1; fi
 	grep '^FAIL no timing view' $(FAULT_DIR)/no_partition_view.log
-	@echo "the hand-off checks failed all five faults, as they must"
+	@echo "== the partition SPEF of $(FAULT_SPEF_RUN) handed off with the $(VERSION) partition"
+	@if python3 $(PROJECT_DIR)/flow/handoff/signoff_spef.py --run $(FAULT_SPEF_RUN) --corner SS --def $(ENGINE_IN)/final.def \
+	  --out $(FAULT_DIR)/other_layout.spef > $(FAULT_DIR)/other_layout.log; then \
+	  cat $(FAULT_DIR)/other_layout.log; echo "FAIL the sign-off SPEF of another layout was handed off"; exit 1; fi
+	grep '^FAIL' $(FAULT_DIR)/other_layout.log
+	@echo "== the partition timed on the SPEF of $(FAULT_SPEF_RUN)"
+	@if VIEW_LEVEL=pce_engine VIEW_CORNER=fast VIEW_ROLE=layout VIEW_LIBS="$(CELL_LIBS_fast) $(MACRO_LIBS)" \
+	  VIEW_NETLIST=$(ENGINE_OUT)/pce_engine.v VIEW_SDC=$(ENGINE_OUT)/pce_engine.func.fast.sdc \
+	  VIEW_SPEF=$(FAULT_SPEF_RUN)/parasitics/FF.spef VIEW_WORK=$(FAULT_DIR) VIEW_SLACKS=$(FAULT_DIR)/other_layout_timing.csv \
+	  VIEW_HARNESS_SDC=$(FAULT_DIR)/other_layout_harness.sdc \
+	  sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/view_timing.tcl > $(FAULT_DIR)/other_layout_timing.log 2>&1; then \
+	  echo "FAIL the layout was timed on the SPEF of another layout"; exit 1; fi
+	grep -m1 '^FAIL' $(FAULT_DIR)/other_layout_timing.log
+	@echo "the hand-off checks failed all seven faults, as they must"
