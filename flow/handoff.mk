@@ -62,7 +62,7 @@ COMPACT_FAULT_SPEF_RUN ?= $(HANDOFF_SIGNOFF)/pce_engine_eco
 
 # The metal-only ECO: the compact top after the ECO stage, around the
 # compact partition unchanged. Its hand-off adds the layers whose shapes the
-# stage changed.
+# stage changed, and holds the new paths from axi_wdata to HANDOFF_AXI_MIN_PS.
 METAL_NAME = metal
 METAL_LABEL = metal
 METAL_TITLE = the metal-only ECO
@@ -77,6 +77,12 @@ METAL_TOP_NETLIST ?= $(METAL_TOP_DIR)/final.v
 METAL_TOP_GDS ?= $(METAL_TOP_DIR)/final.gds
 METAL_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_top_compact_metal
 METAL_TOP_CHANGED_LAYERS ?= $(METAL_TOP_DIR)/changed_layers.txt
+METAL_AXI_CHECK = axi
+
+# Least setup slack from axi_wdata in the harness, without clock
+# reconvergence credit (Hackmanite-PCE specification, Spare cells and the
+# metal-only ECO)
+HANDOFF_AXI_MIN_PS ?= 30
 
 # Cell views of each corner, without the SRAMs, whose views are typical only.
 # ASAP7's views count time in ps and capacitance in fF.
@@ -85,7 +91,7 @@ HANDOFF_VIEWS = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/handoff/view
   PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
   UNITS="-time ps -capacitance fF" TIME_UNIT_NS=0.001 \
   CELL_LIBS_slow="$(call handoff_cell_libs,SS)" CELL_LIBS_typical="$(call handoff_cell_libs,TT)" \
-  CELL_LIBS_fast="$(call handoff_cell_libs,FF)" MACRO_LIBS="$(ENGINE_MACRO_LIBS)"
+  CELL_LIBS_fast="$(call handoff_cell_libs,FF)" MACRO_LIBS="$(ENGINE_MACRO_LIBS)" AXI_MIN_PS=$(HANDOFF_AXI_MIN_PS)
 
 # Targets of one version: $(1) prefix. HANDOFF_<prefix> runs the views'
 # make file on that version.
@@ -95,13 +101,16 @@ HANDOFF_$(1) = $$(HANDOFF_VIEWS) VERSION=$$($(1)_LABEL) OUT=$$(HANDOFF_DIR)/$$($
   TOP_DB=$$($(1)_TOP_DB) TOP_DEF=$$($(1)_TOP_DEF) TOP_NETLIST=$$($(1)_TOP_NETLIST) TOP_GDS=$$($(1)_TOP_GDS) \
   TOP_SIGNOFF=$$($(1)_TOP_SIGNOFF) TOP_CHANGED_LAYERS=$$($(1)_TOP_CHANGED_LAYERS) FAULT_SPEF_RUN=$$($(1)_FAULT_SPEF_RUN)
 
-.PHONY: handoff-$$($(1)_NAME) handoff-faults-$$($(1)_NAME)
+.PHONY: handoff-$$($(1)_NAME) handoff-faults-$$($(1)_NAME) handoff-axi-$$($(1)_NAME)
 handoff-$$($(1)_NAME): $$($(1)_BUILD)
 	@echo "== hand-off views of $$($(1)_TITLE)"
-	@$$(HANDOFF_$(1)) views
+	@$$(HANDOFF_$(1)) views $$($(1)_AXI_CHECK)
 
 handoff-faults-$$($(1)_NAME): handoff-$$($(1)_NAME)
 	@$$(HANDOFF_$(1)) faults
+
+handoff-axi-$$($(1)_NAME): $$($(1)_BUILD)
+	@$$(HANDOFF_$(1)) axi
 endef
 $(foreach version,$(HANDOFF_ALL_VERSIONS),$(eval $(call handoff_version,$(version))))
 

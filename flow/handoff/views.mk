@@ -3,7 +3,7 @@
 include $(PROJECT_DIR)/tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: views faults FORCE
+.PHONY: views faults axi FORCE
 FORCE:
 
 CORNERS = slow typical fast
@@ -11,7 +11,7 @@ MODES = func shift
 SIGNOFF_CORNER_slow = SS
 SIGNOFF_CORNER_typical = TT
 SIGNOFF_CORNER_fast = FF
-HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/view_%,$(wildcard $(addprefix $(PROJECT_DIR)/flow/handoff/*.,tcl py mk sdc)))
+HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/view_% %/port_slack.py,$(wildcard $(addprefix $(PROJECT_DIR)/flow/handoff/*.,tcl py mk sdc)))
 
 ENGINE_OUT = $(OUT)/pce_engine
 TOP_OUT = $(OUT)/pce_top
@@ -236,10 +236,13 @@ ENGINE_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_engine.$(corn
 TOP_VIEW_CHECKS = $(foreach corner,$(CORNERS),$(VIEW_CHECK)/pce_top.$(corner).txt)
 
 # Port group slack in sta: $(1) level, $(2) corner, $(3) role, $(4) libraries,
-# $(5) netlist, $(6) SDC, $(7) slack table name, $(8) chip-level SDC
+# $(5) netlist, $(6) SDC, $(7) slack table name, $(8) chip-level SDC,
+# $(9) ports whose worst setup paths are listed
 view_timing = VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ROLE=$(3) VIEW_LIBS="$(4)" VIEW_NETLIST=$(5) \
   VIEW_SDC=$(6) VIEW_SPEF=$(OUT)/$(1)/$(1)_$(2).spef VIEW_WORK=$(VIEW_CHECK)/$(1).$(2) \
   VIEW_SLACKS=$(VIEW_CHECK)/$(1).$(2)/$(7).csv VIEW_HARNESS_SDC=$(VIEW_CHECK)/$(1).$(2)/harness_constraints.sdc \
+  VIEW_HARNESS_PLAIN_SDC=$(VIEW_CHECK)/$(1).$(2)/harness_without_credit.sdc \
+  VIEW_PATHS="$(9)" VIEW_PATH_TABLE=$(VIEW_CHECK)/$(1).$(2)/$(7)_paths.csv \
   VIEW_EXTRA_SDC=$(8) sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/view_timing.tcl \
   > $(VIEW_CHECK)/$(1).$(2)/$(7).log 2>&1 || { grep -v '^Warning' $(VIEW_CHECK)/$(1).$(2)/$(7).log | tail -5; exit 1; }
 
@@ -271,7 +274,7 @@ $(TOP_VIEW_CHECKS): $(VIEW_CHECK)/pce_top.%.txt: $(TOP_OUT)/pce_top_%.lib $(TOP_
 	@echo "== $(VERSION) pce_top timing view against the layout, $* corner"
 	rm -rf $(VIEW_CHECK)/pce_top.$*
 	mkdir -p $(VIEW_CHECK)/pce_top.$*
-	$(call view_timing,pce_top,$*,layout,$(CELL_LIBS_$*) $(ENGINE_OUT)/pce_engine_$*.lib,$(TOP_OUT)/pce_top.v,$(TOP_OUT)/pce_top.func.$*.sdc,layout,)
+	$(call view_timing,pce_top,$*,layout,$(CELL_LIBS_$*) $(ENGINE_OUT)/pce_engine_$*.lib,$(TOP_OUT)/pce_top.v,$(TOP_OUT)/pce_top.func.$*.sdc,layout,,$(AXI_PATHS))
 	python3 $(PROJECT_DIR)/flow/handoff/view_harness.py --netlist $(TOP_OUT)/pce_top.v --block pce_top \
 	  --out $(VIEW_CHECK)/pce_top.$*/harness.v
 	$(call view_timing,pce_top,$*,harness,$(CELL_LIBS_$*) $(TOP_OUT)/pce_top_$*.lib,$(VIEW_CHECK)/pce_top.$*/harness.v,$(VIEW_CHECK)/pce_top.$*/harness_constraints.sdc,harness_axi,$(TOP_OUT)/pce_top_axi.sdc)
@@ -288,17 +291,33 @@ $(VIEW_CHECK).csv: $(ENGINE_VIEW_CHECKS) $(TOP_VIEW_CHECKS)
 	  cat $(foreach check,$^,$(check:.txt=)/summary.csv); } > $@
 	cat $@
 
+# Worst setup slack from the AXI4-Lite write data at the slow corner, as a
+# chip run with the views and the chip-level AXI4-Lite file sees it. The
+# harness is timed on constraints without the clock reconvergence credit that
+# the top's own timing gives these inputs, and the layout's paths name each
+# port's endpoint and the credit.
+AXI_PATHS = axi_wdata[*]
+AXI_MIN_PS ?= 30
+AXI_WORK = $(VIEW_CHECK)/pce_top.slow
+axi: $(VIEW_CHECK)/pce_top.slow.txt $(PROJECT_DIR)/flow/handoff/port_slack.py
+	@echo "== $(VERSION) pce_top setup from $(AXI_PATHS) at the slow corner, without clock reconvergence credit"
+	$(call view_timing,pce_top,slow,harness,$(CELL_LIBS_slow) $(TOP_OUT)/pce_top_slow.lib,$(AXI_WORK)/harness.v,$(AXI_WORK)/harness_without_credit.sdc,harness_without_credit,$(TOP_OUT)/pce_top_axi.sdc,$(AXI_PATHS))
+	python3 $(PROJECT_DIR)/flow/handoff/port_slack.py --harness $(AXI_WORK)/harness_without_credit_paths.csv \
+	  --layout $(AXI_WORK)/layout_paths.csv --min-ps $(AXI_MIN_PS) --label "$(VERSION) pce_top, $(AXI_PATHS), slow" \
+	  --out $(LOG_DIR)/axi_wdata_slack.csv
+
 # Faults that the hand-off checks must catch: SDCs that name a port or a
 # reference pin that the netlist lacks, a fast view that carries the slow
 # corner's delays, the slow partition view timed as the fast one, the top's
 # timing view written without the partition's view, the sign-off SPEF of
 # another layout ($(FAULT_SPEF_RUN)), both as the hand-off SPEF and in the
-# layout's timing
+# layout's timing, and the write data check at a limit of 1 ns and with a
+# port missing from the view's table
 FAULT_DIR = $(LOG_DIR)/faults
 faults: export READBACK_LIBS = $(CELL_LIBS_slow) $(MACRO_LIBS)
 faults: export READBACK_NETLIST = $(ENGINE_OUT)/pce_engine.v
 faults: export READBACK_TOP = pce_engine
-faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_engine.fast.txt $(TOP_STAMP)
+faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_engine.fast.txt $(TOP_STAMP) axi
 	@echo "== faults that the hand-off checks must catch"
 	@[ -n "$(FAULT_SPEF_RUN)" ] || { echo "FAIL  no sign-off run of another layout (FAULT_SPEF_RUN)"; exit 1; }
 	rm -rf $(FAULT_DIR)
@@ -345,8 +364,20 @@ faults: $(ENGINE_OUT)/pce_engine.func.slow.sdc $(ENGINE_LIBS) $(VIEW_CHECK)/pce_
 	@if VIEW_LEVEL=pce_engine VIEW_CORNER=fast VIEW_ROLE=layout VIEW_LIBS="$(CELL_LIBS_fast) $(MACRO_LIBS)" \
 	  VIEW_NETLIST=$(ENGINE_OUT)/pce_engine.v VIEW_SDC=$(ENGINE_OUT)/pce_engine.func.fast.sdc \
 	  VIEW_SPEF=$(FAULT_SPEF_RUN)/parasitics/FF.spef VIEW_WORK=$(FAULT_DIR) VIEW_SLACKS=$(FAULT_DIR)/other_layout_timing.csv \
-	  VIEW_HARNESS_SDC=$(FAULT_DIR)/other_layout_harness.sdc \
+	  VIEW_HARNESS_SDC=$(FAULT_DIR)/other_layout_harness.sdc VIEW_HARNESS_PLAIN_SDC=$(FAULT_DIR)/other_layout_plain.sdc \
 	  sta -no_splash -exit $(PROJECT_DIR)/flow/handoff/view_timing.tcl > $(FAULT_DIR)/other_layout_timing.log 2>&1; then \
 	  echo "FAIL the layout was timed on the SPEF of another layout"; exit 1; fi
 	grep -m1 '^FAIL' $(FAULT_DIR)/other_layout_timing.log
-	@echo "the hand-off checks failed all seven faults, as they must"
+	@echo "== the write data check at a limit of 1 ns, and without one port"
+	@if python3 $(PROJECT_DIR)/flow/handoff/port_slack.py --harness $(AXI_WORK)/harness_without_credit_paths.csv \
+	  --layout $(AXI_WORK)/layout_paths.csv --min-ps 1000 --label "limit 1 ns" --out $(FAULT_DIR)/axi_limit.csv \
+	  > $(FAULT_DIR)/axi_limit.txt; then \
+	  echo "FAIL the write data check passed at a limit of 1 ns"; exit 1; fi
+	tail -1 $(FAULT_DIR)/axi_limit.txt
+	grep -v '^axi_wdata\[2\],' $(AXI_WORK)/harness_without_credit_paths.csv > $(FAULT_DIR)/axi_missing_port.csv
+	@if python3 $(PROJECT_DIR)/flow/handoff/port_slack.py --harness $(FAULT_DIR)/axi_missing_port.csv \
+	  --layout $(AXI_WORK)/layout_paths.csv --min-ps $(AXI_MIN_PS) --label "without axi_wdata[2]" --out $(FAULT_DIR)/axi_missing_port.out.csv \
+	  > $(FAULT_DIR)/axi_missing_port.txt 2>&1; then \
+	  echo "FAIL the write data check passed a table without axi_wdata[2]"; exit 1; fi
+	tail -1 $(FAULT_DIR)/axi_missing_port.txt
+	@echo "the hand-off checks failed all nine faults, as they must"
