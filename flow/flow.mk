@@ -109,6 +109,7 @@ $(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_PLACE_STAMP)
 # Checks of the placed layout, then a DEF and a netlist of it
 ENGINE_PLACED = $(ENGINE_DIR)/placed.def
 ENGINE_CHECK_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).check_placed,$(addprefix $(PROJECT_DIR)/flow/common/,check_placed.tcl write_views.tcl) \
+  $(PROJECT_DIR)/scripts/constraint_gaps.tcl \
   $(sort $(wildcard $(PROJECT_DIR)/constraints/pce_engine.*.sdc)) $(SDC_HELPER),$(ENGINE_CELL_LIBS) $(ENGINE_MACRO_LIBS))
 $(ENGINE_PLACED): export ODB_FILE = $(ENGINE_PLACE_ODB)
 $(ENGINE_PLACED): export DEF_FILE = $(ENGINE_PLACED)

@@ -181,18 +181,9 @@ set channel [open $reports/check_setup.txt]
 set gaps [string trim [read $channel]]
 close $channel
 
-# Leave out the spare flops, whose clock pins are tied low by design. Any
-# other unclocked register still counts.
-set kept {}
-set spares 0
-foreach line [split $gaps \n] {
-  if {[regexp {^\s+(\S+/)?spare_\d+_flop/CLK$} $line]} {
-    incr spares
-    continue
-  }
-  lappend kept $line
-}
-set gaps [string trim [regsub -all {Warning: There (?:are|is) \d+ unclocked register/latch pins?\.\s*(?=Warning:|$)} [join $kept \n] ""]]
+# Leave out the spare flops, whose clock pins are tied low by design
+source [file join [file dirname [info script]] constraint_gaps.tcl]
+set gaps [constraint_gaps $gaps spares]
 if {$spares > 0} {
   puts "note: $spares spare flops with tied clocks are not counted as unclocked"
 }

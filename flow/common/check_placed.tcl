@@ -36,6 +36,11 @@ set reports $::env(REPORT_DIR)
 check_setup -verbose > $reports/check_setup.txt
 set findings [string trim [read [set channel [open $reports/check_setup.txt]]]]
 close $channel
+source $::env(PROJECT_DIR)/scripts/constraint_gaps.tcl
+set findings [constraint_gaps $findings spares]
+if {$spares > 0} {
+  puts "note: $spares spare flops with tied clocks are not counted as unclocked"
+}
 if {$findings ne ""} {
   puts $findings
   fail "check_setup reports gaps in the constraints"

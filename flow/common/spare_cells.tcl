@@ -144,5 +144,6 @@ proc insert_spare_groups {dense_boxes held_boxes near_insts near_count} {
     incr groups
   }
   close $in
+  global_connect
   utl::info FLW 952 "added $groups spare groups of [expr {[llength $::spare_group_cells] / 2}] cells"
 }

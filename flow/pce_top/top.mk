@@ -113,6 +113,7 @@ top-place: $(TOP_PLACED)
 # The log is the target, so a failed run keeps its log under another name.
 TOP_TIMING = $(TOP_DIR)/check_placed.log
 TOP_CHECK_STAMP := $(call stage_stamp,$(TOP_LEVEL).check_placed,$(PROJECT_DIR)/flow/common/check_placed.tcl \
+  $(PROJECT_DIR)/scripts/constraint_gaps.tcl \
   $(sort $(wildcard $(PROJECT_DIR)/constraints/pce_top.*.sdc)) $(SDC_HELPER),$(ENGINE_CELL_LIBS))
 $(TOP_TIMING): export ODB_FILE = $(TOP_PLACE_ODB)
 $(TOP_TIMING): export LIB_FILES = $(ENGINE_CELL_LIBS) $(TOP_ENGINE_ABSTRACT)/pce_engine_slow.lib
