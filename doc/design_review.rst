@@ -11,7 +11,10 @@ come from the review of the parity ECO's plan (the
 specification's Parity ECO section), against the requirements, the
 specification and the interface only. Rows D1 to D5 come from the review of
 the compact derivative's plan (the specification's Compact derivative
-sections), against the requirements and the released specification.
+sections), against the requirements and the released specification. Rows M1
+to M4 come from the review of the plan for spare cells and the metal-only
+ECO (the specification's Spare cells and the metal-only ECO section), and
+rows F1 to F4 from the review of release 1.1.
 
 Each row names the run that covers it. Bench runs are named by their plusarg
 (``test=NAME``). A case whose run has not been made yet says so (not run yet).
@@ -301,6 +304,102 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        figure is recorded where the maximum stops it.
      - the derivative's floorplan check (52.1% routed in 45,382 um2, the
        largest square under 45,400 um2) and die-area goals, run r20.
+   * - M1
+     - The nets that the ECO changes already run on held layers: the
+       AXI4-Lite wires on M4 to M7 and the staged row down the spine on M3,
+       M5 and M7. A net whose pins change is rerouted whole, which destroys
+       its M5 to M7 shapes and fails the frozen comparison of M5 to M9.
+     - high
+     - Plan fixed. The ECO stage lists the layers of every net that gains a
+       load before it chooses a spare, and taps each signal on the first of
+       its net and the buffered or inverted copies of it whose wire lies on
+       M1 to M4. The new branches are routed on M2 to M4 while every other
+       net's wires are fixed. The refusal joins at the decode gate's output,
+       whose net lies on M1 to M3.
+     - the frozen check of pce_top_compact_metal (M5 to M9, V4 to V8, base
+       layers, placement, pins and clock tree unchanged, 69 nets rerouted)
+       and ``changed_layers.txt`` (M1 to M4 and V1 to V3 changed), run r26,
+       whose record lists the changed nets and their layers: table bit 3 runs
+       on M1 to M7 and is tapped at its inverter's output, one staging bit's
+       net reached M5 in a trial and was tapped at its hold buffer's output.
+   * - M2
+     - ``test=reserved`` accepted only 16'hFFFE in each field, so a patch that
+       left priority bit 12 out of the AND passed it, equivalence proved the
+       spare netlist equal to that wrong patch, and a legal rule was refused.
+     - medium
+     - Plan fixed. For each of the 32 bits the run writes 16'hFFFF with that
+       one bit cleared and expects OKAY, the row on read-back and its lookup
+       result.
+     - ``test=reserved`` (78 refusals, 234 accepted commands) and ``make
+       reserved-bench-faults``, which catches the patch without priority
+       bit 12 and four other faults of the slave; the metal level's mutants
+       (28 of 30, three draws in the new logic over five seeds, all caught).
+   * - M3
+     - The COMMAND decode's slack in the top's sign-off includes about 38 ps
+       of clock reconvergence credit on the AXI4-Lite inputs that a chip run
+       with the hand-off views does not get.
+     - medium
+     - Plan fixed. The ECO's new paths from ``axi_wdata`` are held to +30 ps
+       without that credit in the hand-off harness with the chip-level
+       AXI4-Lite constraints, and the base's decode slack was read that way
+       before the spares were chosen.
+     - ``make handoff-axi`` on the compact top and the metal ECO top (see
+       run r26).
+   * - M4
+     - The spare group listed a multiplexer, which the kit lacks, and the
+       smallest NAND3, NOR3, AOI22 and OAI22 are xp33 cells, which the flow's
+       dont-use list excludes. One group offers at most 11 inputs of one type,
+       and the staging flops give only QN, so 32 first-level inputs need at
+       least three groups.
+     - low
+     - Plan fixed. The group uses an AO22 and x1 sizes (BUFx2, the smallest
+       buffer that the list allows), chosen by query against the list. Six
+       groups or more lie within 25 um of the staging registers.
+     - the spare checks of both compact floorplan checks (masters, sizes,
+       reach, six groups by the staging registers, the held spine section)
+       with their planted faults, and the ECO's run record (14 of its 25
+       gates in the six groups by the staging registers), run r26.
+   * - F1
+     - The hand-off SPEF and the Liberty views came from the router's own
+       extraction, and the compact top's views were up to 17.7 ps optimistic
+       against the sign-off's parasitics.
+     - medium
+     - Fixed at the cause. The hand-off SPEF of every version is the
+       sign-off's own, checked to belong to the same layout, and the views
+       are written from it and compared against timing with it.
+     - ``make handoff handoff-faults`` (run r27).
+   * - F2
+     - The compact partition repaired hold at 30 ps because of one input
+       (``rst_n`` into the row control's reset register), and the extra 5 ps
+       cost about a thousand hold buffers.
+     - medium
+     - Fixed at the cause. The reset register is placed beside the ``rst_n``
+       pin after global placement, so its input wire is short, and hold is
+       repaired at 25 ps.
+     - run r25: hold buffers 5,656 to 4,906, partition power 118.7 to
+       118.2 mW, hold at FF +24.9 to +15.3 ps (now a ``scan_in`` port path),
+       flat hold +22.9 to +22.0 ps.
+   * - F3
+     - The partition's IR feed points (``--first 1.944``) were typed in, and
+       nothing checked them against the top's M7.
+     - low
+     - Fixed. ``make engine-sources-top`` maps the built top's M7 straps and
+       M6 to M7 vias into each partition's frame, in all four placements, and
+       fails where the committed points or the options disagree; it runs
+       before the top's sign-off.
+     - ``make engine-sources-top`` on both tops (1,521 VDD and 1,521 VSS
+       points at 1.944 and 4.644 um for the compact partition) and ``make
+       engine-sources-faults`` (18 planted faults), in CI.
+   * - F4
+     - A stage stamp named the partition database by its absolute path, so two
+       clones on one build folder disagreed and one restarted the other's
+       stages.
+     - low
+     - Fixed. Paths in a stamp's settings count from the project and the build
+       folder.
+     - ``make stamp-paths-check`` in CI: two checkouts linked to one build
+       folder write the same stamps, and a planted stamp with absolute paths
+       restarts the compact top's clock-latency stage.
 
 The reviews also worked through these parts of the plan and found them sound:
 the 16-cycle latency against 18 and one key per cycle, the write ordering
