@@ -50,7 +50,8 @@ ENGINE_CELL_LIBS = $(foreach vt,L R,$(foreach group,$(CELL_GROUPS),$(firstword $
 ENGINE_MACRO_LIBS = $(LIBERTY_DIR)/fakeram7_64x256.lib $(LIBERTY_DIR)/fakeram_256x128.lib
 
 # The flow constraints source the functional ones
-ENGINE_FLOW_SDC = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(SDC_HELPER)
+ENGINE_FLOW_SDC = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc $(PROJECT_DIR)/constraints/pce_engine.func.sdc $(SDC_HELPER) \
+  $(if $(VARIANT),$(PROJECT_DIR)/constraints/pce_engine_$(VARIANT).flow.sdc)
 ENGINE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # Synthesis
@@ -86,7 +87,10 @@ flow_after = $(foreach file,$(2),-o $(1)/$(file))
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
 	mkdir -p $(ENGINE_RESULTS)
 	cp $< $@
-	echo "source $(PROJECT_DIR)/constraints/pce_engine.flow.sdc" > $(ENGINE_RESULTS)/1_2_yosys.sdc
+
+# The layout's flow constraints: the derivative's add its own to the
+# released ones
+ENGINE_LAYOUT_SDC = $(PROJECT_DIR)/constraints/pce_engine$(if $(VARIANT),_$(VARIANT)).flow.sdc
 
 # Spare cells, which only the derivative's levels place
 SPARE_SCRIPTS = $(if $(VARIANT),$(addprefix $(PROJECT_DIR)/flow/common/,spare_cells.tcl spare_sites.py))
@@ -103,6 +107,7 @@ ENGINE_PLACE_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).place,$(ENGINE_CONFIG) 
 ENGINE_PLACE_ODB = $(ENGINE_RESULTS)/3_place.odb
 $(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_PLACE_STAMP)
 	@echo "== layout of $(ENGINE_LEVEL) through placement"
+	echo "source $(ENGINE_LAYOUT_SDC)" > $(ENGINE_RESULTS)/1_2_yosys.sdc
 	rm -f $(ENGINE_RESULTS)/2_* $(ENGINE_RESULTS)/3_*
 	$(ENGINE_FLOW) place
 

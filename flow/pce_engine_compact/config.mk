@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = pce_engine
 
 # Netlist and constraints
 export VERILOG_FILES = $(ENGINE_NETLIST)
-export SDC_FILE = $(PROJECT_DIR)/constraints/pce_engine.flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/pce_engine_compact.flow.sdc
 
 # Cells at the slow corner, LVT and RVT with no SLVT; LVT gives the taps,
 # ties and clock buffers
@@ -102,7 +102,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/pce_engine_compact/cts_post.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
-# Hold is repaired to 25 ps. The reset register stands beside the rst_n pin
+# Hold is repaired to 25 ps, and port paths to 35 ps through the flow
+# constraints. The reset register stands beside the rst_n pin
 # (global_place_post.tcl), since the repair timed its long input wire about
 # 20 ps slower than the routed extraction.
 export HOLD_SLACK_MARGIN = 25
