@@ -1325,14 +1325,18 @@ The groups are added after global placement. The script finds the
 standard-cell area by query (the rows less the SRAMs, their halos, the
 partitions and the keep-out) and adds groups until every standard cell of the
 level lies within 25 um of the centre of a whole group. The top's north band,
-which holds the AXI4-Lite slave, the staging registers and the row scheduler,
-is covered within 17.7 um (25 um divided by the square root of 2), which gives
-it about twice the density of groups, and at least six groups lie within 25 um
-of a staging register. The spine's tightest section, beside the north
-partitions' row data pins, where release 1.1's global route reached 104% of
-capacity, gets no group. That section is held as the spine's width between
-y = 284.8 and 314.8 um, 15 um either side of the peak of run r19's global
-route. The counts that this gives are in the table below (run r25).
+where the AXI4-Lite wires arrive and control logic of the slave and the row
+scheduler is placed, is covered within 17.7 um (25 um divided by the square
+root of 2), which gives it about twice the density of groups. At least six
+groups lie within 25 um of a staging register. The spine's tightest section,
+beside the north partitions' row data pins, where release 1.1's global route
+reached 104% of capacity, gets no group. That section is held as the spine's
+width between y = 284.8 and 314.8 um, 15 um either side of the peak of run
+r19's global route. Note that placement puts the 256 staging registers in
+the spine beside those same pins, which they drive (x 216.3 to 231.2 um,
+y 290.8 to 321.6 um), mostly inside the held section, so the six groups near
+them stand just north and south of it. The counts that this gives are in the
+table below (run r25).
 
 .. list-table::
    :header-rows: 1
