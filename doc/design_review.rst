@@ -357,7 +357,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        groups or more lie within 25 um of the staging registers.
      - the spare checks of both compact floorplan checks (masters, sizes,
        reach, six groups by the staging registers, the held spine section)
-       with their planted faults, and the ECO's run record (14 of its 25
+       with their planted faults, and the ECO's run record (23 of its 26
        gates in the six groups by the staging registers), run r26.
    * - F1
      - The hand-off SPEF and the Liberty views came from the router's own

@@ -316,7 +316,7 @@ foreach net [$block getNets] {
 }
 puts $record "\nnets whose wires are fixed while the ECO routes: $held_nets"
 puts $record "\nnets routed anew: [$joined getName] and the ties [lmap net $ties {$net getName}]"
-puts $record "new nets: [lsort -unique [lmap gate $gates {[dict get $nets [lindex $gate 0]] getName}]] [$decode_pre getName]"
+puts $record "new nets: [lsort [lmap gate $gates {expr {[lindex $gate 0] eq "accept" ? [continue] : [[dict get $nets [lindex $gate 0]] getName]}}]] [$decode_pre getName]"
 close $record
 global_route -end_incremental
 
