@@ -16,6 +16,8 @@ HANDOFF_SCRIPTS = $(filter-out %/pce_top_axi.sdc $(PROJECT_DIR)/flow/handoff/vie
 ENGINE_OUT = $(OUT)/pce_engine
 TOP_OUT = $(OUT)/pce_top
 VIEW_CHECK = $(LOG_DIR)/view_check
+ENGINE_STAMP = $(LOG_DIR)/pce_engine.inputs
+TOP_STAMP = $(LOG_DIR)/pce_top.inputs
 ENGINE_LIBS = $(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine_$(corner).lib)
 TOP_LIBS = $(foreach corner,$(CORNERS),$(TOP_OUT)/pce_top_$(corner).lib)
 ENGINE_SPEFS = $(foreach corner,$(CORNERS),$(ENGINE_OUT)/pce_engine_$(corner).spef)
@@ -45,8 +47,6 @@ TOP_INPUTS = $(TOP_DB) $(TOP_DEF) $(TOP_NETLIST) $(TOP_GDS) $(TOP_CHANGED_LAYERS
              $(foreach corner,$(CORNERS),$(ENGINE_IN)/abstract/pce_engine_$(corner).lib) \
              $(call signoff_files,$(TOP_SIGNOFF)) \
              $(wildcard $(PROJECT_DIR)/constraints/pce_top.*.sdc) $(HANDOFF_SCRIPTS)
-ENGINE_STAMP = $(LOG_DIR)/pce_engine.inputs
-TOP_STAMP = $(LOG_DIR)/pce_top.inputs
 
 # Write stamp $(1) of level $(2) from files $(3)
 define write_stamp
@@ -299,7 +299,7 @@ $(VIEW_CHECK).csv: $(ENGINE_VIEW_CHECKS) $(TOP_VIEW_CHECKS)
 AXI_PATHS = axi_wdata[*]
 AXI_MIN_PS ?= 30
 AXI_WORK = $(VIEW_CHECK)/pce_top.slow
-axi: $(VIEW_CHECK)/pce_top.slow.txt $(PROJECT_DIR)/flow/handoff/port_slack.py
+axi: $(TOP_STAMP) $(VIEW_CHECK)/pce_top.slow.txt $(PROJECT_DIR)/flow/handoff/port_slack.py
 	@echo "== $(VERSION) pce_top setup from $(AXI_PATHS) at the slow corner, without clock reconvergence credit"
 	$(call view_timing,pce_top,slow,harness,$(CELL_LIBS_slow) $(TOP_OUT)/pce_top_slow.lib,$(AXI_WORK)/harness.v,$(AXI_WORK)/harness_without_credit.sdc,harness_without_credit,$(TOP_OUT)/pce_top_axi.sdc,$(AXI_PATHS))
 	python3 $(PROJECT_DIR)/flow/handoff/port_slack.py --harness $(AXI_WORK)/harness_without_credit_paths.csv \
