@@ -11,15 +11,24 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``, once
 for the frozen design (``frozen/``), once for the parity ECO (``eco/``) and
-once for the compact derivative (``compact/``).
+once for the compact derivative (``compact/``). ``make handoff-metal`` writes
+those of the metal-only ECO (``metal/``), which is not yet in that list.
 Each version has a folder for the partition (``pce_engine/``) and one for the
 top (``pce_top/``), and every file name starts with the level's name.
 ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-compact``
 write one version each, and
 ``HANDOFF_DIR`` names another folder. The targets hash the content of what
 each level reads, so a view is written again only when a layout, a view, a
-constraint file, the sign-off configuration or a hand-off script has changed. Logs and hashes are kept in
-``build/handoff/logs/``.
+sign-off run, a constraint file, the sign-off configuration or a hand-off
+script has changed. Logs and hashes are kept in ``build/handoff/logs/``.
+
+Each version needs the sign-off run of both of its levels first
+(``build/signoff/NAME/``), because the hand-off takes its parasitics and
+reference registers from there. A missing layout or sign-off file stops the
+version with a line that names the file. In ``flow/handoff.mk`` a version is a
+block of variables under its own prefix (``FROZEN_``, ``ECO_``,
+``COMPACT_``, ``METAL_``), and ``HANDOFF_VERSIONS`` lists those that
+``make handoff`` writes.
 
 The partition views are these.
 
@@ -44,11 +53,12 @@ The partition views are these.
        layer blocked
    * - Liberty
      - ``pce_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - copies of the timing views from ``flow/common/abstract.tcl``, one
-       corner a session
+     - ``flow/handoff/liberty.tcl`` on the routed database with the SPEF of
+       the same corner, one corner a session
    * - SPEF
-     - ``pce_engine.spef``
-     - ``flow/handoff/spef.tcl`` on the routed database
+     - ``pce_engine_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - copies of the partition sign-off's ``parasitics/SS.spef``,
+       ``TT.spef`` and ``FF.spef``, by ``flow/handoff/signoff_spef.py``
    * - SDC
      - ``pce_engine.MODE.CORNER.sdc``, for ``func`` and ``shift`` at
        ``slow``, ``typical`` and ``fast``
@@ -82,11 +92,13 @@ The top views are these.
      - ``flow/common/abstract.tcl`` on the routed top, in the typical session
    * - Liberty
      - ``pce_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``flow/common/abstract.tcl`` on the routed top, one corner a session,
-       with the partition's Liberty view of the same corner and version
+     - ``flow/handoff/liberty.tcl`` on the routed top with the SPEF of the
+       same corner, one corner a session, with the partition's Liberty view
+       of the same corner and version
    * - SPEF
-     - ``pce_top.spef``
-     - ``flow/handoff/spef.tcl`` on the routed top, its own wires only
+     - ``pce_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - copies of the top sign-off's ``parasitics/SS.spef``, ``TT.spef`` and
+       ``FF.spef``, its own wires only
    * - SDC
      - ``pce_top.MODE.CORNER.sdc``
      - ``flow/handoff/sdc.tcl`` on the routed top, with the partition's
@@ -98,12 +110,34 @@ The top views are these.
      - ``pce_top_axi.sdc``
      - copy of ``flow/handoff/pce_top_axi.sdc``, the AXI4-Lite multicycle
        paths for a chip run with the Liberty views
+   * - changed layers
+     - ``pce_top_changed_layers.txt`` (metal-only ECO only)
+     - copy of ``changed_layers.txt`` from the ECO stage
 
-Every file that a hand-off script writes names that script in its first line.
-The kit's extraction rules have one corner, so one SPEF serves slow, typical
-and fast at each level. The SPEF has the routed wires of its own level only.
-For flat timing you read the partition's SPEF once for each instance
-(``read_spef -path u_engine_nw`` and so on) next to the top's.
+Every file that a hand-off script writes names that script in its first line,
+except the copies (GDS, netlists, LEF of the partition, SPEF and the changed
+layers), which are byte-equal to their sources. The SPEF files have the
+routed wires of their own level only. For flat timing you read the
+partition's SPEF once for each instance (``read_spef -path u_engine_nw`` and
+so on) next to the top's.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF of each level and corner is the sign-off's own extraction, so you
+time the views and the netlists against what was signed off. The kit's
+extraction rules have one corner, so the three files of a level are equal.
+``flow/handoff/signoff_spef.py`` copies a file only where the sign-off run's
+``report.json`` names the handed-off DEF with the same content, and the SPEF's
+design and nets equal the DEF's design and routed nets, name for name. A DEF
+net without wires (an unused address port, an unread full-adder carry) has no
+SPEF net. A SPEF of another layout, or a missing sign-off run, stops the
+version. There is no fallback to an extraction of the hand-off's own.
+
+The router's own extraction, which the hand-off took up to release 1.1, has
+about 7% more capacitance on the median net than the sign-off's (run r21).
+Views written on it differed from a timing of their layouts on the
+sign-off's SPEF by up to 17.7 ps (see Timing views against the layouts).
 
 Frozen and ECO versions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,11 +178,12 @@ LEF, placement and clock tree. Its partition is ``pce_engine_compact``
 unchanged, with the same LEF, Liberty views and GDS.
 
 You take the metal ECO's GDS, netlist, SPEF, Liberty views and SDC in place of
-the compact top's. ``changed_layers.txt`` in its hand-off folder lists, for
-every layer, whether its wires or vias differ from the compact top's, and the
-ECO stage stops before it writes a GDS if any of M5 to M9 or V4 to V8 has
-changed. A chip that has taped out the compact top's base and upper layers
-needs new masks for M1 to M4 and V1 to V3 only.
+the compact top's. ``pce_top_changed_layers.txt`` in its hand-off folder, a
+copy of the ECO stage's ``changed_layers.txt``, lists, for every layer,
+whether its wires or vias differ from the compact top's, and the ECO stage
+stops before it writes a GDS if any of M5 to M9 or V4 to V8 has changed. A
+chip that has taped out the compact top's base and upper layers needs new
+masks for M1 to M4 and V1 to V3 only.
 
 The ECO adds paths from ``axi_wdata[11]`` and ``axi_wdata[31]`` into the
 COMMAND decode of the slave, through about 25 spare gates near the staging
@@ -157,6 +192,13 @@ clock reconvergence credit that the top's own sign-off takes on these inputs,
 they keep at least 30 ps of setup slack in the harness (Checks of the
 hand-off). Software sees one change: a rule-bank COMMAND whose staged priority
 or action is 16'hFFFF is refused with SLVERR.
+
+``make handoff-metal`` takes the layout from ``build/pce_top_compact_metal/``
+and its sign-off from ``build/signoff/pce_top_compact_metal/``, and the
+partition's from the compact derivative's, so its ``pce_engine/`` folder
+equals the compact one. It does not build the layout, so you run the ECO
+stage and the level's sign-off first. Besides the views of the other versions
+it runs the AXI4-Lite write data check of Checks of the hand-off.
 
 Spare cells
 ~~~~~~~~~~~
@@ -173,14 +215,17 @@ Timing views
 ~~~~~~~~~~~~
 
 Each Liberty view, at both levels, is written in a session with only its own
-corner loaded, from the functional SDC without ``set_driving_cell`` and
-without case analysis. With several corners loaded, the fast view would carry
-the slow corner's clock-to-output and hide hold misses at the top. Without
-case analysis the views keep the scan arcs for shift. The driving cell is
-left out because a writer that honours it counts the clock port's driver into
-every arc. A slow view of the frozen partition written with the driving cell
-kept came out byte-identical in the router used here, so with this router the
-removal changes nothing.
+corner loaded, on the sign-off's SPEF of that corner, from the functional SDC
+without ``set_driving_cell`` and without case analysis. The top's views are
+written with the partition views of the hand-off, so the partition's sign-off
+extraction is inside them too. The session stops on a cell or block without a
+timing view and on any warning while it reads the SPEF. With several corners
+loaded, the fast view would carry the slow corner's clock-to-output and hide
+hold misses at the top. Without case analysis the views keep the scan arcs for
+shift. The driving cell is left out because a writer that honours it counts
+the clock port's driver into every arc. A slow view of the frozen partition
+written with the driving cell kept came out byte-identical in the router used
+here, so with this router the removal changes nothing.
 
 ``flow/handoff/check_liberty.py`` checks each level's three views as they are
 handed off. Each view must carry its own corner's nominal voltage and
@@ -247,9 +292,9 @@ levels and versions at the slow, typical and fast corners. The sign-off does
 not make this comparison. Each level and corner is timed twice in sta, with
 one corner loaded a session:
 
-* on its layout: the handed-off netlist, its SPEF and its written functional
-  SDC, over the same corner's cell views (and, at the top, the partition's
-  view of that corner);
+* on its layout: the handed-off netlist, the sign-off's SPEF of that corner
+  and its written functional SDC, over the same corner's cell views (and, at
+  the top, the partition's view of that corner);
 * as its view: a harness netlist (``flow/handoff/view_harness.py``) that
   instantiates the level's cell from its Liberty view, every port wired
   straight to a harness port, under the same port constraints translated to
@@ -286,83 +331,85 @@ each derate counts once. The 10% SRAM derates are inside the partition's arcs
 and are dropped from the harness. If you time the views in a chip, keep your
 own 5% cell derate on them for the same reason.
 
-On the AXI4-Lite inputs, whose reference register is clocked by
-``axi_clk``, the timer also credits the clock reconvergence pessimism of the
-path up to the divider's gate (38.0 ps at SS), which the reference register
-shares with the capturing registers. It credits none against ``clk`` and none
-on outputs. The view cannot carry that credit, and a chip run will not give
-it either, so the top's sign-off slack on these inputs is that much more
-optimistic than a chip run with the views. The harness takes the credit into
-its input delays, so that the comparison is between like figures.
+On the AXI4-Lite inputs, whose reference register is clocked by ``axi_clk``,
+the timer also credits the clock reconvergence pessimism of the path up to the
+divider's gate (39.5 ps on the frozen top and 45.0 ps on the compact top at
+SS), which the reference register shares with the capturing registers. It
+credits none against ``clk`` and none on outputs. The view cannot carry that
+credit, and a chip run will not give it either, so the top's sign-off slack on
+these inputs is that much more optimistic than a chip run with the views. The
+harness takes the credit into its input delays, so that the comparison is
+between like figures.
 
-The tolerance is 15 ps, half the setup uncertainty. The views and the
-handed-off SPEF come from one extraction by the router, each made with the
-slow corner's timing views loaded. What is left comes from the views' table
-interpolation and from the port drivers, which see the view's pin
-capacitance where the layout has its port wire.
+The layout session stops on any warning while it reads the SPEF, and on a
+driver with a load that the SPEF leaves without parasitics, so that a SPEF of
+another layout cannot be timed. The tolerance is 15 ps, half the setup
+uncertainty. The views are written on the same SPEF as the layout is timed
+on, so what is left comes from the views' table interpolation and from the
+port drivers, which see the view's pin capacitance where the layout has its
+port wire. A missing file, group or slack, or a failed session, fails the
+target as well. A view of the wrong corner is off by far more than the
+tolerance (see Checks of the hand-off).
 
-Note that the router extracts about 18% less wire resistance (median net)
-when no timing view is loaded. The SPEFs of releases 1.0 and 1.0.1 were
-written so, and are that much low in resistance. Against them the views were
-about 8 to 16 ps slower than the layouts, and the compact top's AXI4-Lite
-outputs failed the check by 0.8 ps (runs r20 and r21). The router's extraction
-still has about 7% more capacitance than the sign-off's, so the views differ
-from a timing of the layout on the sign-off's own SPEF by up to 17.7 ps (the
-compact top's results, setup at SS, where the views are optimistic), which no
-check of the hand-off covers. A missing file, group or slack, or a failed session, fails the target
-as well. A view of the wrong corner is off by far more than the tolerance
-(see Checks of the hand-off).
-
-The worst differences (view less layout) in run r14 were these, and run r17
-repeated them within 0.01 ps. With the SPEF extracted as above, run r21 gave
-at most 3.8 ps at every level, corner and version, the compact derivative's
-included.
+The worst differences (view less layout, in ps) are below, on the layouts and
+sign-off runs of run r23, which are release 1.1's. Before, the views were
+written on the router's extraction, as up to release 1.1, and were timed here
+against the same layouts on the sign-off's SPEF. They had agreed within 3.8 ps
+with the router's own SPEF (run r21), which the check then took. After, the
+views are written on the sign-off's SPEF. The top's figures are with
+``pce_top_axi.sdc``.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - corner
-     - frozen
-     - ECO
-     - where
-   * - ``pce_engine``
-     - slow
-     - -9.8 ps
-     - -9.8 ps
-     - results, setup
-   * - ``pce_engine``
-     - typical
-     - -11.0 ps
-     - -10.7 ps
-     - results, setup
-   * - ``pce_engine``
-     - fast
-     - -10.4 ps
-     - -10.4 ps
-     - results, setup
-   * - ``pce_top``
-     - slow
-     - -11.6 ps
-     - -11.6 ps
-     - ``key_ready``, setup
-   * - ``pce_top``
-     - typical
-     - -11.5 ps
-     - -11.5 ps
-     - AXI4-Lite outputs, setup
-   * - ``pce_top``
-     - fast
-     - -13.4 ps
-     - -13.4 ps
-     - results, setup
+   * - version
+     - level
+     - slow before
+     - slow after
+     - typical before
+     - typical after
+     - fast before
+     - fast after
+   * - frozen and ECO
+     - ``pce_engine``
+     - -11.9
+     - +2.7
+     - -7.7
+     - +2.9
+     - -3.7
+     - -0.9
+   * - frozen and ECO
+     - ``pce_top``
+     - +7.5
+     - -6.4
+     - +6.8
+     - -2.8
+     - +4.9
+     - -3.2
+   * - compact
+     - ``pce_engine``
+     - -15.4 (fail)
+     - +5.2
+     - -10.0
+     - -2.5
+     - -6.1
+     - -2.5
+   * - compact
+     - ``pce_top``
+     - +17.7 (fail)
+     - +1.8
+     - +15.2 (fail)
+     - +2.2
+     - +12.6
+     - +2.6
 
-The top's figures are with ``pce_top_axi.sdc``. Without it, the AXI4-Lite
-setup differences were -1,000.8 ps (inputs) and -1,011.6 ps (outputs) at SS,
-and the worst -1,012.0 ps at FF, in both versions. The views tend to give
-outputs 8 to 13 ps less setup slack and 4 to 9 ps more hold slack than the
-layout, and inputs up to 8 ps more setup slack and up to 11 ps less hold
-slack.
+Before, the partition views were slower than their layouts on the read return
+and scan inputs, and the compact top's views were optimistic on the results by
+up to 17.7 ps. After, the largest difference is the frozen top's AXI4-Lite
+inputs at SS (-6.4 ps, from ``axi_araddr[12]`` to a read data register), which
+was -3.8 ps on the router's SPEF. Without ``pce_top_axi.sdc`` the AXI4-Lite
+setup differences come out one ``clk`` period short, within the same figures,
+as the check requires.
 
 AXI4-Lite in a chip
 ~~~~~~~~~~~~~~~~~~~
@@ -395,6 +442,49 @@ In the harness, the AXI4-Lite ports are timed against a 500 MHz clock with
 the edges of ``axi_clk``. With ``pce_top_axi.sdc`` they agree with the top's
 own timing within the tolerance. Without it their setup slacks are one
 ``clk`` period short, and the check requires that too.
+
+The top's own timing, the sign-off's included, credits the clock
+reconvergence pessimism of the divider's clock path on every AXI4-Lite input,
+because the inputs' reference register and the capturing registers share
+that path. A chip run with the views gets no such credit, so its setup slack
+on these inputs is smaller by that much. ``make handoff-axi-VERSION`` times
+the slow view in the harness under ``pce_top_axi.sdc`` with input delays that
+leave the credit out, and lists the worst setup slack from each
+``axi_wdata`` bit beside the layout's, with and without the credit, and the
+layout's endpoint. It fails where the worst is below ``HANDOFF_AXI_MIN_PS``
+(30 ps unless you set it), the least slack that the metal-only ECO's new
+paths from ``axi_wdata`` must keep (Hackmanite-PCE specification, Spare cells
+and the metal-only ECO). ``make handoff-metal`` runs it. On the layouts and
+sign-off runs of run r23 it gave these figures at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - worst view slack
+     - from
+     - layout endpoint
+     - layout slack
+     - credit
+   * - compact
+     - +298.0 ps
+     - ``axi_wdata[2]``
+     - ``u_axi_slave.request_table[2]``
+     - +343.6 ps
+     - 45.0 ps
+   * - frozen and ECO
+     - +240.9 ps
+     - ``axi_wdata[25]``
+     - ``u_axi_slave.request_table[1]``
+     - +281.0 ps
+     - 39.5 ps
+
+The worst path from every bit but ``axi_wdata[13:12]`` ends at a request
+register that loads the command fields only when the COMMAND decode accepts
+the write, so these figures are the decode's. The view gives one arc a pin,
+so the check cannot tell a new path of an ECO from an old one through the same
+pin. The view's figures are within 5.5 ps of the layout's without the credit,
+always the lower, and within 0.6 ps on the worst bit.
 
 Partition outline and pins
 --------------------------
@@ -523,20 +613,29 @@ Checks of the hand-off
 ----------------------
 
 ``make handoff-faults`` runs the hand-off checks on faulty copies of the
-frozen views, and each must fail: the read-back on an SDC that names a port
-the netlist lacks and on one that names a missing reference register, the
-corner check on a fast view that carries the slow view's delays, the view
-check on the slow partition view timed as the fast one, and the reference
-register check on a file with another reference register, a port without its
-delays, a table line that is not understood and a constraint file changed
-after the sign-off run.
+frozen views, and again on the compact derivative's, and each must fail:
 
-The hand-off checks no more than that. The GDS, netlists and partition
-views are copies of what the flows wrote, and the sign-off reads the same GDS
-files and, at the top, the same partition LEF and timing views. The top's
-timing views have been timed only in the harness described above, and its
-LEF has not been used in a chip-level placement. The view check covers the
-functional mode only.
-The SPEF files of the frozen design were compared only with the flow's own
-extraction, whose total net capacitances they equal within the last printed
-digit, and not with the sign-off's extraction.
+* the read-back on an SDC that names a port the netlist lacks, and on one
+  that names a missing reference register;
+* the corner check on a fast view that carries the slow view's delays;
+* the view check on the slow partition view timed as the fast one;
+* the timing view of the top written without the partition's view;
+* the SPEF copy given the partition sign-off of the ECO (the frozen design's
+  DEF is among that run's inputs, so its nets must tell them apart, and the
+  compact DEF is not);
+* the layout session of the partition timed on the ECO partition's SPEF;
+* the AXI4-Lite write data check at a limit of 1 ns, and on a view table
+  without ``axi_wdata[2]``;
+* the reference register check on a file with another reference register, a
+  port without its delays, a table line that is not understood and a
+  constraint file changed after the sign-off run.
+
+The hand-off checks no more than that. The GDS, netlists, partition LEF and
+SPEF files are copies of what the flows and the sign-off wrote, and the
+sign-off reads the same GDS files and, at the top, the same partition LEF.
+The top's sign-off reads the partition views that the partition flow wrote,
+on the router's extraction, while the top's hand-off views are written with
+the hand-off's partition views, on the sign-off's. The top's timing views
+have been timed only in the harness described above, and its LEF has not
+been used in a chip-level placement. The view check covers the functional
+mode only.
