@@ -89,7 +89,7 @@ The top views are these.
      - copy of the routed netlist, with the four ``pce_engine`` instances
    * - LEF
      - ``pce_top.lef``
-     - ``flow/common/abstract.tcl`` on the routed top, in the typical session
+     - ``flow/handoff/liberty.tcl`` on the routed top, in the typical session
    * - Liberty
      - ``pce_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``flow/handoff/liberty.tcl`` on the routed top with the SPEF of the
