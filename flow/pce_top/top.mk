@@ -46,7 +46,9 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # Synthesis of the spine around the partition views
-TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/pce_top.flow.sdc $(PROJECT_DIR)/constraints/pce_top.func.sdc $(SDC_HELPER)
+TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/pce_top.flow.sdc $(PROJECT_DIR)/constraints/pce_top.func.sdc $(SDC_HELPER) \
+  $(if $(VARIANT),$(PROJECT_DIR)/constraints/pce_top_$(VARIANT).flow.sdc)
+TOP_LAYOUT_SDC = $(PROJECT_DIR)/constraints/pce_top$(if $(VARIANT),_$(VARIANT)).flow.sdc
 TOP_SYNTH_STAMP := $(call stage_stamp,$(TOP_LEVEL).synth,$(TOP_RTL_INPUTS) $(PROJECT_DIR)/constraints/pce_top.func.sdc $(SDC_HELPER) $(TOOLS_DIR)/synth.tcl,\
   $(ENGINE_CELL_LIBS) $(ENGINE_DONT_USE) $(TOP_LEFS) rst_n axi_aresetn)
 $(TOP_NETLIST): export DESIGN_NAME = pce_top
@@ -75,7 +77,6 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
 	cp $< $@
-	echo "source $(PROJECT_DIR)/constraints/pce_top.flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Floorplan, grid and placement through the stock flow with the top's hooks.
 # As in the partition, placement reads the flow constraints through
@@ -91,6 +92,7 @@ TOP_PLACE_STAMP := $(call stage_stamp,$(TOP_LEVEL).place,$(TOP_CONFIG) $(TOP_FLO
 TOP_PLACE_ODB = $(TOP_RESULTS)/3_place.odb
 $(TOP_PLACE_ODB): $(TOP_RESULTS)/1_2_yosys.v $(TOP_ABSTRACT) $(TOP_PLACE_STAMP)
 	@echo "== layout of $(TOP_LEVEL) through placement"
+	echo "source $(TOP_LAYOUT_SDC)" > $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) place
 

@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = pce_top
 
 # Netlist and constraints
 export VERILOG_FILES = $(TOP_NETLIST)
-export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top.flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top_compact.flow.sdc
 
 # Cells at the slow corner, LVT and RVT as in the partition
 export ASAP7_USE_VT = LVT RVT
