@@ -1397,6 +1397,16 @@ to M4. The change is a patch to the RTL after the parity ECO's, and the
 testbench and reference model have patches of their own, since the locked
 files stay as they are.
 
+The refusal joins the COMMAND decode, which is timed from the ``axi_wdata``
+inputs against their 1.0 ns budget. The top's own sign-off credits about 40 ps
+of clock reconvergence pessimism on these inputs (45.0 ps on the compact top's
+worst ``axi_wdata`` path) that a chip run with the hand-off views does not
+get. The ECO's paths from ``axi_wdata`` are therefore held to at least +30 ps
+of setup at SS without that credit, in the hand-off harness with the
+chip-level AXI4-Lite constraints (``make handoff-axi-metal``). Read that way
+before the spares were chosen, the compact base top's worst ``axi_wdata``
+path had +298.0 ps (release 1.1's layout).
+
 Verification
 ------------
 
