@@ -22,18 +22,18 @@ pce_engine_compact,bench_max_latency_cycles,16
 pce_engine_compact,bench_parity_errors,14891
 pce_engine_compact,bench_stream_end_ns,49153.5
 pce_engine_compact,bench_stream_start_ns,45041.5
-pce_engine_compact,cell_area_um2,3185.82
+pce_engine_compact,cell_area_um2,3211.46
 pce_engine_compact,core_area_um2,44466.2
 pce_engine_compact,die_area_um2,45381.8
 pce_engine_compact,excepted_endpoints,0
 pce_engine_compact,exceptions,2
-pce_engine_compact,hold_slack_ns,0.02485
+pce_engine_compact,hold_slack_ns,0.022178
 pce_engine_compact,period_ns,1
-pce_engine_compact,power_mw,118.684
-pce_engine_compact,setup_slack_ns,0.089134
+pce_engine_compact,power_mw,118.29
+pce_engine_compact,setup_slack_ns,0.084495
 pce_engine_compact,synth_cells,11502
 pce_engine_compact,timed_endpoints,21242
-pce_engine_compact,wire_length_um,418173
+pce_engine_compact,wire_length_um,420475
 pce_engine_eco,aspect,1.09651
 pce_engine_eco,bench_keys_per_cycle,1
 pce_engine_eco,bench_max_latency_cycles,16
@@ -75,18 +75,36 @@ pce_top_compact,bench_max_latency_cycles,16
 pce_top_compact,bench_parity_errors,14891
 pce_top_compact,bench_stream_end_ns,49153.5
 pce_top_compact,bench_stream_start_ns,45041.5
-pce_top_compact,cell_area_um2,1334.73
+pce_top_compact,cell_area_um2,1440.4
 pce_top_compact,core_area_um2,208889
 pce_top_compact,die_area_um2,210869
 pce_top_compact,excepted_endpoints,0
 pce_top_compact,exceptions,2
-pce_top_compact,hold_slack_ns,0.022083
+pce_top_compact,hold_slack_ns,0.019438
 pce_top_compact,period_ns,1
-pce_top_compact,power_mw,479.086
-pce_top_compact,setup_slack_ns,0.109903
-pce_top_compact,synth_cells,4399
+pce_top_compact,power_mw,477.533
+pce_top_compact,setup_slack_ns,0.106248
+pce_top_compact,synth_cells,4401
 pce_top_compact,timed_endpoints,11306
-pce_top_compact,wire_length_um,181074
+pce_top_compact,wire_length_um,186888
+pce_top_compact_metal,aspect,1.04668
+pce_top_compact_metal,bench_keys_per_cycle,1
+pce_top_compact_metal,bench_max_latency_cycles,16
+pce_top_compact_metal,bench_parity_errors,14891
+pce_top_compact_metal,bench_stream_end_ns,49153.5
+pce_top_compact_metal,bench_stream_start_ns,45041.5
+pce_top_compact_metal,cell_area_um2,1440.4
+pce_top_compact_metal,core_area_um2,208889
+pce_top_compact_metal,die_area_um2,210869
+pce_top_compact_metal,excepted_endpoints,0
+pce_top_compact_metal,exceptions,2
+pce_top_compact_metal,hold_slack_ns,0.018366
+pce_top_compact_metal,period_ns,1
+pce_top_compact_metal,power_mw,477.534
+pce_top_compact_metal,setup_slack_ns,0.089291
+pce_top_compact_metal,synth_cells,4414
+pce_top_compact_metal,timed_endpoints,11306
+pce_top_compact_metal,wire_length_um,187863
 pce_top_eco,aspect,1.02048
 pce_top_eco,bench_keys_per_cycle,1
 pce_top_eco,bench_max_latency_cycles,16
