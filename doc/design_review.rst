@@ -317,11 +317,12 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        net's wires are fixed. The refusal joins at the decode gate's output,
        whose net lies on M1 to M3.
      - the frozen check of pce_top_compact_metal (M5 to M9, V4 to V8, base
-       layers, placement, pins and clock tree unchanged, 69 nets rerouted)
+       layers, placement, pins and clock tree unchanged, 68 nets rerouted)
        and ``changed_layers.txt`` (M1 to M4 and V1 to V3 changed), run r26,
-       whose record lists the changed nets and their layers: table bit 3 runs
-       on M1 to M7 and is tapped at its inverter's output, one staging bit's
-       net reached M5 in a trial and was tapped at its hold buffer's output.
+       whose record lists the changed nets and their layers. In trials on
+       earlier bases, table bit 3 ran on M1 to M7 and was tapped at its
+       inverter's output, and one staging bit's net reached M5 and was tapped
+       at its hold buffer's output.
    * - M2
      - ``test=reserved`` accepted only 16'hFFFE in each field, so a patch that
        left priority bit 12 out of the AND passed it, equivalence proved the
@@ -357,7 +358,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        groups or more lie within 25 um of the staging registers.
      - the spare checks of both compact floorplan checks (masters, sizes,
        reach, six groups by the staging registers, the held spine section)
-       with their planted faults, and the ECO's run record (23 of its 26
+       with their planted faults, and the ECO's run record (22 of its 25
        gates in the six groups by the staging registers), run r26.
    * - F1
      - The hand-off SPEF and the Liberty views came from the router's own
