@@ -17,3 +17,21 @@ top-routed-picture: top-route
 	@echo "picture in $(PICTURE_FILE)"
 
 doc-pictures: top-routed-picture
+
+# The metal-only ECO: its nets and the spares it used, and the free spares,
+# in the spine north of the channel (run with VARIANT=compact)
+.PHONY: metal-picture
+metal-picture: export LEF_FILES = $(TOP_CHECK_LEFS)
+metal-picture: export DEF_FILE = $(METAL_DIR)/final.def
+metal-picture: export PICTURE_FILE = $(PROJECT_DIR)/doc/images/$(METAL_LEVEL).png
+metal-picture: export PICTURE_WIDTH = 760
+metal-picture: export PICTURE_AREA = 150 262 300 468
+metal-picture: export HELD_Y = 284.8 314.8
+metal-picture: export QT_QPA_PLATFORM = offscreen
+metal-picture: $(METAL_FINAL)
+	@echo "== picture of the metal-only ECO"
+	rm -f $(PICTURE_FILE)
+	openroad -exit -no_splash $(PROJECT_DIR)/doc/images/picture_metal_eco.tcl > $(METAL_DIR)/picture.log 2>&1
+	@! grep -E '^(Error|\[ERROR)' $(METAL_DIR)/picture.log || { echo "picture failed, log $(METAL_DIR)/picture.log"; exit 1; }
+	test -s $(PICTURE_FILE)
+	@echo "picture in $(PICTURE_FILE)"

@@ -19,6 +19,74 @@ east (spine) edge where the pins are.*
 
 ## Status
 
+### Spare cells and the metal-only ECO (release 1.2, in progress)
+
+Release 1.2 gives both levels of the compact derivative spare cells and makes
+their first metal-only ECO. Each compact partition now carries 34 spare
+groups and the compact top 65, 2,814 cells in all: two inverters, a buffer,
+two NAND2, two NOR2, a NAND3, a NOR3, an AOI22, an OAI22, an AO22 and a flop
+at x1, and a tie cell, every cell fixed (specification, Spare cells). The
+metal ECO, level `pce_top_compact_metal`, makes the AXI4-Lite slave refuse a
+rule whose priority or action is 16'hFFFF, the parity ECO's error result
+(interface, Reserved rule values). It maps 25 gates onto spares of the routed
+compact top and changes M1 to M4 and V1 to V3 only. The released frozen and
+ECO versions are unchanged.
+
+The figures below come from the development build at commit cd5746b (runs
+r25 and r26 in runs/). The release run from a clean checkout (r27) has not
+ended yet, so release 1.2 is not yet made.
+
+![The metal ECO in the compact top's spine: ECO nets and used spares highlighted, free spare groups in cyan, the held section marked](doc/images/pce_top_compact_metal.png)
+
+*The north half of the compact top's spine after the metal ECO of run r26
+(`make VARIANT=compact metal-picture`): the north partitions left and right,
+the ECO's new nets and the spares that it used highlighted, the free spare
+groups in cyan, and the held section beside the row data pins marked on the
+left.*
+
+| target | limit | compact, release 1.1 (r24) | compact with spares (r25) | metal ECO (r26) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, PASS, release bars | PASS, PASS | PASS |
+| frozen against the base top | M5 to M9, V4 to V8, cells, pins, clock tree unchanged | | | 0 cells added, moved or resized, 68 nets rerouted, M5 to M9 and V4 to V8 unchanged |
+| function | refuse 16'hFFFF in a rule's priority or action | | | `test=reserved`: 78 refusals, 234 accepted, every bit walked |
+| equivalence | netlist equal to the patched RTL | | | proved (eqcheck and sign-off `equiv`, `rtl`) |
+| `axi_wdata` paths without the reconvergence credit | >= +30 ps at SS | +298.0 ps (harness) | | see r27 |
+| spare groups | every cell within 25 um, north band 17.7 um, >= 6 by the staging registers, none in the held spine section | none | 34 a partition, 65 at the top; worst 24.12 um, 24.54 um, north band 15.94 um; 6 | 9 groups used (25 cells) |
+| top die area | <= 221,000 um2 | 210,869 um2 | 210,869 um2 | 210,869 um2 |
+| setup at SS, partition and top | >= +30 ps | +89.1 ps, +109.9 ps | +84.5 ps, +106.2 ps | top +89.3 ps |
+| hold at FF, partition and top | >= +15 ps | +24.9 ps, +22.1 ps | +22.2 ps, +19.4 ps | top +18.4 ps |
+| flat timing, both modes | setup >= +30 ps, hold >= +15 ps | +89.1 ps, +22.9 ps | +84.5 ps, +22.3 ps | see r27 |
+| partition power | <= 119.4 mW | 118.7 mW | 118.3 mW | 118.3 mW |
+| IR drop | partition 0.75%, top 2.25% | 0.543%, 2.207% | 0.409%, 2.200% | 2.200% |
+| SLVT share | <= 32% | 0% | 0% | 0% |
+| partition hold buffers | | 5,656 | 5,254 | 5,254 |
+
+Fixed in this release from the review of release 1.1 (doc/design_review.rst,
+rows F1 to F4):
+
+- The hand-off SPEF of every version is now the sign-off's own, checked to
+  belong to the same layout, and the Liberty views are written from it; the
+  compact top's views had been up to 17.7 ps optimistic against it.
+- The compact partition's reset register now stands beside the `rst_n` pin,
+  and hold is repaired at 25 ps with 35 ps on port paths (flow constraints
+  only), in place of 30 ps everywhere: 402 fewer hold buffers and 0.4 mW.
+- The partition's IR feed points are checked against the built top's M7 grid
+  in all four placements before the top's sign-off.
+- Stage stamps count paths from the project and the build folder, so two
+  checkouts on one build folder agree (`make stamp-paths-check`).
+
+Open after the development runs:
+
+- The metal top's shift hold is +18.4 ps, 3.4 ps over its goal, and the
+  compact top's IR drop 2.200%, 0.05 points under its limit.
+- The spare flops' clocks are tied, so flat timing and the placed check leave
+  exactly those 201 clock pins out of the unclocked-register rule.
+- The metal level's bench runs `test=reads_metal` in place of `test=reads`,
+  whose frozen case writes two all-ones rule rows that this build refuses by
+  specification.
+- The held spine section is 30 um around run r19's congestion peak, a
+  setting, not a query of the base's own global route.
+
 ### Compact derivative (release 1.1)
 
 Release 1.1 is commit c565c22. The compact derivative lays out the parity
