@@ -286,3 +286,25 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r24_release_1_1.rst
+   * - r25
+     - d6f7b06, 3c7619e
+     - pce_engine_compact, pce_top_compact
+     - spare groups in both compact levels (34 a partition, 65 at the top), whole sign-off PASS of both with the goals after four passes (tie nets dont_touch and unrouted, flop clocks open, supplies open, port-input hold under +15 ps at both levels, fixed in the compact flow constraints); reset register beside rst_n, hold buffers 5,656 to 5,254
+     - +84.5 / +106.2
+     - 0
+     - +22.2 / +19.4 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r25_spare_cells_base.rst
+   * - r26
+     - cd5746b
+     - pce_top_compact_metal
+     - metal-only ECO: 25 gates on 9 spare groups, M5 to M9 and V4 to V8 unchanged, proved equal to the patched RTL, whole sign-off PASS (30 checks, frozen 0 cells changed)
+     - +89.3
+     - 0
+     - +18.4 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r26_metal_eco_stage.rst
