@@ -344,8 +344,10 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        without that credit in the hand-off harness with the chip-level
        AXI4-Lite constraints, and the base's decode slack was read that way
        before the spares were chosen.
-     - ``make handoff-axi`` on the compact top and the metal ECO top (see
-       run r26).
+     - ``make handoff-axi-compact`` on release 1.1's compact top before the
+       spares were chosen (+298.0 ps) and ``make handoff-metal`` on the metal
+       ECO top (+95.6 ps from ``axi_wdata[31]`` through the join, +141.3 ps
+       with the credit), run r26.
    * - M4
      - The spare group listed a multiplexer, which the kit lacks, and the
        smallest NAND3, NOR3, AOI22 and OAI22 are xp33 cells, which the flow's

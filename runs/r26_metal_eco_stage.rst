@@ -138,13 +138,25 @@ sees the same netlist differ from the RTL without the refusal.
 The worst setup path of the metal top now runs through the join, from
 ``axi_awaddr[4]`` through the decode gate, ``spare_017_inv0`` and
 ``spare_015_nor2_0`` to ``u_axi_slave.bvalid_q`` (+89.3 ps at SS with the
-sign-off's clock reconvergence credit). The check of the ECO's
-``axi_wdata`` paths without that credit is in the hand-off (run r27).
+sign-off's clock reconvergence credit). ``make handoff-metal`` times the
+ECO's ``axi_wdata`` paths in the hand-off harness without that credit::
+
+   axi_wdata[13]    567.56   612.44    567.97   44.47  u_axi_slave.command_q[13]$_SDFF_PP0_/D
+   PASS worst setup +95.59 ps from axi_wdata[31] without clock reconvergence credit,
+     at least +30 ps required (layout +141.32 ps with the credit, to u_axi_slave.bvalid_q$_SDFFE_PP0P_/D)
+
+Before the spares were chosen, the same check read +298.0 ps on release
+1.1's compact top.
 
 The metal level's bench runs ``test=reads_metal`` in place of
 ``test=reads``: the frozen reads case writes two all-ones rule rows, which
 this build refuses by specification (42 mismatches in ``test=reads``).
 ``reads_metal`` is the same case with bit 0 of each reserved field cleared.
 
-Not run here: the metal level's own checks and hand-off, which the release
-run (r27) makes.
+The metal level's own checks passed in the same build (``make
+VARIANT=compact metal-checks``): the four-state reset check on its sources,
+scan shift through every chain of the top (18,867 bits), flat timing (setup
++84.5 ps at SS, hold +22.3 ps at FF, both modes), SLVT 0% and the top
+floorplan check with the 25 used spares left out of the tie and load checks.
+``make handoff-metal`` wrote its views from the sign-off's SPEF, and every
+view check passed.

@@ -50,12 +50,12 @@ left.*
 | frozen against the base top | M5 to M9, V4 to V8, cells, pins, clock tree unchanged | | | 0 cells added, moved or resized, 68 nets rerouted, M5 to M9 and V4 to V8 unchanged |
 | function | refuse 16'hFFFF in a rule's priority or action | | | `test=reserved`: 78 refusals, 234 accepted, every bit walked |
 | equivalence | netlist equal to the patched RTL | | | proved (eqcheck and sign-off `equiv`, `rtl`) |
-| `axi_wdata` paths without the reconvergence credit | >= +30 ps at SS | +298.0 ps (harness) | | see r27 |
+| `axi_wdata` paths without the reconvergence credit | >= +30 ps at SS | +298.0 ps (harness) | | +95.6 ps (harness, `axi_wdata[31]` through the join) |
 | spare groups | every cell within 25 um, north band 17.7 um, >= 6 by the staging registers, none in the held spine section | none | 34 a partition, 65 at the top; worst 24.12 um, 24.54 um, north band 15.94 um; 6 | 9 groups used (25 cells) |
 | top die area | <= 221,000 um2 | 210,869 um2 | 210,869 um2 | 210,869 um2 |
 | setup at SS, partition and top | >= +30 ps | +89.1 ps, +109.9 ps | +84.5 ps, +106.2 ps | top +89.3 ps |
 | hold at FF, partition and top | >= +15 ps | +24.9 ps, +22.1 ps | +22.2 ps, +19.4 ps | top +18.4 ps |
-| flat timing, both modes | setup >= +30 ps, hold >= +15 ps | +89.1 ps, +22.9 ps | +84.5 ps, +22.3 ps | see r27 |
+| flat timing, both modes | setup >= +30 ps, hold >= +15 ps | +89.1 ps, +22.9 ps | +84.5 ps, +22.3 ps | +84.5 ps, +22.3 ps |
 | partition power | <= 119.4 mW | 118.7 mW | 118.3 mW | 118.3 mW |
 | IR drop | partition 0.75%, top 2.25% | 0.543%, 2.207% | 0.409%, 2.200% | 2.200% |
 | SLVT share | <= 32% | 0% | 0% | 0% |
