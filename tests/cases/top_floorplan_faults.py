@@ -62,6 +62,16 @@ def drop_m5_obstruction(block):
     raise RuntimeError("no M5 obstruction")
 
 
+def supply_in_keepout(block):
+    """A VDD shape on M5 inside the keep-out, for a routed layout"""
+    keepout = block.getBlockages()[0].getBBox()
+    net = block.findNet("VDD")
+    layer = block.getTech().findLayer("M5")
+    wire = odb.dbSWire.create(net, "ROUTED")
+    odb.dbSBox.create(wire, layer, keepout.xMin() + 1000, keepout.yMin() + 1000,
+                      keepout.xMin() + 3000, keepout.yMax() - 1000, "STRIPE")
+
+
 def pin_on_east_edge(block):
     bterm = block.findBTerm("result_valid")
     die = block.getDieArea()
@@ -206,6 +216,13 @@ def main():
              CASES + (GOAL_CASES if args.goals else []) + (SPINE_PIN_CASES if args.spine_pins else [])]
     if re.search(r"^\s*export\s+SPARE_REACH\b", settings, re.M):
         cases += SPARE_CASES
+
+    # A routed layout has lost its keep-out obstructions to the final stage,
+    # so a supply shape is drawn into the keep-out in place of removing one
+    if not re.search(r"^\s*- LAYER", open(args.def_file).read(), re.M):
+        print("note: the layout has no obstructions, so the keep-out fault draws a supply shape on M5", flush=True)
+        cases = [(supply_in_keepout, "keep-out free of supply shapes on M1 to M7", None) if fault is drop_m5_obstruction
+                 else (fault, expected, more_used) for fault, expected, more_used in cases]
 
     # The original must pass, or a fault proves nothing
     command = ["openroad", "-python", "-exit", CHECK, "--config", args.config, "--def", args.def_file,
