@@ -378,10 +378,13 @@ SLVT share of both
 placed levels, the top's early sign-off, the parity ECO's patched sources
 with `signoff run signoff/pce_top_eco.toml --only lock,design,bench`, and
 the compact derivative's partition through placement with its floorplan and
-scan check, that check's faults, its equivalence with the RTL and its early
-sign-off. It takes about 15 minutes on a clean clone (14 minutes, 29 steps,
-on commit 8f3c34c). It ends with a line
-`N passed, N failed`.
+scan check (with its spare cells), that check's faults, its equivalence with
+the RTL and its early sign-off, the metal ECO's patched sources with
+`signoff run signoff/pce_top_compact_metal.toml --only lock,design,bench`,
+the check that two checkouts on one build folder write the same stage stamps,
+and the partition feed points against the top's M7 grid with their faults.
+It takes about 20 minutes on a clean clone (19 minutes, 34 steps, on commit
+1005b49). It ends with a line `N passed, N failed`.
 
 Other targets: `make signoff` rebuilds every level of the frozen design to
 GDS, runs the whole sign-off of both levels and the project's own checks
@@ -418,6 +421,18 @@ layouts and sources, and each check must fail on its own. `make signoff` runs
 both after the derivative's sign-off. Without these options the scripts judge
 the released levels as before.
 
+The metal-only ECO has targets of its own. `make metal-route` runs its stage
+on the routed compact top into `build/pce_top_compact_metal` (with
+`eco_record.txt`, the spares, nets and layers of the change, and
+`changed_layers.txt`), `make eco-metal-tree` writes its patched sources
+(eco/*.patch, then eco/metal/*.patch) into `build/eco_metal`, and `make
+VARIANT=compact metal-equiv metal-equiv-fault` proves its netlist equal to
+the patched RTL and different from the unpatched one. `make VARIANT=compact
+metal-checks metal-faults` run its own checks and their faults, `make
+reserved-bench-faults` runs `test=reserved` against five faulty slaves, and
+`make handoff-metal` writes its views with the check of its `axi_wdata`
+paths. `make signoff` signs it off last, after the compact derivative.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -427,8 +442,8 @@ the released levels as before.
 | model/ | the reference model and the case generator |
 | sim/models/ | simulation models of the SRAM macros and the clock gate cell |
 | constraints/ | SDC by level and mode |
-| flow/ | the layout flow and its hooks, by level (the compact derivative's in flow/pce_engine_compact and flow/pce_top_compact), the ECO stage and the hand-off |
-| eco/ | the parity ECO's patches of the RTL, the model and the testbench |
+| flow/ | the layout flow and its hooks, by level (the compact derivative's in flow/pce_engine_compact and flow/pce_top_compact), the ECO stages (the metal ECO in flow/pce_top_compact_metal, with flow/metal_eco.mk and flow/metal_checks.mk) and the hand-off |
+| eco/ | the parity ECO's patches of the RTL, the model and the testbench; eco/metal/ the metal-only ECO's |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | doc/ | specification, interface, integration notes, review table |
