@@ -308,3 +308,14 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r26_metal_eco_stage.rst
+   * - r27
+     - 9e8cf92
+     - all seven
+     - release 1.2's make signoff from a clean checkout, --release: SIGNOFF PASS at all seven levels with the record check, release 1.0.1's four layouts equal to r17, the derivative's and the metal ECO's equal to r25 and r26, the own checks and fault sets passing; make handoff handoff-faults not run in the sequence
+     - +84.5 / +106.2, metal +89.3
+     - 0
+     - +22.2 / +19.4, metal +18.4 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r27_release_1_2_signoff.rst

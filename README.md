@@ -19,7 +19,7 @@ east (spine) edge where the pins are.*
 
 ## Status
 
-### Spare cells and the metal-only ECO (release 1.2, in progress)
+### Spare cells and the metal-only ECO (release 1.2, not yet made)
 
 Release 1.2 gives both levels of the compact derivative spare cells and makes
 their first metal-only ECO. Each compact partition now carries 34 spare
@@ -33,8 +33,17 @@ compact top and changes M1 to M4 and V1 to V3 only. The released frozen and
 ECO versions are unchanged.
 
 The figures below come from the development build at commit cd5746b (runs
-r25 and r26 in runs/). The release run from a clean checkout (r27) has not
-ended yet, so release 1.2 is not yet made.
+r25 and r26 in runs/). `make signoff NUM_CORES=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 9e8cf92 with an
+empty HOME (run r27) gave SIGNOFF PASS at all seven levels with the record
+check, rebuilt release 1.0.1's four layouts equal to run r17's and the
+derivative's and the metal ECO's equal to runs r25 and r26, and passed the
+derivative's and the metal ECO's own checks and fault sets, ending with exit
+status 0 after 140 minutes. `make handoff handoff-faults` had only started
+after it in the same sequence when the session ended, so release 1.2 is not
+made: the hand-off of
+the four versions from the sign-off's SPEF was run only in the development
+build and on release 1.1's layouts.
 
 ![The metal ECO in the compact top's spine: ECO nets and used spares highlighted, free spare groups in cyan, the held section marked](doc/images/pce_top_compact_metal.png)
 
@@ -46,7 +55,7 @@ left.*
 
 | target | limit | compact, release 1.1 (r24) | compact with spares (r25) | metal ECO (r26) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, PASS, release bars | PASS, PASS | PASS |
+| sign-off | SIGNOFF PASS | PASS, PASS, release bars | PASS, PASS, release bars (r27) | PASS, release bars (r27) |
 | frozen against the base top | M5 to M9, V4 to V8, cells, pins, clock tree unchanged | | | 0 cells added, moved or resized, 68 nets rerouted, M5 to M9 and V4 to V8 unchanged |
 | function | refuse 16'hFFFF in a rule's priority or action | | | `test=reserved`: 78 refusals, 234 accepted, every bit walked |
 | equivalence | netlist equal to the patched RTL | | | proved (eqcheck and sign-off `equiv`, `rtl`) |
