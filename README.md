@@ -58,7 +58,7 @@ left.*
 | sign-off | SIGNOFF PASS | PASS, PASS, release bars | PASS, PASS, release bars (r27) | PASS, release bars (r27) |
 | frozen against the base top | M5 to M9, V4 to V8, cells, pins, clock tree unchanged | | | 0 cells added, moved or resized, 68 nets rerouted, M5 to M9 and V4 to V8 unchanged |
 | function | refuse 16'hFFFF in a rule's priority or action | | | `test=reserved`: 78 refusals, 234 accepted, every bit walked |
-| equivalence | netlist equal to the patched RTL | | | proved (eqcheck and sign-off `equiv`, `rtl`) |
+| equivalence | netlist equal to the patched RTL | | | proved (`make VARIANT=compact metal-equiv`, sign-off `equiv` and `rtl`) |
 | `axi_wdata` paths without the reconvergence credit | >= +30 ps at SS | +298.0 ps (harness) | | +95.6 ps (harness, `axi_wdata[31]` through the join) |
 | spare groups | every cell within 25 um, north band 17.7 um, >= 6 by the staging registers, none in the held spine section | none | 34 a partition, 65 at the top; worst 24.12 um, 24.54 um, north band 15.94 um; 6 | 9 groups used (25 cells) |
 | top die area | <= 221,000 um2 | 210,869 um2 | 210,869 um2 | 210,869 um2 |
