@@ -370,7 +370,7 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - Fixed at the cause. The hand-off SPEF of every version is the
        sign-off's own, checked to belong to the same layout, and the views
        are written from it and compared against timing with it.
-     - ``make handoff handoff-faults`` (run r27).
+     - ``make handoff handoff-faults`` (run r28, release 1.2).
    * - F2
      - The compact partition repaired hold at 30 ps because of one input
        (``rst_n`` into the row control's reset register), and the extra 5 ps

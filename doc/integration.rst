@@ -10,13 +10,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``, once
-for the frozen design (``frozen/``), once for the parity ECO (``eco/``) and
-once for the compact derivative (``compact/``). ``make handoff-metal`` writes
-those of the metal-only ECO (``metal/``), which is not yet in that list.
-Each version has a folder for the partition (``pce_engine/``) and one for the
-top (``pce_top/``), and every file name starts with the level's name.
-``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-compact``
-write one version each, and
+for the frozen design (``frozen/``), once for the parity ECO (``eco/``), once
+for the compact derivative (``compact/``) and once for the metal-only ECO
+(``metal/``). Each version has a folder for the partition (``pce_engine/``)
+and one for the top (``pce_top/``), and every file name starts with the
+level's name.
+``make handoff-frozen``, ``make handoff-eco``, ``make handoff-compact`` and
+``make handoff-metal`` write one version each, and
 ``HANDOFF_DIR`` names another folder. The targets hash the content of what
 each level reads, so a view is written again only when a layout, a view, a
 sign-off run, a constraint file, the sign-off configuration or a hand-off

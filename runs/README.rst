@@ -319,3 +319,14 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r27_release_1_2_signoff.rst
+   * - r28
+     - 43b1095
+     - all seven
+     - release 1.2 from a clean checkout, --release: make signoff (145 min) then make handoff handoff-faults (46 min) in one clone; SIGNOFF PASS at all seven levels with the record check, release 1.0.1's four layouts equal to r17, the derivative's and the metal ECO's equal to r25 and r26, the own checks and fault sets passing, the views of four versions within 6.36 ps of their layouts, axi_wdata +95.6 ps without the credit
+     - +84.5 / +106.2, metal +89.3
+     - 0
+     - +22.2 / +19.4, metal +18.4 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r28_release_1_2.rst

@@ -19,31 +19,34 @@ east (spine) edge where the pins are.*
 
 ## Status
 
-### Spare cells and the metal-only ECO (release 1.2, not yet made)
+### Spare cells and the metal-only ECO (release 1.2)
 
-Release 1.2 gives both levels of the compact derivative spare cells and makes
-their first metal-only ECO. Each compact partition now carries 34 spare
-groups and the compact top 65, 2,814 cells in all: two inverters, a buffer,
-two NAND2, two NOR2, a NAND3, a NOR3, an AOI22, an OAI22, an AO22 and a flop
-at x1, and a tie cell, every cell fixed (specification, Spare cells). The
-metal ECO, level `pce_top_compact_metal`, makes the AXI4-Lite slave refuse a
-rule whose priority or action is 16'hFFFF, the parity ECO's error result
-(interface, Reserved rule values). It maps 25 gates onto spares of the routed
-compact top and changes M1 to M4 and V1 to V3 only. The released frozen and
-ECO versions are unchanged.
+Release 1.2 is commit 43b1095. It gives both levels of the compact derivative
+spare cells and makes their first metal-only ECO. Each compact partition now
+carries 34 spare groups and the compact top 65, 2,814 cells in all: two
+inverters, a buffer, two NAND2, two NOR2, a NAND3, a NOR3, an AOI22, an
+OAI22, an AO22 and a flop at x1, and a tie cell, every cell fixed
+(specification, Spare cells). The metal ECO, level `pce_top_compact_metal`,
+makes the AXI4-Lite slave refuse a rule whose priority or action is 16'hFFFF,
+the parity ECO's error result (interface, Reserved rule values). It maps 25
+gates onto spares of the routed compact top and changes M1 to M4 and V1 to
+V3 only. The released frozen and ECO versions are unchanged.
 
-The figures below come from the development build at commit cd5746b (runs
-r25 and r26 in runs/). `make signoff NUM_CORES=8 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 9e8cf92 with an
-empty HOME (run r27) gave SIGNOFF PASS at all seven levels with the record
-check, rebuilt release 1.0.1's four layouts equal to run r17's and the
-derivative's and the metal ECO's equal to runs r25 and r26, and passed the
-derivative's and the metal ECO's own checks and fault sets, ending with exit
-status 0 after 140 minutes. `make handoff handoff-faults` had only started
-after it in the same sequence when the session ended, so release 1.2 is not
-made: the hand-off of
-the four versions from the sign-off's SPEF was run only in the development
-build and on release 1.1's layouts.
+From a clean checkout of commit 43b1095 with an empty HOME, in one clone
+(run r28 in runs/), `make signoff NUM_CORES=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release` ended with exit status 0 after 145 minutes: SIGNOFF
+PASS at all seven levels (`pce_engine`, `pce_top`, `pce_engine_eco`,
+`pce_top_eco`, `pce_engine_compact`, `pce_top_compact`,
+`pce_top_compact_metal`) with the record check, release 1.0.1's four layouts
+equal to run r17's, the derivative's and the metal ECO's layouts equal to
+runs r25 and r26, and the derivative's and the metal ECO's own checks and
+fault sets passing. `make handoff handoff-faults` then ended with exit status
+0 after 46 minutes: the views of all four versions, the metal top's with its
+list of changed layers, each Liberty view within 6.36 ps of its layout on the
+sign-off's SPEF, the sign-off's reference registers in 12 of 12 cases per
+version, and every planted hand-off fault of the frozen and compact versions
+caught. The figures below come from the development runs r25 and r26 (commit
+cd5746b), whose layouts run r28 rebuilt byte for byte.
 
 ![The metal ECO in the compact top's spine: ECO nets and used spares highlighted, free spare groups in cyan, the held section marked](doc/images/pce_top_compact_metal.png)
 
@@ -55,7 +58,7 @@ left.*
 
 | target | limit | compact, release 1.1 (r24) | compact with spares (r25) | metal ECO (r26) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, PASS, release bars | PASS, PASS, release bars (r27) | PASS, release bars (r27) |
+| sign-off | SIGNOFF PASS | PASS, PASS, release bars | PASS, PASS, release bars (r28) | PASS, release bars (r28) |
 | frozen against the base top | M5 to M9, V4 to V8, cells, pins, clock tree unchanged | | | 0 cells added, moved or resized, 68 nets rerouted, M5 to M9 and V4 to V8 unchanged |
 | function | refuse 16'hFFFF in a rule's priority or action | | | `test=reserved`: 78 refusals, 234 accepted, every bit walked |
 | equivalence | netlist equal to the patched RTL | | | proved (`make VARIANT=compact metal-equiv`, sign-off `equiv` and `rtl`) |
@@ -84,7 +87,7 @@ rows F1 to F4):
 - Stage stamps count paths from the project and the build folder, so two
   checkouts on one build folder agree (`make stamp-paths-check`).
 
-Open after the development runs:
+Open after release 1.2:
 
 - The metal top's shift hold is +18.4 ps, 3.4 ps over its goal, and the
   compact top's IR drop 2.200%, 0.05 points under its limit.
@@ -95,6 +98,13 @@ Open after the development runs:
   specification.
 - The held spine section is 30 um around run r19's congestion peak, a
   setting, not a query of the base's own global route.
+- The metal level's mutant run (28 of 30, run r26) leaves the same two
+  survivors as the top's: the write data clock gate's clock pin inverted and
+  the root node's constant zero, which no test at the top's ports can reach
+  (see the release 1.0.1 section below).
+- `make handoff-faults` plants its faults in the frozen and compact versions'
+  views only; the ECO and metal versions' views pass the same checks, which
+  those fault sets exercise.
 
 ### Compact derivative (release 1.1)
 
@@ -405,7 +415,8 @@ out from synthesis. `make eco-route` runs the ECO's stage alone, and
 copy) into `build/eco`. Any flow target runs on the derivative with
 `VARIANT=compact` (for example `make VARIANT=compact top-route`), in the
 folders `build/pce_engine_compact` and `build/pce_top_compact`. `make handoff`
-writes the hand-off views of all three versions into `build/handoff`
+writes the hand-off views of all four versions (frozen, ECO, compact, metal)
+into `build/handoff`
 (doc/integration.rst), `make engine-route`
 takes the partition to GDS and views, and `make help` lists the rest. Keep
 `build/` as a link to a folder outside the checkout.
