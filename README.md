@@ -403,7 +403,7 @@ the RTL and its early sign-off, the metal ECO's patched sources with
 the check that two checkouts on one build folder write the same stage stamps,
 and the partition feed points against the top's M7 grid with their faults.
 It takes about 20 minutes on a clean clone (18 minutes, 34 steps, on commit
-9e8cf92). It ends with a line `N passed, N failed`.
+4e23c32). It ends with a line `N passed, N failed`.
 
 Other targets: `make signoff` rebuilds every level of the frozen design to
 GDS, runs the whole sign-off of both levels and the project's own checks
