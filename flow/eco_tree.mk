@@ -11,15 +11,27 @@ ECO_METAL_SRC = $(BUILD_DIR)/eco_metal
 ECO_METAL_PATCHES = $(ECO_PATCHES) $(sort $(wildcard $(PROJECT_DIR)/eco/metal/*.patch))
 ECO_METAL_TREE_STAMP = $(BUILD_DIR)/eco_metal.sha256
 
+# The line-rate bench case applies after the metal bench, so the compact
+# derivative runs it too. The low-power revision adds the power patch after
+# it: the RTL with gated SRAM clocks and the bench's read check.
+ECO_LINERATE_SRC = $(BUILD_DIR)/eco_linerate
+ECO_LINERATE_PATCHES = $(ECO_METAL_PATCHES) $(sort $(wildcard $(PROJECT_DIR)/eco/linerate/*.patch))
+ECO_LINERATE_TREE_STAMP = $(BUILD_DIR)/eco_linerate.sha256
+ECO_POWER_SRC = $(BUILD_DIR)/eco_power
+ECO_POWER_PATCHES = $(ECO_LINERATE_PATCHES) $(sort $(wildcard $(PROJECT_DIR)/eco/power/*.patch))
+ECO_POWER_TREE_STAMP = $(BUILD_DIR)/eco_power.sha256
+
 # Partition sources of the copy, in the order of ENGINE_FROZEN_RTL
 ECO_ENGINE_RTL = $(patsubst $(PROJECT_DIR)/%,$(ECO_SRC)/%,$(ENGINE_FROZEN_RTL))
 export ECO_SRC ECO_ENGINE_RTL
 
-.PHONY: eco-tree eco-metal-tree eco-tree-sources
+.PHONY: eco-tree eco-metal-tree eco-linerate-tree eco-power-tree eco-tree-sources
 eco-tree-sources:
 
 eco-tree: $(ECO_TREE_STAMP)
 eco-metal-tree: $(ECO_METAL_TREE_STAMP)
+eco-linerate-tree: $(ECO_LINERATE_TREE_STAMP)
+eco-power-tree: $(ECO_POWER_TREE_STAMP)
 
 $(ECO_ENGINE_RTL): $(ECO_TREE_STAMP) ;
 
@@ -59,3 +71,9 @@ $(ECO_TREE_STAMP): eco-tree-sources
 
 $(ECO_METAL_TREE_STAMP): eco-tree-sources
 	$(call eco_tree_recipe,$(ECO_METAL_SRC),$(ECO_METAL_TREE_STAMP),$(ECO_METAL_PATCHES))
+
+$(ECO_LINERATE_TREE_STAMP): eco-tree-sources
+	$(call eco_tree_recipe,$(ECO_LINERATE_SRC),$(ECO_LINERATE_TREE_STAMP),$(ECO_LINERATE_PATCHES))
+
+$(ECO_POWER_TREE_STAMP): eco-tree-sources
+	$(call eco_tree_recipe,$(ECO_POWER_SRC),$(ECO_POWER_TREE_STAMP),$(ECO_POWER_PATCHES))
