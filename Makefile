@@ -34,10 +34,11 @@ help:
 	@echo "make top-route     top to GDS: clock tree, routing, final DEF, netlist and GDS"
 	@echo "make top-clock     partition and spine clock arrivals on the routed top"
 	@echo "make early         early sign-off of both levels"
-	@echo "make signoff       every level of the frozen design, the ECO, the compact derivative and its metal ECO to GDS, and its sign-off"
+	@echo "make signoff       every level of the frozen design, the ECO, the compact derivative, its metal ECO and the low-power revision to GDS, and its sign-off"
 	@echo "make compact-place the compact partition through global placement (VARIANT=compact runs any target on the derivative)"
 	@echo "make eco-route     the parity ECO on the frozen routed partition"
 	@echo "make metal-route   the metal-only ECO on the routed compact top"
+	@echo "make lowpower-place the low-power revision's partition through global placement (VARIANT=lowpower runs any target on it)"
 	@echo "make handoff       hand-off views of the frozen design, the ECO and the compact derivative"
 
 # Generated test cases
@@ -72,6 +73,7 @@ ENGINE_SOURCES = $(ENGINE_DIR)/sources.toml
 ENGINE_SOURCES_OPTIONS = $(ENGINE_SOURCES_OPTIONS_$(ENGINE_LEVEL))
 ENGINE_SOURCES_OPTIONS_pce_engine = --pitch 5.4 --first 1.296
 ENGINE_SOURCES_OPTIONS_pce_engine_compact = --pitch 5.4 --first 1.944
+ENGINE_SOURCES_OPTIONS_pce_engine_lowpower = $(ENGINE_SOURCES_OPTIONS_pce_engine_compact)
 ENGINE_SOURCES_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).sources,$(PROJECT_DIR)/scripts/partition_sources.py,$(ENGINE_SOURCES_OPTIONS))
 $(ENGINE_SOURCES): $(ENGINE_FINAL) $(ENGINE_SOURCES_STAMP)
 	python3 scripts/partition_sources.py --def $(ENGINE_DIR)/final.def $(ENGINE_SOURCES_OPTIONS) > $@.new
@@ -167,7 +169,23 @@ signoff-metal: signoff-compact
 	signoff run signoff/pce_top_compact_metal.toml -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-metal-own
 
-signoff: signoff-metal
+# The low-power revision of the compact derivative: both levels, their
+# sign-off and their own checks
+LOWPOWER_MAKE = $(MAKE) --no-print-directory VARIANT=lowpower OWN_VERSION=lowpower
+.PHONY: lowpower-place lowpower-engine-route lowpower-top-route signoff-lowpower
+lowpower-place:
+	$(LOWPOWER_MAKE) engine-place
+
+lowpower-engine-route:
+	$(LOWPOWER_MAKE) engine-route
+
+lowpower-top-route:
+	$(LOWPOWER_MAKE) top-route
+
+signoff-lowpower: signoff-metal
+	$(LOWPOWER_MAKE) signoff-compact-own
+
+signoff: signoff-lowpower
 
 # Two checkouts on one build folder agree on every stage stamp, and a stamp
 # with absolute paths is seen to differ

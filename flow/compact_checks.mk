@@ -1,19 +1,25 @@
-# Own checks of the compact derivative
+# Own checks of the compact derivative and of its low-power revision
 
-COMPACT_ENGINE = pce_engine_compact
-COMPACT_TOP = pce_top_compact
+# The checks run on one version: compact, or lowpower for the revision
+OWN_VERSION ?= compact
+COMPACT_ENGINE = pce_engine_$(OWN_VERSION)
+COMPACT_TOP = pce_top_$(OWN_VERSION)
 COMPACT_ENGINE_DIR = $(BUILD_DIR)/$(COMPACT_ENGINE)
 COMPACT_TOP_DIR = $(BUILD_DIR)/$(COMPACT_TOP)
 COMPACT_ENGINE_OUT = $(BUILD_DIR)/signoff/$(COMPACT_ENGINE)
 COMPACT_TOP_OUT = $(BUILD_DIR)/signoff/$(COMPACT_TOP)
-COMPACT_CHECK_DIR = $(BUILD_DIR)/compact_checks
-COMPACT_FAULT_DIR = $(BUILD_DIR)/compact_faults
+COMPACT_CHECK_DIR = $(BUILD_DIR)/$(OWN_VERSION)_checks
+COMPACT_FAULT_DIR = $(BUILD_DIR)/$(OWN_VERSION)_faults
 
 # Targets of the derivative that its flow settings do not carry: 52%
 # utilization of the routed partition to within a point, setup at SS and
 # hold at FF in flat timing. The placed partition keeps the released window,
 # since its clock tree and hold buffers are still to come.
-COMPACT_UTILIZATION = 51 53
+# The revision keeps the derivative's outline and loses hold buffers, so its
+# routed utilization is only held below the derivative's.
+COMPACT_UTILIZATION = $(OWN_UTILIZATION_$(OWN_VERSION))
+OWN_UTILIZATION_compact = 51 53
+OWN_UTILIZATION_lowpower = 45 53
 COMPACT_FLAT_TARGETS = FLAT_SETUP_MIN_SS=30 FLAT_HOLD_MIN_FF=15
 
 COMPACT_SUB_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile
@@ -29,8 +35,21 @@ COMPACT_TOP_FLOORPLAN = openroad -python -exit $(PROJECT_DIR)/scripts/check_top_
   --config $(PROJECT_DIR)/flow/$(COMPACT_TOP)/config.mk --goals $(PROJECT_DIR)/signoff/$(COMPACT_TOP).toml \
   --spine-pins --lef $(COMPACT_TOP_LEFS)
 
-COMPACT_FLAT = FLAT_DIR=$(BUILD_DIR)/flat_timing_compact FLAT_ENGINE_OUT=$(COMPACT_ENGINE_OUT) FLAT_TOP_OUT=$(COMPACT_TOP_OUT) \
+# The revision drops in for the derivative: outline, pins, pin order and
+# block places against the derivative's routed layouts
+DROPIN_ENGINE = python3 $(PROJECT_DIR)/scripts/dropin_check.py --base $(BUILD_DIR)/pce_engine_compact/final.def --macros 'fakeram*'
+DROPIN_TOP = python3 $(PROJECT_DIR)/scripts/dropin_check.py --base $(BUILD_DIR)/pce_top_compact/final.def --macros pce_engine
+
+COMPACT_FLAT = FLAT_DIR=$(BUILD_DIR)/flat_timing_$(OWN_VERSION) FLAT_ENGINE_OUT=$(COMPACT_ENGINE_OUT) FLAT_TOP_OUT=$(COMPACT_TOP_OUT) \
   $(COMPACT_FLAT_TARGETS)
+
+# Sources of each version, which the four-state check reads
+OWN_XCHECK_compact = xcheck-eco
+OWN_XCHECK_lowpower = xcheck-power
+OWN_TREE_compact = eco-tree
+OWN_TREE_lowpower = eco-power-tree
+OWN_SOURCES_compact = $(ECO_SRC)
+OWN_SOURCES_lowpower = $(ECO_POWER_SRC)
 
 # Run one check into its log and keep its verdict, so that every check
 # runs: $(1) folder, $(2) name, $(3) command
@@ -76,10 +95,10 @@ COMPACT_PLACED = $(COMPACT_ENGINE_DIR)/placed.def $(COMPACT_TOP_DIR)/placed.def
 compact-checks: $(COMPACT_PLACED)
 	@rm -rf $(COMPACT_CHECK_DIR)
 	@mkdir -p $(COMPACT_CHECK_DIR)
-	$(call compact_run,$(COMPACT_CHECK_DIR),xcheck,$(COMPACT_SUB_MAKE) xcheck-eco XCHECK_DIR=$(BUILD_DIR)/xcheck_compact)
-	$(call compact_run,$(COMPACT_CHECK_DIR),scan_shift_engine,$(COMPACT_SUB_MAKE) scan-shift SCAN_DIR=$(BUILD_DIR)/scan_shift_compact \
+	$(call compact_run,$(COMPACT_CHECK_DIR),xcheck,$(COMPACT_SUB_MAKE) $(OWN_XCHECK_$(OWN_VERSION)) XCHECK_DIR=$(BUILD_DIR)/xcheck_$(OWN_VERSION))
+	$(call compact_run,$(COMPACT_CHECK_DIR),scan_shift_engine,$(COMPACT_SUB_MAKE) scan-shift SCAN_DIR=$(BUILD_DIR)/scan_shift_$(OWN_VERSION) \
 	  SCAN_TOP=pce_engine SCAN_NETLISTS=$(COMPACT_ENGINE_OUT)/layout/final.v)
-	$(call compact_run,$(COMPACT_CHECK_DIR),scan_shift_top,$(COMPACT_SUB_MAKE) scan-shift SCAN_DIR=$(BUILD_DIR)/scan_shift_compact \
+	$(call compact_run,$(COMPACT_CHECK_DIR),scan_shift_top,$(COMPACT_SUB_MAKE) scan-shift SCAN_DIR=$(BUILD_DIR)/scan_shift_$(OWN_VERSION) \
 	  SCAN_TOP=pce_top SCAN_NETLISTS="$(COMPACT_TOP_OUT)/layout/final.v $(COMPACT_ENGINE_OUT)/layout/final.v")
 	$(call compact_run,$(COMPACT_CHECK_DIR),flat_timing,$(COMPACT_SUB_MAKE) -j4 flat-timing $(COMPACT_FLAT))
 	$(call compact_run,$(COMPACT_CHECK_DIR),vt_share,$(COMPACT_SUB_MAKE) vt-share \
@@ -89,7 +108,9 @@ compact-checks: $(COMPACT_PLACED)
 	  --utilization $(COMPACT_UTILIZATION))
 	$(call compact_run,$(COMPACT_CHECK_DIR),top_floorplan_placed,$(COMPACT_TOP_FLOORPLAN) --def $(COMPACT_TOP_DIR)/placed.def)
 	$(call compact_run,$(COMPACT_CHECK_DIR),top_floorplan_final,$(COMPACT_TOP_FLOORPLAN) --def $(COMPACT_TOP_DIR)/final.def)
-	@echo "== own checks of the compact derivative"
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_CHECK_DIR),dropin_engine,$(DROPIN_ENGINE) --def $(COMPACT_ENGINE_DIR)/final.def))
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_CHECK_DIR),dropin_top,$(DROPIN_TOP) --def $(COMPACT_TOP_DIR)/final.def))
+	@echo "== own checks of $(OWN_VERSION)"
 	@cat $(COMPACT_CHECK_DIR)/verdicts
 	$(call compact_total,$(COMPACT_CHECK_DIR)/verdicts)
 
@@ -97,8 +118,8 @@ compact-checks: $(COMPACT_PLACED)
 compact-faults: $(COMPACT_PLACED)
 	@rm -rf $(COMPACT_FAULT_DIR)
 	@mkdir -p $(COMPACT_FAULT_DIR)
-	$(call compact_run,$(COMPACT_FAULT_DIR),xcheck,$(COMPACT_SUB_MAKE) eco-tree && XCHECK_SOURCES=$(ECO_SRC) \
-	  $(COMPACT_SUB_MAKE) xcheck-faults XCHECK_DIR=$(BUILD_DIR)/xcheck_compact)
+	$(call compact_run,$(COMPACT_FAULT_DIR),xcheck,$(COMPACT_SUB_MAKE) $(OWN_TREE_$(OWN_VERSION)) && XCHECK_SOURCES=$(OWN_SOURCES_$(OWN_VERSION)) \
+	  $(COMPACT_SUB_MAKE) xcheck-faults XCHECK_DIR=$(BUILD_DIR)/xcheck_$(OWN_VERSION))
 	$(call compact_fault,scan_enable_tied,python3 $(PROJECT_DIR)/tests/faults/netlist_faults.py scan_enable_tied \
 	  $(COMPACT_ENGINE_OUT)/layout/final.v $(COMPACT_FAULT_DIR)/scan_enable_tied.v && \
 	  $(COMPACT_SUB_MAKE) scan-shift SCAN_DIR=$(COMPACT_FAULT_DIR)/scan_enable_tied SCAN_TOP=pce_engine \
@@ -121,6 +142,10 @@ compact-faults: $(COMPACT_PLACED)
 	  --work $(COMPACT_FAULT_DIR)/top_floorplan --config $(PROJECT_DIR)/flow/$(COMPACT_TOP)/config.mk \
 	  --def $(COMPACT_TOP_DIR)/placed.def --goals $(PROJECT_DIR)/signoff/$(COMPACT_TOP).toml --spine-pins \
 	  --lef $(COMPACT_TOP_LEFS))
-	@echo "== faults of the compact derivative's own checks"
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_FAULT_DIR),dropin_engine,python3 $(PROJECT_DIR)/tests/faults/dropin_faults.py \
+	  --def $(BUILD_DIR)/pce_engine_compact/final.def --work $(COMPACT_FAULT_DIR)/dropin_engine --macros 'fakeram*'))
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_FAULT_DIR),dropin_top,python3 $(PROJECT_DIR)/tests/faults/dropin_faults.py \
+	  --def $(BUILD_DIR)/pce_top_compact/final.def --work $(COMPACT_FAULT_DIR)/dropin_top --macros pce_engine))
+	@echo "== faults of the own checks of $(OWN_VERSION)"
 	@cat $(COMPACT_FAULT_DIR)/verdicts
 	$(call compact_total,$(COMPACT_FAULT_DIR)/verdicts)

@@ -26,15 +26,22 @@ ENGINE_FROZEN_RTL = $(PROJECT_DIR)/rtl/pce_pkg.sv \
 
 # The derivative reads the patched copy that make eco-tree writes, so its
 # stamp follows the committed sources and the patch
+# too. The low-power revision reads the copy with the metal ECO and the
+# power patch, and builds on the derivative's settings.
 ifeq ($(VARIANT),)
 ENGINE_RTL = $(ENGINE_FROZEN_RTL)
 ENGINE_RTL_INPUTS = $(ENGINE_RTL)
 ENGINE_RTL_ORDER =
+else ifeq ($(VARIANT),lowpower)
+ENGINE_RTL = $(patsubst $(PROJECT_DIR)/%,$(BUILD_DIR)/eco_power/%,$(ENGINE_FROZEN_RTL))
+ENGINE_RTL_INPUTS = $(ENGINE_FROZEN_RTL) $(addprefix $(PROJECT_DIR)/eco/,rtl.patch metal/rtl.patch power/rtl.patch)
+ENGINE_RTL_ORDER = eco-power-tree
 else
 ENGINE_RTL = $(patsubst $(PROJECT_DIR)/%,$(BUILD_DIR)/eco/%,$(ENGINE_FROZEN_RTL))
 ENGINE_RTL_INPUTS = $(ENGINE_FROZEN_RTL) $(PROJECT_DIR)/eco/rtl.patch
 ENGINE_RTL_ORDER = eco-tree
 endif
+VARIANT_BASE_lowpower = compact
 ENGINE_DIR = $(BUILD_DIR)/$(ENGINE_LEVEL)
 ENGINE_WORK = $(ENGINE_DIR)/orfs
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pce_engine/base
@@ -95,15 +102,30 @@ ENGINE_LAYOUT_SDC = $(PROJECT_DIR)/constraints/pce_engine$(if $(VARIANT),_$(VARI
 # Spare cells, which only the derivative's levels place
 SPARE_SCRIPTS = $(if $(VARIANT),$(addprefix $(PROJECT_DIR)/flow/common/,spare_cells.tcl spare_sites.py))
 
+# Hooks of the level. The revision's stages each count their own, so that a
+# change restarts the stage that reads it.
+ifeq ($(VARIANT),lowpower)
+ENGINE_PLACE_HOOKS = $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/global_place_post.tcl
+ENGINE_VARIANT_CTS_HOOKS = $(addprefix $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/,cts_pre.tcl cts_post.tcl)
+ENGINE_VARIANT_GRT_HOOKS = $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/grt_pre.tcl
+ENGINE_VARIANT_ROUTE_HOOKS = $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/route_*.tcl)
+else
+ENGINE_PLACE_HOOKS = $(sort $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/*.tcl))
+endif
+
+# Hooks of the derivative that the revision takes over
+ENGINE_BASE_HOOKS = $(if $(VARIANT_BASE_$(VARIANT)),$(sort $(wildcard $(PROJECT_DIR)/flow/pce_engine_$(VARIANT_BASE_$(VARIANT))/*.tcl)))
+
 # Placement through the stock flow, with the project's hooks. It reads the
 # flow constraints through 1_2_yosys.sdc, and every stage reads config.mk
 # and rc.tcl.
 ENGINE_CONFIG_MK = $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/config.mk
-ENGINE_CONFIG = $(ENGINE_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl
+ENGINE_CONFIG = $(ENGINE_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl \
+  $(if $(VARIANT_BASE_$(VARIANT)),$(PROJECT_DIR)/flow/pce_engine_$(VARIANT_BASE_$(VARIANT))/config.mk)
 ENGINE_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
 ENGINE_PLACE_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).place,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
   $(addprefix $(PROJECT_DIR)/flow/common/,dont_use.tcl pins.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl) \
-  $(sort $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/*.tcl)) $(SPARE_SCRIPTS),$(ENGINE_LAYOUT_SETTINGS))
+  $(ENGINE_PLACE_HOOKS) $(SPARE_SCRIPTS) $(ENGINE_BASE_HOOKS),$(ENGINE_LAYOUT_SETTINGS))
 ENGINE_PLACE_ODB = $(ENGINE_RESULTS)/3_place.odb
 $(ENGINE_PLACE_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_PLACE_STAMP)
 	@echo "== layout of $(ENGINE_LEVEL) through placement"
@@ -139,9 +161,9 @@ ENGINE_GRT_ODB = $(ENGINE_RESULTS)/5_1_grt.odb
 ENGINE_ROUTE_ODB = $(ENGINE_RESULTS)/5_route.odb
 ENGINE_FINAL_GDS = $(ENGINE_RESULTS)/6_final.gds
 ENGINE_CTS_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).cts,$(ENGINE_CONFIG) $(ENGINE_FLOW_SDC) \
-  $(addprefix $(PROJECT_DIR)/flow/common/,cts_pre.tcl cts_post.tcl macro_clocks.tcl),$(ENGINE_LAYOUT_SETTINGS))
-ENGINE_GRT_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).grt,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
-ENGINE_ROUTE_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).route,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
+  $(addprefix $(PROJECT_DIR)/flow/common/,cts_pre.tcl cts_post.tcl macro_clocks.tcl) $(ENGINE_VARIANT_CTS_HOOKS),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_GRT_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).grt,$(ENGINE_CONFIG) $(ENGINE_VARIANT_GRT_HOOKS),$(ENGINE_LAYOUT_SETTINGS))
+ENGINE_ROUTE_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).route,$(ENGINE_CONFIG) $(ENGINE_VARIANT_ROUTE_HOOKS),$(ENGINE_LAYOUT_SETTINGS))
 ENGINE_FINISH_STAMP := $(call stage_stamp,$(ENGINE_LEVEL).finish,$(ENGINE_CONFIG),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_CTS_ODB): $(ENGINE_PLACE_ODB) $(ENGINE_CTS_STAMP)
@@ -206,6 +228,7 @@ engine-place: $(ENGINE_PLACED)
 # The derivative's floorplan is held to its own sign-off goals too
 ENGINE_CHECK_OPTIONS = $(ENGINE_CHECK_OPTIONS_$(ENGINE_LEVEL))
 ENGINE_CHECK_OPTIONS_pce_engine_compact = --goals $(PROJECT_DIR)/signoff/pce_engine_compact.toml
+ENGINE_CHECK_OPTIONS_pce_engine_lowpower = --goals $(PROJECT_DIR)/signoff/pce_engine_lowpower.toml
 
 engine-check: $(ENGINE_PLACED)
 	@echo "== floorplan and scan targets of $(ENGINE_LEVEL)"

@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import signoff_goals  # noqa: E402
 import spare_check  # noqa: E402
+from flow_config import read_config  # noqa: E402
 
 UTILIZATION_PCT = (49.0, 55.0)
 ASPECT = (0.9, 1.1)
@@ -20,17 +21,6 @@ ROW_HEIGHT_UM = 0.27
 
 # DEF orientation names of R0, MY, MX and R180
 R0, MY, MX, R180 = "N", "FN", "FS", "S"
-
-
-def read_config(path):
-    """Exported variables of a flow configuration, continuation lines joined."""
-    text = open(path).read().replace("\\\n", " ")
-    settings = {}
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = " ".join(match.group(2).split())
-    return settings
 
 
 def read_lef(paths):

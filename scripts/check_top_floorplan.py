@@ -16,6 +16,7 @@ import signoff_goals  # noqa: E402
 import spare_check  # noqa: E402
 
 import odb
+from flow_config import read_config  # noqa: E402
 
 ENGINES = {
     "u_engine_nw": ("R0", "west", "north"),
@@ -106,17 +107,6 @@ def add_strap(crossings, net, shape, box, orientation):
     middle = (shape.xMin() + shape.xMax()) / 2
     own = middle - box.xMin() if orientation == "R0" else box.xMax() - middle
     crossings.add((net.getName(), own))
-
-
-def read_config(path):
-    """Exported variables of a flow configuration, continuation lines joined."""
-    text = open(path).read().replace("\\\n", " ")
-    settings = {}
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = " ".join(match.group(2).split())
-    return settings
 
 
 def goal_checks(goals, figure, figures):

@@ -28,6 +28,13 @@ foreach entry $::macro_clock_pins {
   [$block findITerm [lindex $entry 0]] connect $source_net
   lappend macro_pins [sta::find_pin [lindex $entry 0]]
 }
+
+# Time the lead at the macros' own clock pins, behind any clock gate
+if {[info exists ::macro_lead_pins]} {
+  set lead_pins [lmap name $::macro_lead_pins { sta::find_pin $name }]
+} else {
+  set lead_pins $macro_pins
+}
 set macro_root [insert_buffer -buffer_cell $::env(MACRO_CLOCK_ROOT) -load_pins $macro_pins \
   -location $location -buffer_name macro_clock_root -net_name macro_clock]
 set macro_net [[$block findITerm "[get_full_name $macro_root]/Y"] getNet]
@@ -55,13 +62,16 @@ proc arrivals {pins clock} {
 # pins, so the lead is made here, with buffers that later steps keep.
 set delays 0
 while {1} {
-  lassign [arrivals $macro_pins $clock] macro_slow macro_fast register_slow register_fast
+  lassign [arrivals $lead_pins $clock] macro_slow macro_fast register_slow register_fast
   if {$register_slow - $macro_slow >= $lead - 10 || $delays >= 4} break
   set loads {}
   foreach iterm [$source_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne [$block findInst [get_full_name $macro_root]]} {
       lappend loads [sta::find_pin [$iterm getName]]
     }
+  }
+  if {$delays > 0} {
+    unset_dont_touch $delay
   }
   set delay [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DELAY) -load_pins $loads \
     -location $location -buffer_name register_clock_delay -net_name register_clock]
@@ -70,7 +80,7 @@ while {1} {
 }
 utl::info FLW 943 [format "macro clocks lead the registers by %.1f ps (slow) and %.1f ps (fast), with %d delay buffers at the register root" \
   [expr {$register_slow - $macro_slow}] [expr {$register_fast - $macro_fast}] $delays]
-foreach pin $macro_pins {
+foreach pin $lead_pins {
   utl::info FLW 944 [format "%s at %.1f ps (slow), %.1f ps (fast)" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }

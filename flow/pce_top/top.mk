@@ -16,6 +16,9 @@ TOP_FROZEN_RTL = $(PROJECT_DIR)/rtl/pce_pkg.sv \
 ifeq ($(VARIANT),)
 TOP_RTL = $(TOP_FROZEN_RTL)
 TOP_RTL_INPUTS = $(TOP_RTL)
+else ifeq ($(VARIANT),lowpower)
+TOP_RTL = $(patsubst $(PROJECT_DIR)/%,$(BUILD_DIR)/eco_power/%,$(TOP_FROZEN_RTL))
+TOP_RTL_INPUTS = $(TOP_FROZEN_RTL) $(addprefix $(PROJECT_DIR)/eco/,rtl.patch metal/rtl.patch power/rtl.patch)
 else
 TOP_RTL = $(patsubst $(PROJECT_DIR)/%,$(BUILD_DIR)/eco/%,$(TOP_FROZEN_RTL))
 TOP_RTL_INPUTS = $(TOP_FROZEN_RTL) $(PROJECT_DIR)/eco/rtl.patch
@@ -83,8 +86,10 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 # 1_2_yosys.sdc, and every stage reads config.mk and rc.tcl.
 # The derivative's own hooks, where it has any, count as well
 TOP_CONFIG_MK = $(PROJECT_DIR)/flow/$(TOP_LEVEL)/config.mk
-TOP_CONFIG = $(TOP_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl
-TOP_VARIANT_HOOKS = $(if $(VARIANT),$(sort $(wildcard $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.tcl $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.py)) $(SPARE_SCRIPTS))
+TOP_CONFIG = $(TOP_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl \
+  $(if $(VARIANT_BASE_$(VARIANT)),$(PROJECT_DIR)/flow/pce_top_$(VARIANT_BASE_$(VARIANT))/config.mk)
+TOP_VARIANT_HOOKS = $(if $(VARIANT),$(sort $(wildcard $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.tcl $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.py)) $(SPARE_SCRIPTS)) \
+  $(if $(VARIANT_BASE_$(VARIANT)),$(sort $(wildcard $(PROJECT_DIR)/flow/pce_top_$(VARIANT_BASE_$(VARIANT))/*.tcl)))
 TOP_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
 TOP_PLACE_STAMP := $(call stage_stamp,$(TOP_LEVEL).place,$(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_VARIANT_HOOKS) \
   $(addprefix $(PROJECT_DIR)/flow/pce_top/,geometry.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_stitch.tcl) \
@@ -135,6 +140,7 @@ top-timing: $(TOP_TIMING)
 TOP_CHECK_LEFS = $(TOP_LEFS) $(TOP_ENGINE_ABSTRACT)/pce_engine.lef
 TOP_CHECK_OPTIONS = $(TOP_CHECK_OPTIONS_$(TOP_LEVEL))
 TOP_CHECK_OPTIONS_pce_top_compact = --goals $(PROJECT_DIR)/signoff/pce_top_compact.toml --spine-pins
+TOP_CHECK_OPTIONS_pce_top_lowpower = --goals $(PROJECT_DIR)/signoff/pce_top_lowpower.toml --spine-pins
 top-check: $(TOP_PLACED)
 	@echo "== floorplan targets of $(TOP_LEVEL)"
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_top_floorplan.py \
