@@ -22,3 +22,8 @@ xcheck-faults:
 .PHONY: xcheck-metal
 xcheck-metal: eco-metal-tree
 	XCHECK_SOURCES=$(ECO_METAL_SRC) bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/metal
+
+# the same on the low-power revision's patched sources
+.PHONY: xcheck-power
+xcheck-power: eco-power-tree
+	XCHECK_SOURCES=$(ECO_POWER_SRC) bash $(PROJECT_DIR)/tools/xcheck.sh $(XCHECK_DIR)/power
