@@ -1407,6 +1407,120 @@ chip-level AXI4-Lite constraints (``make handoff-axi-metal``). Read that way
 before the spares were chosen, the compact base top's worst ``axi_wdata``
 path had +298.0 ps (release 1.1's layout).
 
+Low-power revision
+------------------
+
+Release 1.3 is a revision of the compact derivative that draws less power at
+the ASIC's line rate. It gates the clock of every SRAM with the SRAM's own
+enable, and takes back logic power that the compact flow spent on hold
+margins and on a deep register tree. The levels are ``pce_engine_lowpower``
+and ``pce_top_lowpower``. The partition keeps the compact partition's outline,
+pin shapes, pin order and macro placement, and the top keeps the compact top's
+outline, partition placements, ports and pins. The RTL is the frozen RTL with
+the parity ECO's patch, the metal-only ECO's patch and a power patch, applied
+by make, so this revision also refuses reserved rule values. The released
+builds are unchanged.
+
+Gated SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+In the compact derivative every SRAM macro is clocked on every edge, and only
+its ``ce_in`` follows the accesses. The power patch places a
+``pce_clock_gate`` (``u_clock_gate``) in each SRAM wrapper, between the
+wrapper's clock and the macro's clock pin. The gate is enabled by the
+wrapper's ``enable``, which also drives ``ce_in``, and its test enable is
+``scan_en``. A macro is therefore clocked exactly at the edges at which it is
+enabled, and at every edge in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - SRAM
+     - enable of the gate and ``ce_in``
+     - read data register
+     - register loads on
+   * - level 1 or 2 (``u_sram``)
+     - ``key_valid_address | row_enable`` (edge 4 or 7)
+     - ``node`` (edge 5 or 8)
+     - ``key_valid_read | row_load``
+   * - rule bank, lo and hi (``u_sram_low``, ``u_sram_high``)
+     - ``key_valid_address | row_enable`` (edge 10)
+     - ``rule`` (edge 11)
+     - ``key_valid_read | row_load``
+
+``row_enable`` covers row reads, row writes and the table clear after
+``rst_n``. In a slot with no access the macro gets no edge, so its read data
+holds the output of its last access. Without the gate, an edge with ``ce_in``
+low leaves the read data undefined (the simulation model drives X). Neither
+value is ever loaded. A read data register loads only for a valid key or a
+row read at its stage, and that key or read enabled the SRAM at the edge
+before. The read data registers, and so every later register and every port,
+therefore hold the same values in every cycle as without the gate.
+
+The SRAM clocks lead the registers around them by about 80 ps at SS and 45 ps
+at FF (see Clock tree). In this revision the lead is measured at the macro's
+clock pin, after the gate, because the gate adds its own delay to the SRAM
+branch. The gate's enable is launched on the register clock and captured at
+the gate on the early SRAM clock, so its setup is timed against the early
+clock and loses the lead.
+
+Line rate
+~~~~~~~~~
+
+One 400 Gb/s pipe carries at most 595 Mpps of minimum frames. At 1.0 GHz that
+is 0.595 keys a cycle, so 0.405 of each engine's slots are idle at line rate.
+In the sustained workload every slot carries a key, so gating saves almost
+nothing there.
+
+The bench case ``test=linerate`` offers the sustained workload's rules and
+keys at line rate, as 119 keys in every 200 cycles, evenly spread. A key is
+offered in cycle t when the integer part of 119(t + 1) / 200 is greater than
+that of 119t / 200. The stream is as long as the workload's, no row is
+written inside it, and every result is compared with the reference model. The
+run prints its stream window and ``FIGURE keys_per_cycle``, which must read
+0.595. The case applies after the metal-only ECO's bench, so the compact build
+runs it too and both versions are measured with the same activity.
+
+Power figures and targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two power figures are kept for each level. The sign-off's own figure stays on
+the sustained workload, because that is the block's worst activity and the IR
+drop check uses it. The line-rate figure comes from the project's own power
+analysis, which repeats the sign-off's power setup (netlist, extraction, SRAM
+estimates and models, corner) and reads the activity of a named window of a
+bench run. Its line-rate figures count only after it has given the sign-off's
+figure within 1% on the sustained workload's window of the same build. The
+analysis is not a check. It also splits each figure into the SRAM estimates,
+the SRAM models, the clock network, the register data pins, the hold buffers,
+the combinational logic of each unit, the spares, and the leakage of each
+threshold voltage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - figure
+     - partition
+     - top
+     - measured by
+   * - power at line rate (``test=linerate`` window)
+     - at most 100.0 mW
+     - at most 405.0 mW
+     - the project's power analysis
+   * - power at the sustained workload
+     - at most 117.0 mW
+     - at most 473.0 mW
+     - sign-off, as goals
+
+The other targets are those of the compact derivative (see Compact
+derivative, Targets). In addition, every AXI4-Lite input path of the top keeps
+at least +30 ps of setup at SS without the clock reconvergence credit, in the
+hand-off harness, because sizing for power at the top could otherwise spend
+it. What an integrator sees of the revision, the hand-off arcs included, is in
+the *Hackmanite-PCE interface*, section Low-power revision.
+
 Verification
 ------------
 
@@ -1450,3 +1564,23 @@ checks that ``test=reserved`` passes on the patched copy and fails on five
 faults of the slave: the parity ECO's slave, priority bit 12 left out of the
 check, the action check reading the priority field, the table decode left
 out, and a refused command that is still issued.
+
+The low-power revision runs the metal-only ECO's testbench and
+``test=linerate`` on its own RTL. The sign-off's equivalence check compares
+the netlist with the patched RTL only, so the power patch itself is shown by
+these runs and by a read check that the revision's bench patch binds into
+every node level and rule bank.
+At each edge at which a node or rule read data register loads, the check
+requires that the SRAM's macro clock pin rose at the edge before, with
+``ce_in`` 1, ``we_in`` 0 and ``addr_in`` equal to the address that the level
+or bank presented at that edge. A failure is an ``$error``. Loads are judged
+only from the edge after one that finds the engine's ``reset_n`` low, because
+a random start state can load at any edge before it. At the end of a run the
+check prints the reads that it judged, the row reads among them, and how many
+of the 56 SRAMs (14 an engine) had one. ``make sram-read-check`` runs every
+case of the metal-only ECO's list and ``test=linerate`` with the check on the
+revision's RTL, and fails unless every run passes and every SRAM is read.
+``make sram-read-check-faults`` plants four faults in a copy of that RTL and
+fails unless the check reports each of them: the gate enabled by the key's
+valid alone, so that every row access is lost, the gate closed on row reads
+only, a write at every access, and address bit 0 inverted at the macro.
