@@ -579,3 +579,41 @@ The scan shift simulation holds its testbench to the same rule. It changes
 ``scan_en`` 100 ps after an edge and waits out the window of the level
 (10 ns for ``pce_engine``, 20 ns for ``pce_top``), and it fails on a change
 later than the input delay after its edge or on an edge inside the window.
+
+Low-power revision
+------------------
+
+The low-power revision (release 1.3, levels ``pce_engine_lowpower`` and
+``pce_top_lowpower``) replaces the compact derivative as release 1.2 delivers
+it, with the metal-only ECO, and nothing changes at its boundary. The top is
+``pce_top`` and the partition ``pce_engine``, with the ports listed above.
+Every port behaves in every cycle as in the metal-only ECO build, whose
+refusal of reserved rule values this revision keeps (see Reserved rule
+values). Only the power drawn in idle slots changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - against the compact derivative
+   * - ports, port order and pin shapes, both levels
+     - unchanged
+   * - partition outline and macro placement
+     - unchanged (``pce_engine_compact``)
+   * - top outline, partition placements and pins
+     - unchanged (``pce_top_compact``)
+   * - hand-off timing arcs from ``clk`` and ``axi_clk``
+     - within 5 ps of the compact top's, at SS and at FF
+   * - port budgets, latency, key rate, registers and responses
+     - unchanged (metal-only ECO build)
+
+A chip closed on release 1.2's views can therefore take the revision's views
+without rebalancing its clock.
+
+Inside each partition every SRAM clock passes through a clock gate, and
+``scan_en`` is the test enable of these gates as of all others. In scan shift
+every SRAM is therefore clocked on every edge, as in the compact derivative.
+Its ``ce_in`` and ``we_in`` come from registers that shift with the chains,
+so a shift can write any row of any table. Assert ``rst_n`` after scan, which
+clears the tables (see Resets).
