@@ -20,6 +20,8 @@ include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/compact_checks.mk
 -include $(PROJECT_DIR)/flow/metal_eco.mk
 -include $(PROJECT_DIR)/flow/metal_checks.mk
+-include $(PROJECT_DIR)/flow/linerate.mk
+-include $(PROJECT_DIR)/flow/power_checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early

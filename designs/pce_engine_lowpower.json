@@ -44,7 +44,6 @@
       "build/eco_power/rtl/pce_row_staging.sv",
       "build/eco_power/rtl/pce_tag_delay.sv",
       "build/eco_power/rtl/pce_top.sv",
-      "build/eco_power/tb/pce_sram_read_check.sv",
       "build/eco_power/tb/pce_tb.sv"
     ],
     "inc": [],

@@ -50,7 +50,6 @@
   "bench": {
     "top": "pce_tb",
     "files": [
-      "build/eco_power/tb/pce_sram_read_check.sv",
       "build/eco_power/tb/pce_tb.sv"
     ],
     "inc": [],

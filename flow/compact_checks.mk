@@ -33,7 +33,10 @@ COMPACT_ENGINE_FLOORPLAN = python3 $(PROJECT_DIR)/scripts/check_floorplan.py \
   --lef $(COMPACT_ENGINE_LEFS)
 COMPACT_TOP_FLOORPLAN = openroad -python -exit $(PROJECT_DIR)/scripts/check_top_floorplan.py \
   --config $(PROJECT_DIR)/flow/$(COMPACT_TOP)/config.mk --goals $(PROJECT_DIR)/signoff/$(COMPACT_TOP).toml \
-  --spine-pins --lef $(COMPACT_TOP_LEFS)
+  --spine-pins --lef $(COMPACT_TOP_LEFS) $(OWN_HELD_$(OWN_VERSION))
+
+# The revision's top finds its held spine section from its own global route
+OWN_HELD_lowpower = --held-file $(COMPACT_TOP_DIR)/orfs/results/asap7/pce_top/base/spare_held.txt
 
 # The revision drops in for the derivative: outline, pins, pin order and
 # block places against the derivative's routed layouts
@@ -108,6 +111,8 @@ compact-checks: $(COMPACT_PLACED)
 	  --utilization $(COMPACT_UTILIZATION))
 	$(call compact_run,$(COMPACT_CHECK_DIR),top_floorplan_placed,$(COMPACT_TOP_FLOORPLAN) --def $(COMPACT_TOP_DIR)/placed.def)
 	$(call compact_run,$(COMPACT_CHECK_DIR),top_floorplan_final,$(COMPACT_TOP_FLOORPLAN) --def $(COMPACT_TOP_DIR)/final.def)
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_CHECK_DIR),linerate_bench,$(COMPACT_SUB_MAKE) linerate-bench))
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_CHECK_DIR),sram_read_check,$(COMPACT_SUB_MAKE) sram-read-check))
 	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_CHECK_DIR),dropin_engine,$(DROPIN_ENGINE) --def $(COMPACT_ENGINE_DIR)/final.def))
 	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_CHECK_DIR),dropin_top,$(DROPIN_TOP) --def $(COMPACT_TOP_DIR)/final.def))
 	@echo "== own checks of $(OWN_VERSION)"
@@ -141,7 +146,9 @@ compact-faults: $(COMPACT_PLACED)
 	$(call compact_run,$(COMPACT_FAULT_DIR),top_floorplan,openroad -python -exit $(PROJECT_DIR)/tests/cases/top_floorplan_faults.py \
 	  --work $(COMPACT_FAULT_DIR)/top_floorplan --config $(PROJECT_DIR)/flow/$(COMPACT_TOP)/config.mk \
 	  --def $(COMPACT_TOP_DIR)/placed.def --goals $(PROJECT_DIR)/signoff/$(COMPACT_TOP).toml --spine-pins \
-	  --lef $(COMPACT_TOP_LEFS))
+	  --lef $(COMPACT_TOP_LEFS) $(OWN_HELD_$(OWN_VERSION)))
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_FAULT_DIR),linerate,$(COMPACT_SUB_MAKE) linerate-faults))
+	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_FAULT_DIR),sram_read_check,$(COMPACT_SUB_MAKE) sram-read-check-faults))
 	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_FAULT_DIR),dropin_engine,python3 $(PROJECT_DIR)/tests/faults/dropin_faults.py \
 	  --def $(BUILD_DIR)/pce_engine_compact/final.def --work $(COMPACT_FAULT_DIR)/dropin_engine --macros 'fakeram*'))
 	$(if $(filter lowpower,$(OWN_VERSION)),$(call compact_run,$(COMPACT_FAULT_DIR),dropin_top,python3 $(PROJECT_DIR)/tests/faults/dropin_faults.py \

@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--goals", help="sign-off configuration whose die area and aspect goals the die must meet")
     parser.add_argument("--spine-pins", action="store_true",
                         help="hold every partition copy's pins to its spine edge in one order")
+    parser.add_argument("--held-file", metavar="FILE",
+                        help="held spine section (low and high y in um) that the layout's own global route gave")
     parser.add_argument("--used-spares", metavar="FILE",
                         help="spare groups (spare_NNN) or cells, one a line, that an ECO has used: "
                              "left out of the tie and load checks")
@@ -314,6 +316,8 @@ def main():
     # partitions, and the held section of the spine between the north pair
     if "SPARE_REACH" in settings:
         held = None
+        if args.held_file:
+            settings["TOP_SPARE_HELD_Y"] = " ".join(open(args.held_file).read().split())
         if len(settings.get("TOP_SPARE_HELD_Y", "").split()) == 2:
             low, high = (float(value) for value in settings["TOP_SPARE_HELD_Y"].split())
             held = (um(nw.xMax()), low, um(ne.xMin()), high)

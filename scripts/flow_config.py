@@ -23,3 +23,10 @@ def read_config(path):
         if match:
             settings[match.group(1)] = " ".join(match.group(2).split())
     return settings
+
+
+def config_text(path, overrides=None):
+    """The settings of a configuration, includes read, as one flat text."""
+    settings = read_config(path)
+    settings.update(overrides or {})
+    return "".join(f"export {name} = {value}\n" for name, value in settings.items())

@@ -30,3 +30,4 @@ export GRT_HOLD_SLACK_MARGIN = -0.1
 # Detailed route, then the hold stage on the routed extraction
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pce_engine_lowpower/route_hold.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 18
+export HOLD_SDC_FILE = $(PROJECT_DIR)/constraints/pce_engine_lowpower.hold.sdc

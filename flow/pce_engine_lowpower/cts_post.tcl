@@ -24,6 +24,10 @@ while {1} {
 utl::info FLW 946 [format "macro clocks lead the registers by %.1f ps (slow) and %.1f ps (fast), with %d delay buffers at the macro root" \
   [expr {$register_slow - $macro_slow}] [expr {$register_fast - $macro_fast}] $trims]
 
+# Stitch the scan chains again, each link between flops of one clock leaf
+# where the chain allows, so that scan links need fewer hold buffers
+source $::env(PROJECT_DIR)/flow/pce_engine_lowpower/scan_order.tcl
+
 # Read the budgets again, since the SRAM tree loads the clock port
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -39,5 +39,29 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 972 "moved $moved SRAM clock gates beside their macros"
 
+# Move every other clock gate to the middle of the registers that it clocks,
+# so that its gated net, which switches in every enabled cycle, stays short
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    incr x $register_x
+    incr y $register_y
+    incr count
+  }
+  if {$count == 0} continue
+  set row_height [[$inst getMaster] getHeight]
+  set y [expr {$y / $count}]
+  $inst setLocation [expr {$x / $count}] [expr {$y - $y % $row_height}]
+  incr centred
+}
+utl::info FLW 976 "moved $centred clock gates to the middle of their registers"
+
 # Reset register and spare groups as in the compact partition
 source $::env(PROJECT_DIR)/flow/pce_engine_compact/global_place_post.tcl

@@ -140,7 +140,7 @@ top-timing: $(TOP_TIMING)
 TOP_CHECK_LEFS = $(TOP_LEFS) $(TOP_ENGINE_ABSTRACT)/pce_engine.lef
 TOP_CHECK_OPTIONS = $(TOP_CHECK_OPTIONS_$(TOP_LEVEL))
 TOP_CHECK_OPTIONS_pce_top_compact = --goals $(PROJECT_DIR)/signoff/pce_top_compact.toml --spine-pins
-TOP_CHECK_OPTIONS_pce_top_lowpower = --goals $(PROJECT_DIR)/signoff/pce_top_lowpower.toml --spine-pins
+TOP_CHECK_OPTIONS_pce_top_lowpower = --goals $(PROJECT_DIR)/signoff/pce_top_lowpower.toml --spine-pins --held-file $(TOP_RESULTS)/spare_held.txt
 top-check: $(TOP_PLACED)
 	@echo "== floorplan targets of $(TOP_LEVEL)"
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_top_floorplan.py \

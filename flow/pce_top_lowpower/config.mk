@@ -5,3 +5,10 @@
 include $(PROJECT_DIR)/flow/pce_top_compact/config.mk
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top_lowpower.flow.sdc
+
+# Spare groups as in the compact top, with the spine's held section found
+# from this level's own global route after global placement: 15 um either
+# side of the spine's fullest row of gcells
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pce_top_lowpower/global_place_post.tcl
+export TOP_SPARE_HELD_HALF = 15
+export TOP_SPARE_HELD_Y =

@@ -17,6 +17,9 @@ import odb
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "faults"))
 import spare_faults  # noqa: E402
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from flow_config import config_text  # noqa: E402
+
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_floorplan.py")
 
 
@@ -171,7 +174,7 @@ def main():
     parser.add_argument("--used-spares")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
-    settings = open(args.config).read()
+    settings = config_text(args.config)
     spare_faults.load_used(args.used_spares)
     options = (["--goals", args.goals] if args.goals else []) + (["--utilization", *args.utilization] if args.utilization else [])
     cases = [(fault, expected, None) for fault, expected in CASES + (GOAL_CASES if args.goals else [])]

@@ -17,6 +17,9 @@ import odb
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "faults"))
 import spare_faults  # noqa: E402
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from flow_config import config_text  # noqa: E402
+
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_top_floorplan.py")
 
 
@@ -207,11 +210,14 @@ def main():
     parser.add_argument("--goals")
     parser.add_argument("--spine-pins", action="store_true")
     parser.add_argument("--used-spares")
+    parser.add_argument("--held-file", help="held spine section that the layout's own global route gave")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
-    settings = open(args.config).read()
+    held = {"TOP_SPARE_HELD_Y": " ".join(open(args.held_file).read().split())} if args.held_file else {}
+    settings = config_text(args.config, held)
     spare_faults.load_used(args.used_spares)
-    options = (["--goals", args.goals] if args.goals else []) + (["--spine-pins"] if args.spine_pins else [])
+    options = (["--goals", args.goals] if args.goals else []) + (["--spine-pins"] if args.spine_pins else []) + \
+        (["--held-file", args.held_file] if args.held_file else [])
     cases = [(fault, expected, None) for fault, expected in
              CASES + (GOAL_CASES if args.goals else []) + (SPINE_PIN_CASES if args.spine_pins else [])]
     if re.search(r"^\s*export\s+SPARE_REACH\b", settings, re.M):
@@ -278,7 +284,8 @@ def main():
         goals = os.path.join(folder, os.path.basename(args.goals))
         with open(goals, "w") as out:
             out.write('include = ["signoff/missing.limits.toml"]\n')
-        options = ["--goals", goals] + (["--spine-pins"] if args.spine_pins else [])
+        options = ["--goals", goals] + (["--spine-pins"] if args.spine_pins else []) + \
+            (["--held-file", args.held_file] if args.held_file else [])
         command = ["openroad", "-python", "-exit", CHECK, "--config", args.config, "--def", args.def_file,
                    "--lef", *args.lef, *options, *spare_faults.used_options(args.used_spares, None)]
         run = subprocess.run(command, capture_output=True, text=True, timeout=900)
