@@ -7,8 +7,8 @@ HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
 # Every version is a block of variables below under its prefix. make handoff
 # writes those in HANDOFF_VERSIONS, and make handoff-faults plants its faults
 # in those in HANDOFF_FAULT_VERSIONS.
-HANDOFF_ALL_VERSIONS = FROZEN ECO COMPACT METAL
-HANDOFF_VERSIONS ?= FROZEN ECO COMPACT METAL
+HANDOFF_ALL_VERSIONS = FROZEN ECO COMPACT METAL LOWPOWER
+HANDOFF_VERSIONS ?= FROZEN ECO COMPACT METAL LOWPOWER
 HANDOFF_FAULT_VERSIONS ?= FROZEN COMPACT
 
 # The frozen design as its flow leaves it
@@ -79,6 +79,27 @@ METAL_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_top_compact_metal
 METAL_TOP_CHANGED_LAYERS ?= $(METAL_TOP_DIR)/changed_layers.txt
 METAL_AXI_CHECK = axi
 
+# The low-power revision: both levels laid out afresh from the power patch's
+# sources, in folders of their own. Every AXI4-Lite input is held to
+# HANDOFF_AXI_MIN_PS without the clock reconvergence credit, and the top's
+# views drop in for the compact top's (handoff-dropin).
+LOWPOWER_NAME = lowpower
+LOWPOWER_LABEL = low-power
+LOWPOWER_TITLE = the low-power revision
+LOWPOWER_BUILD ?= lowpower-engine-route lowpower-top-route
+LOWPOWER_ENGINE_DIR ?= $(BUILD_DIR)/pce_engine_lowpower
+LOWPOWER_ENGINE_CONFIG ?= signoff/pce_engine_lowpower.toml
+LOWPOWER_ENGINE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_engine_lowpower
+LOWPOWER_TOP_DIR ?= $(BUILD_DIR)/pce_top_lowpower
+LOWPOWER_TOP_DB ?= $(LOWPOWER_TOP_DIR)/orfs/results/asap7/pce_top/base/6_final.odb
+LOWPOWER_TOP_DEF ?= $(LOWPOWER_TOP_DIR)/final.def
+LOWPOWER_TOP_NETLIST ?= $(LOWPOWER_TOP_DIR)/final.v
+LOWPOWER_TOP_GDS ?= $(LOWPOWER_TOP_DIR)/final.gds
+LOWPOWER_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/pce_top_lowpower
+LOWPOWER_AXI_CHECK = axi
+LOWPOWER_AXI_PATHS = axi_aresetn axi_awvalid axi_wvalid axi_bready axi_arvalid axi_rready axi_wdata[*] axi_wstrb[*] \
+  $(foreach bit,$(shell seq 2 19),axi_awaddr[$(bit)] axi_araddr[$(bit)])
+
 # Least setup slack from axi_wdata in the harness, without clock
 # reconvergence credit (Hackmanite-PCE specification, Spare cells and the
 # metal-only ECO)
@@ -99,7 +120,8 @@ define handoff_version
 HANDOFF_$(1) = $$(HANDOFF_VIEWS) VERSION=$$($(1)_LABEL) OUT=$$(HANDOFF_DIR)/$$($(1)_NAME) LOG_DIR=$$(HANDOFF_LOGS)/$$($(1)_NAME) \
   ENGINE_IN=$$($(1)_ENGINE_DIR) ENGINE_CONFIG=$$($(1)_ENGINE_CONFIG) ENGINE_SIGNOFF=$$($(1)_ENGINE_SIGNOFF) \
   TOP_DB=$$($(1)_TOP_DB) TOP_DEF=$$($(1)_TOP_DEF) TOP_NETLIST=$$($(1)_TOP_NETLIST) TOP_GDS=$$($(1)_TOP_GDS) \
-  TOP_SIGNOFF=$$($(1)_TOP_SIGNOFF) TOP_CHANGED_LAYERS=$$($(1)_TOP_CHANGED_LAYERS) FAULT_SPEF_RUN=$$($(1)_FAULT_SPEF_RUN)
+  TOP_SIGNOFF=$$($(1)_TOP_SIGNOFF) TOP_CHANGED_LAYERS=$$($(1)_TOP_CHANGED_LAYERS) FAULT_SPEF_RUN=$$($(1)_FAULT_SPEF_RUN) \
+  $$(if $$($(1)_AXI_PATHS),AXI_PATHS="$$($(1)_AXI_PATHS)")
 
 .PHONY: handoff-$$($(1)_NAME) handoff-faults-$$($(1)_NAME) handoff-axi-$$($(1)_NAME)
 handoff-$$($(1)_NAME): $$($(1)_BUILD)
@@ -118,5 +140,30 @@ $(foreach version,$(HANDOFF_ALL_VERSIONS),$(eval $(call handoff_version,$(versio
 # and again on the derivative's, whose layouts, views and reference
 # registers are its own
 .PHONY: handoff handoff-faults
-handoff: $(foreach version,$(HANDOFF_VERSIONS),handoff-$($(version)_NAME))
-handoff-faults: $(foreach version,$(HANDOFF_FAULT_VERSIONS),handoff-faults-$($(version)_NAME))
+handoff: $(foreach version,$(HANDOFF_VERSIONS),handoff-$($(version)_NAME)) $(if $(filter LOWPOWER,$(HANDOFF_VERSIONS)),handoff-dropin)
+handoff-faults: $(foreach version,$(HANDOFF_FAULT_VERSIONS),handoff-faults-$($(version)_NAME)) \
+  $(if $(filter LOWPOWER,$(HANDOFF_VERSIONS)),handoff-dropin-faults)
+
+# The revision's top views against the compact top's at SS and FF, every arc
+# from clk and axi_clk within 5 ps. The AXI4-Lite arcs are compared with the
+# metal-only ECO's views, since the revision takes in its refusal of reserved
+# rule values.
+HANDOFF_DROPIN_PS ?= 5
+.PHONY: handoff-dropin
+handoff-dropin: handoff-lowpower handoff-compact handoff-metal
+	@for corner in slow fast; do \
+	  python3 $(PROJECT_DIR)/flow/handoff/compare_views.py --clocks clk axi_clk --tolerance-ps $(HANDOFF_DROPIN_PS) \
+	    --view $(HANDOFF_DIR)/lowpower/pce_top/pce_top_$$corner.lib --base $(HANDOFF_DIR)/compact/pce_top/pce_top_$$corner.lib \
+	    --base-for 'axi_*' $(HANDOFF_DIR)/metal/pce_top/pce_top_$$corner.lib --label "pce_top $$corner" || exit 1; \
+	done
+
+# The comparison must fail on a view that does not drop in: the compact top's
+# fast view in place of its slow one
+.PHONY: handoff-dropin-faults
+handoff-dropin-faults: handoff-compact
+	@if python3 $(PROJECT_DIR)/flow/handoff/compare_views.py --clocks clk axi_clk --tolerance-ps $(HANDOFF_DROPIN_PS) \
+	  --view $(HANDOFF_DIR)/compact/pce_top/pce_top_fast.lib --base $(HANDOFF_DIR)/compact/pce_top/pce_top_slow.lib \
+	  --label "fast view as the slow one" > $(HANDOFF_LOGS)/dropin_fault.txt; then \
+	  tail -1 $(HANDOFF_LOGS)/dropin_fault.txt; echo "FAIL drop-in fault: the fast view passed as the slow one"; exit 1; fi
+	@tail -1 $(HANDOFF_LOGS)/dropin_fault.txt
+	@echo "PASS drop-in fault: the fast view in place of the slow one fails the comparison"

@@ -44,6 +44,9 @@ step eco-front signoff_step PARTIAL signoff/pce_top_eco.toml --only lock,design,
 step eco-bench-faults make eco-bench-faults
 step eco-metal-tree make eco-metal-tree
 step metal-front signoff_step PARTIAL signoff/pce_top_compact_metal.toml --only lock,design,bench
+step eco-power-tree make eco-power-tree
+step lowpower-front signoff_step PARTIAL signoff/pce_top_lowpower.toml --only lock,design,bench
+step linerate-bench make linerate-bench
 step stamp-paths make stamp-paths-check
 step engine-sources-faults make engine-sources-faults
 step engine-place make engine-place NUM_CORES=8

@@ -44,26 +44,9 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $spare_ties -filter "
 # Repair setup at both corners to the margin that sizing recovery keeps
 repair_timing -setup -setup_margin $::env(RECOVERY_SETUP_MARGIN) -verbose
 
-# Give setup slack above that margin back as power. Clock cells, spares and
-# port buffers keep their size.
-set kept {}
-foreach inst [get_cells *] {
-  set name [get_full_name $inst]
-  set cell [get_property $inst ref_name]
-  if {[string match spare_* $name] || [regexp {^(input|output)[0-9]+$} $name]
-      || [string match ICG* $cell] || [string match TIE* $cell]} {
-    lappend kept $inst
-  }
-}
-foreach pin [get_pins -hierarchical */CLK] {
-  set net [get_nets -of_objects $pin]
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    lappend kept [get_cells -of_objects $driver]
-  }
-}
-set_dont_touch $kept
-repair_timing -recover_power 100 -setup_margin $::env(RECOVERY_SETUP_MARGIN) -verbose
-unset_dont_touch $kept
+# Give setup slack above that margin back as power
+source $::env(PROJECT_DIR)/flow/pce_engine_lowpower/recovery.tcl
+recover_sizing
 
 # Repair hold at both corners, then legalize. Ends that meet the margin get
 # no padding.
