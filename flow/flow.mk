@@ -107,7 +107,7 @@ SPARE_SCRIPTS = $(if $(VARIANT),$(addprefix $(PROJECT_DIR)/flow/common/,spare_ce
 ifeq ($(VARIANT),lowpower)
 ENGINE_PLACE_HOOKS = $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/global_place_post.tcl
 ENGINE_VARIANT_CTS_HOOKS = $(addprefix $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/,cts_pre.tcl cts_post.tcl scan_order.tcl recovery.tcl)
-ENGINE_VARIANT_GRT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/,grt_pre.tcl grt_post.tcl recovery.tcl)
+ENGINE_VARIANT_GRT_HOOKS = $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/grt_pre.tcl
 ENGINE_VARIANT_ROUTE_HOOKS = $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/route_*.tcl) $(PROJECT_DIR)/constraints/$(ENGINE_LEVEL).hold.sdc
 else
 ENGINE_PLACE_HOOKS = $(sort $(wildcard $(PROJECT_DIR)/flow/$(ENGINE_LEVEL)/*.tcl))

@@ -25,7 +25,6 @@ export RECOVERY_SETUP_MARGIN = 40
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pce_engine_lowpower/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pce_engine_lowpower/grt_post.tcl
 export GRT_HOLD_SLACK_MARGIN = -0.1
 
 # Detailed route, then the hold stage on the routed extraction

@@ -124,19 +124,33 @@ proc shared_links {order} {
   return $shared
 }
 
+# Length of a chain's links between flop origins, in microns
+proc link_length {order} {
+  set length 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    lassign [[lindex $order $index] getLocation] x y
+    set length [expr {$length + [distance [lindex $order [expr {$index - 1}]] $x $y]}]
+  }
+  ord::dbu_to_microns $length
+}
+
 # Stitch each chain again in the new order. Its closing flop, the one
 # nearest its scan_out pin, stays last, and so does its scan_in net.
 set before 0
 set after 0
 set links 0
+set length_before 0.0
+set length_after 0.0
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain flops} $chains {
   set closer [lindex $flops end]
   set body [lrange $flops 0 end-1]
   incr before [shared_links $flops]
+  set length_before [expr {$length_before + [link_length $flops]}]
   lassign [leaf_order $body] body leaves
   set order [concat $body [list $closer]]
   incr after [shared_links $order]
+  set length_after [expr {$length_after + [link_length $order]}]
   incr links [expr {[llength $order] - 1}]
 
   set input_net [[[lindex $flops 0] findITerm SI] getNet]
@@ -152,7 +166,8 @@ dict for {chain flops} $chains {
   utl::info FLW 986 "scan chain $chain: [llength $order] flops on $leaves leaves"
 }
 close $record
-utl::info FLW 987 "scan links between flops of one leaf: $before of $links before, $after after"
+utl::info FLW 987 [format "scan links between flops of one leaf: %d of %d before, %d after; link length %.0f um before, %.0f um after" \
+  $before $links $after $length_before $length_after]
 
 # Remove the link cells that the old order left without loads
 set dead 0
