@@ -73,3 +73,19 @@ run r35.
 The SRAM pins keep the same margin as the rest of the partition. Flat timing
 across both levels (the revision's own checks) shows whether the loss that
 release 1.2 saw there against the partition alone returns.
+
+Margin after the tree
+---------------------
+
+The repair after the tree first took 18 ps, the planned 15 ps with 3 ps for
+the loss in routing. The loss was then measured on the layout of run r33's
+gate trial: hold at FF of every end under 80 ps, timed once on the placement
+estimate after the tree and once on the routed extraction, with the flow's
+constraints (``make ... run`` with a short timing script, not committed).
+Over the 6,421 ends found in both, routing made hold 0.13 ps better on
+average (median 0.31 ps better, 90th percentile 3.76 ps worse), and 1.47 ps
+better over the 3,067 ends under 30 ps. The repair after the tree therefore
+takes 15 ps, and the hold stage keeps 18 ps on the routed extraction. In a
+trial at 15 ps the tree's repair added 1,110 buffers where 18 ps took 1,288,
+the hold stage 56 where it took 35, and the sign-off's power fell from
+117.19 to 117.13 mW.

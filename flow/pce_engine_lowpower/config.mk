@@ -15,9 +15,11 @@ export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pce_engine_lowpower/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/pce_engine_lowpower/cts_post.tcl
 
-# Hold is repaired to the planned 15 ps plus the mean loss that routing
-# showed in release 1.2, with the port inputs at their sign-off budget
-export HOLD_SLACK_MARGIN = 18
+# Hold is repaired to the planned 15 ps plus the mean loss in routing, with
+# the port inputs at their sign-off budget. Over the 6,421 ends under 80 ps,
+# the routed extraction timed hold 0.13 ps better on average than placement
+# did after the tree (run r31), so no loss is added.
+export HOLD_SLACK_MARGIN = 15
 
 # Setup repair aims at 40 ps, and sizing recovery gives back only the slack
 # above it, so the routed partition keeps the 30 ps target
