@@ -14,7 +14,9 @@ the compact derivative's plan (the specification's Compact derivative
 sections), against the requirements and the released specification. Rows M1
 to M4 come from the review of the plan for spare cells and the metal-only
 ECO (the specification's Spare cells and the metal-only ECO section), and
-rows F1 to F4 from the review of release 1.1.
+rows F1 to F4 from the review of release 1.1. Rows P1 to P5 come from the
+review of the plan for power at line rate (the specification's Low-power
+revision section), and rows G1 and G2 from the review of release 1.2.
 
 Each row names the run that covers it. Bench runs are named by their plusarg
 (``test=NAME``). A case whose run has not been made yet says so (not run yet).
@@ -403,6 +405,77 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - ``make stamp-paths-check`` in CI: two checkouts linked to one build
        folder write the same stamps, and a planted stamp with absolute paths
        restarts the compact top's clock-latency stage.
+   * - P1
+     - The power target took the SRAMs at the limits' 66.0 mW alone, but the
+       sign-off also charges the SRAM models' 1.345 pJ a clock edge and
+       128.9 uW of leakage, 39.5 mW for the fourteen, so the target asked
+       for half the logic's power.
+     - high
+     - Each SRAM clock is gated with the enable of its ``ce_in``, and the
+       partition is measured at the line rate (at most 100.0 mW, the top
+       405.0 mW) as well as at the sustained workload (117.0 and 473.0 mW).
+     - the project's power analysis at both workloads, matched to the
+       sign-off's figure within 1% (run r29); the sign-off's power goals of
+       both levels (runs r30 and r35; the partition's 117.0 mW is pending at
+       117.13 mW, run r34).
+   * - P2
+     - A shallower partition tree would shorten the block's insertion delay,
+       so a chip closed on release 1.2's views could not swap in the
+       revision without rebalancing its clock.
+     - medium
+     - The top's view arcs from ``clk`` and ``axi_clk`` stay within 5 ps of
+       the compact top's at SS and FF, with any difference made up at the
+       top's clock root.
+     - ``make handoff-dropin`` (not run yet) and its planted fault in ``make
+       handoff-faults``.
+   * - P3
+     - Sizing recovery to 40 ps would count the top's 45 ps of clock
+       reconvergence credit on the AXI4-Lite inputs, about -5 ps in a chip
+       run with the views.
+     - medium
+     - Every AXI4-Lite input of the top is held to 30 ps without the credit
+       in the hand-off harness. The top keeps the compact top's settings and
+       runs no sizing recovery.
+     - ``make handoff-lowpower``, every AXI4-Lite input (not run yet).
+   * - P4
+     - The sign-off's equivalence compares the netlist with the patched RTL
+       only, so a power patch that drops function passes it.
+     - medium
+     - The locked bench and ``test=linerate`` run on both versions, and a
+       check at each SRAM fails when a read data register loads without a
+       macro clock edge, ``ce_in`` high and the presented address at the
+       edge before. The sign-off does not let a bench reach inside the
+       design, so the check is the project's own run of the bench.
+     - ``make sram-read-check`` (12 runs, 56 SRAMs read) and ``make
+       sram-read-check-faults`` (the gate enabled by the key valid alone and
+       three more faults caught); ``make linerate-bench`` on both trees.
+   * - P5
+     - The flow's own power estimate reads no switching activity, so it
+       credits hold buffers removed from port paths that never switch.
+     - low
+     - Each idea is judged with the sign-off's power on that layout and the
+       bench's activity.
+     - runs r31 to r34, each trial's sign-off power on the sustained
+       workload, with its split by group.
+   * - G1
+     - The README had grown to 471 lines with three pictures and a section
+       per release, its picture release 1.0's partition.
+     - low
+     - The README keeps the design, one picture of the latest release, one
+       table of targets for every version, what is closed and open, and how
+       to build and test. Each release's story moves to the release notes.
+     - README and the Hackmanite-PCE release notes.
+   * - G2
+     - The spine's held section was a setting derived from one run's
+       congestion peak, not a query of the level's own global route.
+     - low
+     - The low-power top routes its placement globally after global
+       placement, finds the spine's fullest row of gcells, holds 15 um either
+       side of it clear of spare groups and records it, and the floorplan
+       check reads that record.
+     - ``make VARIANT=lowpower top-check`` (held section 287.7 to 317.7 um,
+       peak 72% at 302.7 um) and the planted group moved into it among the
+       top floorplan faults.
 
 The reviews also worked through these parts of the plan and found them sound:
 the 16-cycle latency against 18 and one key per cycle, the write ordering

@@ -91,7 +91,9 @@ TOP_CONFIG = $(TOP_CONFIG_MK) $(PROJECT_DIR)/flow/common/rc.tcl \
 TOP_VARIANT_HOOKS = $(if $(VARIANT),$(sort $(wildcard $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.tcl $(PROJECT_DIR)/flow/$(TOP_LEVEL)/*.py)) $(SPARE_SCRIPTS)) \
   $(if $(VARIANT_BASE_$(VARIANT)),$(sort $(wildcard $(PROJECT_DIR)/flow/pce_top_$(VARIANT_BASE_$(VARIANT))/*.tcl)))
 TOP_LAYOUT_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE)
-TOP_PLACE_STAMP := $(call stage_stamp,$(TOP_LEVEL).place,$(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_VARIANT_HOOKS) \
+TOP_VARIANT_INPUTS = $(TOP_VARIANT_INPUTS_$(VARIANT))
+TOP_VARIANT_INPUTS_lowpower = $(BUILD_DIR)/pce_top_compact/final.def
+TOP_PLACE_STAMP := $(call stage_stamp,$(TOP_LEVEL).place,$(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_VARIANT_HOOKS) $(TOP_VARIANT_INPUTS) \
   $(addprefix $(PROJECT_DIR)/flow/pce_top/,geometry.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_stitch.tcl) \
   $(addprefix $(PROJECT_DIR)/flow/common/,dont_use.tcl scan_swap.tcl scan_stitch.tcl),$(TOP_LAYOUT_SETTINGS))
 TOP_PLACE_ODB = $(TOP_RESULTS)/3_place.odb

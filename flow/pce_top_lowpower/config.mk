@@ -12,3 +12,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top_lowpower.flow.sdc
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pce_top_lowpower/global_place_post.tcl
 export TOP_SPARE_HELD_HALF = 15
 export TOP_SPARE_HELD_Y =
+
+# Pins as in the compact top's routed layout
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pce_top_lowpower/pins.tcl
+export TOP_PIN_SOURCE_DEF = $(BUILD_DIR)/pce_top_compact/final.def
