@@ -34,6 +34,10 @@ signoff/pce_engine_lowpower.toml --only power`` at the sustained workload.
      - 54.8
      - 117.13
      - yes
+   * - t9 without the recovery (t12)
+     - 79.6
+     - 117.16
+     - no
    * - t9 with a lead of 70 ps (t10)
      - 54.6
      - 117.15
@@ -45,8 +49,10 @@ signoff/pce_engine_lowpower.toml --only power`` at the sustained workload.
 
 Without LVT cells the repair sized the RVT cells up, and power rose. The
 second recovery on the global routes changed nothing that the sign-off could
-see. The hold margin of run r31 is the only setting of this set that paid,
-and by 0.06 mW.
+see, and the recovery after the tree itself gave 0.03 mW (t12 against t9),
+less than the spread between layouts of one setting. It is kept, since it
+costs no setup that the targets need. The hold margin of run r31 paid
+0.06 mW.
 
 The partition's sustained figure stays above its target of 117.0 mW. The
 fourteen SRAM clock gates draw 0.20 mW at the sustained workload, where every

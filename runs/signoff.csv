@@ -52,6 +52,24 @@ pce_engine_eco,setup_slack_ns,0.052381
 pce_engine_eco,synth_cells,11502
 pce_engine_eco,timed_endpoints,21242
 pce_engine_eco,wire_length_um,408833
+pce_engine_lowpower,aspect,1
+pce_engine_lowpower,bench_keys_per_cycle,1
+pce_engine_lowpower,bench_max_latency_cycles,16
+pce_engine_lowpower,bench_parity_errors,14891
+pce_engine_lowpower,bench_stream_end_ns,49153.5
+pce_engine_lowpower,bench_stream_start_ns,45041.5
+pce_engine_lowpower,cell_area_um2,2830.82
+pce_engine_lowpower,core_area_um2,44466.2
+pce_engine_lowpower,die_area_um2,45381.8
+pce_engine_lowpower,excepted_endpoints,0
+pce_engine_lowpower,exceptions,2
+pce_engine_lowpower,hold_slack_ns,0.016574
+pce_engine_lowpower,period_ns,1
+pce_engine_lowpower,power_mw,117.128
+pce_engine_lowpower,setup_slack_ns,0.074528
+pce_engine_lowpower,synth_cells,11486
+pce_engine_lowpower,timed_endpoints,21270
+pce_engine_lowpower,wire_length_um,406676
 pce_top,aspect,1.02048
 pce_top,bench_keys_per_cycle,1
 pce_top,bench_max_latency_cycles,16
@@ -123,3 +141,21 @@ pce_top_eco,setup_slack_ns,0.165585
 pce_top_eco,synth_cells,4398
 pce_top_eco,timed_endpoints,11306
 pce_top_eco,wire_length_um,195784
+pce_top_lowpower,aspect,1.04668
+pce_top_lowpower,bench_keys_per_cycle,1
+pce_top_lowpower,bench_max_latency_cycles,16
+pce_top_lowpower,bench_parity_errors,14891
+pce_top_lowpower,bench_stream_end_ns,49153.5
+pce_top_lowpower,bench_stream_start_ns,45041.5
+pce_top_lowpower,cell_area_um2,1474.69
+pce_top_lowpower,core_area_um2,208889
+pce_top_lowpower,die_area_um2,210869
+pce_top_lowpower,excepted_endpoints,0
+pce_top_lowpower,exceptions,2
+pce_top_lowpower,hold_slack_ns,0.023563
+pce_top_lowpower,period_ns,1
+pce_top_lowpower,power_mw,472.981
+pce_top_lowpower,setup_slack_ns,0.128148
+pce_top_lowpower,synth_cells,4413
+pce_top_lowpower,timed_endpoints,11306
+pce_top_lowpower,wire_length_um,186518
