@@ -67,7 +67,8 @@ def node_sram_flipped(block, settings):
 
 
 def rule_sram_flipped(block, settings):
-    reorient(find_inst(block, r"bank\\?\[3\\?\].*u_sram_low"), "R0")
+    # The macro itself: the low-power partition has a clock gate of the same prefix
+    reorient(find_inst(block, r"bank\\?\[3\\?\].*u_sram_low.*u_macro$"), "R0")
 
 
 def scan_chain_broken(block, settings):
