@@ -68,6 +68,12 @@ start = "build/pce_top_compact/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the low-power revision replaces the compact top in a chip closed on release 1.2's views"
 
+# the compact derivative's die target, Hackmanite-PCE specification,
+# Compact derivative
+[[goal]]
+figure = "die_area_um2"
+max = 221000
+
 # targets of the low-power revision, Hackmanite-PCE specification,
 # Low-power revision
 [[goal]]
