@@ -330,3 +330,69 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r28_release_1_2.rst
+   * - r30
+     - 7ac285a
+     - pce_engine_lowpower
+     - the revision's first partition: SRAM clock gates, hold at 18 ps after the tree and by the hold stage; sign-off FAIL on the bench's bind into the design, hold +14.1 ps on port paths and 117.28 mW
+     - +88.8
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 213.03 x 213.03 die
+     - r30_lowpower_first_pass.rst
+   * - r31
+     - 505a1a8
+     - pce_engine_lowpower
+     - hold against the routed extraction: padding off at global route, the hold stage in rounds, port inputs 5 ps sooner in the stage; 1,604 hold buffers from 5,254; the measured loss of -0.13 ps sets 15 ps after the tree
+     - +57.6
+     - 0
+     - +18.0 (own extraction)
+     - 0
+     - 0
+     - 213.03 x 213.03 die
+     - r31_lowpower_hold_stage.rst
+   * - r32
+     - 505a1a8
+     - pce_engine_lowpower
+     - scan chains re-stitched in clock-leaf order: 3,881 of 4,153 links within a leaf, 117.27 to 117.17 mW
+     - +55.8
+     - 0
+     - +18.1 (own extraction)
+     - 0
+     - 0
+     - 213.03 x 213.03 die
+     - r32_lowpower_scan_order.rst
+   * - r33
+     - c270ce4
+     - pce_engine_lowpower
+     - register tree, clock gates among their registers, SRAM gates ICGx4 and the lead: five trials within 117.14 to 117.29 mW
+     - +44.0 to +79.1
+     - 0
+     - +17.9 to +18.1 (own extraction)
+     - 0
+     - 0
+     - 213.03 x 213.03 die
+     - r33_lowpower_clock_tree.rst
+   * - r34
+     - c270ce4
+     - pce_engine_lowpower
+     - sizing recovery and the hold margin: six trials within 117.13 to 117.42 mW; the sustained target of 117.0 mW stays pending
+     - +50.3 to +82.1
+     - 0
+     - +17.5 to +18.1 (own extraction)
+     - 0
+     - 0
+     - 213.03 x 213.03 die
+     - r34_lowpower_sizing.rst
+   * - r35
+     - 9ced23b, be5838a
+     - pce_engine_lowpower, pce_top_lowpower
+     - the revision signed off in development with --record: every check passes but the partition's power goal (117.13 mW, pending) and the top's levels check; top 472.98 mW; drop-in pins, pin order, outline and places equal
+     - +74.5 / +128.1
+     - 0
+     - +16.6 / +23.6 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r35_lowpower_signoff.rst

@@ -22,41 +22,50 @@ Release 1.2 (commit 43b1095) is the latest signed-off release. From a clean
 checkout of that commit, run r28 gave SIGNOFF PASS with the release bars at
 all seven levels of its four versions, and `make handoff handoff-faults`
 passed. The low-power revision (release 1.3, levels `pce_engine_lowpower` and
-`pce_top_lowpower`) is not yet signed off. Each release's story, tables,
-pictures and known weaknesses are in doc/release_notes.rst.
+`pce_top_lowpower`) gates each SRAM clock with its enable and recovers the
+logic's hold buffers and clock tree. It is built and signed off in the
+development build (run r35, commits 9ced23b and be5838a), where every check
+of both levels passes but the partition's power at the sustained workload,
+117.13 mW against its target of 117.0 mW, which stands pending. Release 1.3
+is not made yet. Each release's story, tables, pictures and known weaknesses
+are in doc/release_notes.rst.
 
-| target | limit | frozen, 1.0.1 (r08) | parity ECO, 1.0.1 (r11) | compact, 1.1 (r20) | compact with spares, 1.2 (r25) | metal ECO, 1.2 (r26) | low-power revision (1.3) |
+| target | limit | frozen, 1.0.1 (r08) | parity ECO, 1.0.1 (r11) | compact, 1.1 (r20) | compact with spares, 1.2 (r25) | metal ECO, 1.2 (r26) | low-power revision, 1.3 (r35) |
 |---|---|---|---|---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r24) | PASS, PASS, release bars (r28) | PASS, release bars (r28) | not yet signed off |
-| setup at SS, partition and top | 1.0.1 >= 0, compact >= +30 ps | +52.4 ps, +165.6 ps | +52.4 ps, +165.6 ps | +89.1 ps, +109.9 ps | +84.5 ps, +106.2 ps | top +89.3 ps | not yet signed off |
-| hold at FF, partition and top | 1.0.1 >= 0, compact >= +15 ps | +11.4 ps, +12.5 ps | +11.4 ps, +12.5 ps | +24.9 ps, +22.1 ps | +22.2 ps, +19.4 ps | top +18.4 ps | not yet signed off |
-| flat timing, both modes, setup (SS) and hold (FF) | 1.0.1 >= 0, compact >= +30 ps and >= +15 ps | +52.4 ps, +11.4 ps | +52.4 ps, +11.4 ps | +89.1 ps, +22.9 ps | +84.5 ps, +22.3 ps | +84.5 ps, +22.3 ps | not yet signed off |
-| latency, throughput | <= 18 cycles, 1 key per cycle | 16, 1.000 | 16, 1.000 | | | | not yet signed off |
-| parity run | error action returned | | 14,891 error results, all as the model, every bit of a row in every bank (r13, r17) | 14,891 error results | | | not yet signed off |
-| outline, pins, pin order, SRAM places | equal to the frozen ones | | 0 changes (`[frozen]`, `make eco-check`) | | | | not yet signed off |
-| cells added by the parity ECO | <= 2,100 | | 1,728 added, 0 moved, 0 resized | | | | not yet signed off |
-| reserved rule values | refuse 16'hFFFF in a rule's priority or action | | | | | `test=reserved`: 78 refusals, 234 accepted, every bit walked | not yet signed off |
-| metal ECO against the base top | M5 to M9, V4 to V8, cells, pins, clock tree unchanged | | | | | 0 cells added, moved or resized, 68 nets rerouted, M5 to M9 and V4 to V8 unchanged | not yet signed off |
-| metal ECO equivalence | netlist equal to the patched RTL | | | | | proved (`make VARIANT=compact metal-equiv`, sign-off `equiv` and `rtl`) | not yet signed off |
-| `axi_wdata` paths without the reconvergence credit | >= +30 ps at SS | | | +298.0 ps (harness, r24) | | +95.6 ps (harness, `axi_wdata[31]` through the join) | not yet signed off |
-| spare groups | every cell within 25 um, north band 17.7 um, >= 6 by the staging registers, none in the held spine section | | | none | 34 a partition, 65 at the top; worst 24.12 um, 24.54 um, north band 15.94 um; 6 | 9 groups used (25 cells) | not yet signed off |
-| top die area | 1.0.1 <= 236,000 um2, compact <= 221,000 um2 | 235,071 um2 | 235,071 um2 | 210,869 um2 | 210,869 um2 | 210,869 um2 | not yet signed off |
-| top height over width | >= 1.01 | 1.020 (479.95 x 489.78 um) | 1.020 | 1.047 (448.848 x 469.800 um) | | | not yet signed off |
-| partition die, aspect | 43,600 to 45,400 um2, 0.9 to 1.1 | 44,486 um2, 1.097 (220.86 x 201.42 um) | 44,486 um2, 1.097 | 45,382 um2, 1.000 | | | not yet signed off |
-| partition utilization | 1.0.1 near 52%, compact 52% or as measured at 45,400 um2 | 52.3% (r06) | 53.0% | 52.1% (routed, r18, r20) | | | not yet signed off |
-| channel between partitions | <= 12 um | 10.26 um (r05) | 10.26 um | 11.61 um | | | not yet signed off |
-| spine, north band | from their wiring and contents | | 36.072 um, 36.72 um | 20.628 um, 7.29 um (r19) | | | not yet signed off |
-| sensor keep-out | clear of cells and M1 to M7 | | clear | clear | | | not yet signed off |
-| pins | spine edge, one order | | 464, east | 464, east, one order in all four copies | | | not yet signed off |
-| partition power (estimate) | <= 119.4 mW | 116.9 mW (r11) | 117.4 mW | 118.7 mW | 118.3 mW | 118.3 mW | not yet signed off |
-| IR drop, partition and top (estimates) | 0.75%, 2.25% | 0.359%, 2.149% | 0.359%, 2.159% | 0.543%, 2.207% | 0.409%, 2.200% | top 2.200% | not yet signed off |
-| SLVT share | <= 32% | 0% | 0% | 0% | 0% | 0% | not yet signed off |
-| partition hold buffers | | | | 5,656 (r24) | 5,254 | 5,254 | not yet signed off |
-| DRC, router violations | 0 | 0 on the sampled windows | 0 | 0 on the sampled windows, 0 | | | not yet signed off |
-| routing layers | partition M6, top M7, power M8 and M9 | as required | | | | | not yet signed off |
-| scan | full scan, 8 chains | 18,611 flops on 8 chains, shift passes | | | | | not yet signed off |
-| size | about 94,000 cells, 40 SRAMs | 72,739 placed cells, 56 SRAMs at 6 banks (r01, r06) | 79,651 placed cells, 56 SRAMs | 96,767 placed cells (4 x 21,819 + 9,491), 56 SRAMs (r24) | | | not yet signed off |
-| bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 28 of 30 and 20 of 20 | | | | 28 of 30 mutants | not yet signed off |
+| sign-off, partition and top | SIGNOFF PASS | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r24) | PASS, PASS, release bars (r28) | PASS, release bars (r28) | OPEN, OPEN: the partition's power goal is pending, the top follows it (r35) |
+| setup at SS, partition and top | 1.0.1 >= 0, compact >= +30 ps | +52.4 ps, +165.6 ps | +52.4 ps, +165.6 ps | +89.1 ps, +109.9 ps | +84.5 ps, +106.2 ps | top +89.3 ps | +74.5 ps, +128.1 ps |
+| hold at FF, partition and top | 1.0.1 >= 0, compact >= +15 ps | +11.4 ps, +12.5 ps | +11.4 ps, +12.5 ps | +24.9 ps, +22.1 ps | +22.2 ps, +19.4 ps | top +18.4 ps | +16.6 ps, +23.6 ps |
+| flat timing, both modes, setup (SS) and hold (FF) | 1.0.1 >= 0, compact >= +30 ps and >= +15 ps | +52.4 ps, +11.4 ps | +52.4 ps, +11.4 ps | +89.1 ps, +22.9 ps | +84.5 ps, +22.3 ps | +84.5 ps, +22.3 ps | +74.5 ps, +16.6 ps |
+| latency, throughput | <= 18 cycles, 1 key per cycle | 16, 1.000 | 16, 1.000 | | | | 16, 1.000; 0.595 keys a cycle in `test=linerate` |
+| parity run | error action returned | | 14,891 error results, all as the model, every bit of a row in every bank (r13, r17) | 14,891 error results | | | 14,891 error results |
+| outline, pins, pin order, SRAM places | equal to the frozen ones | | 0 changes (`[frozen]`, `make eco-check`) | | | |  |
+| cells added by the parity ECO | <= 2,100 | | 1,728 added, 0 moved, 0 resized | | | |  |
+| reserved rule values | refuse 16'hFFFF in a rule's priority or action | | | | | `test=reserved`: 78 refusals, 234 accepted, every bit walked | `test=reserved` passes (the metal patch taken in) |
+| metal ECO against the base top | M5 to M9, V4 to V8, cells, pins, clock tree unchanged | | | | | 0 cells added, moved or resized, 68 nets rerouted, M5 to M9 and V4 to V8 unchanged |  |
+| metal ECO equivalence | netlist equal to the patched RTL | | | | | proved (`make VARIANT=compact metal-equiv`, sign-off `equiv` and `rtl`) |  |
+| `axi_wdata` paths without the reconvergence credit | >= +30 ps at SS | | | +298.0 ps (harness, r24) | | +95.6 ps (harness, `axi_wdata[31]` through the join) |  |
+| spare groups | every cell within 25 um, north band 17.7 um, >= 6 by the staging registers, none in the held spine section | | | none | 34 a partition, 65 at the top; worst 24.12 um, 24.54 um, north band 15.94 um; 6 | 9 groups used (25 cells) | 34 a partition, 65 at the top; held section 287.7 to 317.7 um from the top's own global route |
+| top die area | 1.0.1 <= 236,000 um2, compact <= 221,000 um2 | 235,071 um2 | 235,071 um2 | 210,869 um2 | 210,869 um2 | 210,869 um2 | 210,869 um2 |
+| top height over width | >= 1.01 | 1.020 (479.95 x 489.78 um) | 1.020 | 1.047 (448.848 x 469.800 um) | | | 1.047 |
+| partition die, aspect | 43,600 to 45,400 um2, 0.9 to 1.1 | 44,486 um2, 1.097 (220.86 x 201.42 um) | 44,486 um2, 1.097 | 45,382 um2, 1.000 | | | 45,382 um2, 1.000 |
+| partition utilization | 1.0.1 near 52%, compact 52% or as measured at 45,400 um2 | 52.3% (r06) | 53.0% | 52.1% (routed, r18, r20) | | | 51.7% (23,001 um2 of cells) |
+| channel between partitions | <= 12 um | 10.26 um (r05) | 10.26 um | 11.61 um | | |  |
+| spine, north band | from their wiring and contents | | 36.072 um, 36.72 um | 20.628 um, 7.29 um (r19) | | |  |
+| sensor keep-out | clear of cells and M1 to M7 | | clear | clear | | |  |
+| pins | spine edge, one order | | 464, east | 464, east, one order in all four copies | | |  |
+| partition power (estimate) | <= 119.4 mW | 116.9 mW (r11) | 117.4 mW | 118.7 mW | 118.3 mW | 118.3 mW | 117.13 mW, target 117.0 mW pending (r34) |
+| power at the sustained workload, partition and top | 1.3: <= 117.0 mW, <= 473.0 mW | | | | 118.29 mW, 477.53 mW | | 117.13 mW (pending), 472.98 mW |
+| power at line rate, partition and top (own analysis) | 1.3: <= 100.0 mW, <= 405.0 mW | | | | 114.89 mW, 462.55 mW (r29) | | not measured yet |
+| drop-in for the compact derivative | outline, pins, pin order, places; view arcs within 5 ps | | | | | | outline, pins, pin order and places equal (`[frozen]`, drop-in check); view arcs not measured yet |
+| AXI4-Lite inputs without the reconvergence credit | 1.3: every input >= +30 ps at SS | | | | | | not measured yet |
+| IR drop, partition and top (estimates) | 0.75%, 2.25% | 0.359%, 2.149% | 0.359%, 2.159% | 0.543%, 2.207% | 0.409%, 2.200% | top 2.200% | 0.604%, 2.178% |
+| SLVT share | <= 32% | 0% | 0% | 0% | 0% | 0% | 0% |
+| partition hold buffers | | | | 5,656 (r24) | 5,254 | 5,254 | 1,167 |
+| DRC, router violations | 0 | 0 on the sampled windows | 0 | 0 on the sampled windows, 0 | | | 0, 0 |
+| routing layers | partition M6, top M7, power M8 and M9 | as required | | | | |  |
+| scan | full scan, 8 chains | 18,611 flops on 8 chains, shift passes | | | | | 8 chains, shift passes (re-ordered by clock leaf) |
+| size | about 94,000 cells, 40 SRAMs | 72,739 placed cells, 56 SRAMs at 6 banks (r01, r06) | 79,651 placed cells, 56 SRAMs | 96,767 placed cells (4 x 21,819 + 9,491), 56 SRAMs (r24) | | | 80,416 placed cells (4 x 17,424 + 10,720), 56 SRAMs |
+| bench coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 28 of 30 and 20 of 20 | | | | 28 of 30 mutants | 29 of 30 and 20 of 20 mutants |
 
 Each column header names the run of its figures, and a run in a cell names
 another source. Run r08 is commit f012b56, r11 is 44ae558, r20 is 290ba12,
@@ -85,14 +94,21 @@ Open (the release notes give the causes and the other known weaknesses):
 
 - The size target is not met: 72,739 placed cells at 6 rule banks, the most
   the specification allows (`size_94000` in signoff/pending).
-- The low-power revision (release 1.3) is not yet signed off.
+- Release 1.3 is not made: the release sequence from a clean checkout has
+  not run. The revision's partition draws 117.13 mW at the sustained
+  workload against 117.0 mW (pending, runs r30 to r34), so its level and the
+  top's would not pass the release bars.
+- The revision's line-rate power, its hand-off views, the drop-in of its
+  view arcs and its AXI4-Lite input paths without the credit are not
+  measured yet.
 - The metal top's shift hold is +18.4 ps, 3.4 ps over its goal, and the
   compact top's IR drop 2.200%, 0.05 points under its limit.
 - The spare flops' clocks are tied, so flat timing and the placed check leave
   those 201 clock pins out of the unclocked-register rule.
 - The metal level's bench runs `test=reads_metal` in place of `test=reads`.
-- The held spine section is 30 um around run r19's congestion peak, a
-  setting, not a query of the base's own global route.
+- The compact and metal tops hold a spine section 30 um around run r19's
+  congestion peak, a setting. The low-power top finds its own from its
+  global route.
 - Two mutants survive at the top and the metal level (the write data clock
   gate's clock pin inverted, the root node's constant zero), one more in the
   partition and five from the draws with seeds 2 and 3, none of which a
@@ -130,6 +146,9 @@ the compact derivative's partition through placement with its floorplan and
 scan check (with its spare cells), that check's faults, its equivalence with
 the RTL and its early sign-off, the metal ECO's patched sources with
 `signoff run signoff/pce_top_compact_metal.toml --only lock,design,bench`,
+the low-power revision's patched sources with `signoff run
+signoff/pce_top_lowpower.toml --only lock,design,bench`, `test=linerate` on
+the compact and the revision's sources (`make linerate-bench`),
 the check that two checkouts on one build folder write the same stage stamps,
 and the partition feed points against the top's M7 grid with their faults.
 It takes about 20 minutes on a clean clone (18 minutes, 34 steps, on commit
@@ -161,6 +180,15 @@ runs after the derivative's sign-off. The metal-only ECO's stage runs with
 `make VARIANT=compact metal-checks metal-faults` runs its checks and faults,
 `make reserved-bench-faults` runs `test=reserved` against faulty slaves and
 `make handoff-metal` writes its views. doc/release_notes.rst describes them.
+
+The low-power revision runs any flow target with `VARIANT=lowpower`, in
+`build/pce_engine_lowpower` and `build/pce_top_lowpower`, and needs the
+compact top's routed layout, whose pins it takes. Its own checks and faults
+run with `make VARIANT=lowpower OWN_VERSION=lowpower compact-checks
+compact-faults` (these add `make linerate-bench`, `make sram-read-check` and
+the drop-in comparison with their faults), `make eco-power-tree` writes its
+patched sources, and `make handoff-lowpower handoff-dropin` its views and
+their comparison with the compact top's.
 
 ## Layout of the repository
 
