@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 
 def pin_places(text):
-    return [match for match in re.finditer(r"- (\S+) \+ NET \S+ \+ DIRECTION (?:INPUT|OUTPUT)[^;]*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)]
+    return [match for match in re.finditer(r"- (\S+) \+ NET \S+ \+ DIRECTION (?:INPUT|OUTPUT)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.S)]
 
 
 def move_block(text, pattern):
