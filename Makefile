@@ -22,6 +22,7 @@ include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/metal_checks.mk
 -include $(PROJECT_DIR)/flow/linerate.mk
 -include $(PROJECT_DIR)/flow/power_checks.mk
+-include $(PROJECT_DIR)/flow/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci cases check-cases front early
@@ -41,7 +42,8 @@ help:
 	@echo "make eco-route     the parity ECO on the frozen routed partition"
 	@echo "make metal-route   the metal-only ECO on the routed compact top"
 	@echo "make lowpower-place the low-power revision's partition through global placement (VARIANT=lowpower runs any target on it)"
-	@echo "make handoff       hand-off views of the frozen design, the ECO and the compact derivative"
+	@echo "make power-split   power of a level on a bench case, split by group (POWER_LEVEL, POWER_TEST)"
+	@echo "make handoff       hand-off views of every signed-off version and the low-power revision"
 
 # Generated test cases
 cases:
