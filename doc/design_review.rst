@@ -415,9 +415,9 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        partition is measured at the line rate (at most 100.0 mW, the top
        405.0 mW) as well as at the sustained workload (117.0 and 473.0 mW).
      - the project's power analysis at both workloads, matched to the
-       sign-off's figure within 1% (run r29); the sign-off's power goals of
-       both levels (runs r30 and r35; the partition's 117.0 mW is pending at
-       117.13 mW, run r34).
+       sign-off's figure within 1% (runs r29 and r35: 97.76 and 394.13 mW at
+       line rate); the sign-off's power goals of both levels (runs r30 and
+       r35; the partition's 117.0 mW is pending at 117.13 mW, run r34).
    * - P2
      - A shallower partition tree would shorten the block's insertion delay,
        so a chip closed on release 1.2's views could not swap in the
@@ -426,8 +426,10 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - The top's view arcs from ``clk`` and ``axi_clk`` stay within 5 ps of
        the compact top's at SS and FF, with any difference made up at the
        top's clock root.
-     - ``make handoff-dropin`` (not run yet) and its planted fault in ``make
-       handoff-faults``.
+     - the revision's top views against release 1.2's compact top views
+       (``flow/handoff/compare_views.py``, the check of ``make
+       handoff-dropin``), run r35: not met, 968 of 1,044 arcs over 5 ps at
+       SS and 896 at FF, the insertion delay 5 to 21 ps shorter. Open.
    * - P3
      - Sizing recovery to 40 ps would count the top's 45 ps of clock
        reconvergence credit on the AXI4-Lite inputs, about -5 ps in a chip
@@ -436,7 +438,8 @@ Each row names the run that covers it. Bench runs are named by their plusarg
      - Every AXI4-Lite input of the top is held to 30 ps without the credit
        in the hand-off harness. The top keeps the compact top's settings and
        runs no sizing recovery.
-     - ``make handoff-lowpower``, every AXI4-Lite input (not run yet).
+     - ``make handoff-lowpower``, every AXI4-Lite input: the worst +195.6 ps
+       without the credit (``axi_wdata[0]``), run r35.
    * - P4
      - The sign-off's equivalence compares the netlist with the patched RTL
        only, so a power patch that drops function passes it.

@@ -97,3 +97,83 @@ The held spine section of the top came from its own global route after
 global placement::
 
    [INFO FLW-0992] spine use peaks at 72% at y = 302.7 um; held section 287.7 317.7 um
+
+Power at both workloads
+-----------------------
+
+The project's power analysis (``make power-split``, run r29's method, on the
+sign-off's netlist, SPEF and SRAM views of each level, outputs outside the
+build folder) gave the sign-off's own sustained figures to 0.001%, 117.128
+and 472.980 mW, so its line-rate figures count. ``test=linerate`` offers a
+key in 119 of every 200 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - compact partition (r29)
+     - low-power partition
+     - compact top (r29)
+     - low-power top
+   * - sustained workload
+     - 118.29
+     - 117.13 (target 117.0)
+     - 477.53
+     - 472.98 (target 473.0)
+   * - line rate
+     - 114.89
+     - 97.76 (target 100.0)
+     - 462.55
+     - 394.13 (target 405.0)
+   * - SRAM models' internal power at line rate
+     - 37.81
+     - 22.50
+     -
+     -
+   * - clock buffers, gates and register clock pins at line rate
+     - 4.73
+     - 4.57
+     -
+     -
+
+Gating saves 15.3 mW of SRAM clock power in each partition at the line rate,
+where 40% of slots are idle, and the line-rate targets are met at both levels.
+
+Own checks and the hand-off
+---------------------------
+
+``make VARIANT=lowpower OWN_VERSION=lowpower compact-checks compact-faults``
+ran on these layouts. The checks passed, 13 of 13: the four-state reset
+check, scan shift through every chain of both levels, flat timing (setup
++74.5 ps at SS, hold +16.6 ps at FF, both modes), the SLVT share (0%), the
+floorplan checks of both levels placed and routed (utilization 51.3% by the
+check's count), ``test=linerate`` on both trees, the SRAM read check and the
+drop-in comparison of both levels. Of the fault sets, three failed in that
+run, each for a fault that was not planted as meant, and each was fixed and
+run again on its own: the flipped rule SRAM fault turned the SRAM's clock
+gate (24 of 24 after the fix), the top's planted taller die passed because the
+revision's configuration had lost the compact's die area goal (29 of 29,
+with the group moved into the queried held section caught), and the drop-in
+fault script did not find the partition's fixed pins (5 of 5). The fault
+target has not been run again as a whole.
+
+``make handoff-lowpower`` wrote the revision's views and passed its checks
+(25 lines PASS). Every AXI4-Lite input of the top meets +30 ps without the
+clock reconvergence credit in the harness: the worst is +195.6 ps, from
+``axi_wdata[0]`` (+241.4 ps with the credit).
+
+The drop-in comparison of the top's views misses its target. Against
+release 1.2's compact top views (run r28's, the AXI4-Lite arcs against the
+metal top's), 968 of 1,044 arcs from ``clk`` differ by more than 5 ps at SS
+and 896 at FF, the largest 227.4 ps (``axi_awaddr[4]`` setup), and
+``scan_out[7]``'s clock-to-output table has another size. The clock tree
+arcs alone::
+
+   insertion at SS, min and max:  344.2 and 478.6 ps, compact 349.2 and 499.3 ps
+   insertion at FF, min and max:  222.2 and 307.1 ps, compact 235.1 and 318.7 ps
+
+The revision's top is a new layout, so each port's own path differs by tens
+of picoseconds, and its insertion delay is 5 to 21 ps shorter with another
+spread between the earliest and the latest register. A delay at the top's
+clock root moves every arc alike and cannot bring both ends of the spread
+within 5 ps. This was not tried in this run; the target stays open.

@@ -26,8 +26,11 @@ passed. The low-power revision (release 1.3, levels `pce_engine_lowpower` and
 logic's hold buffers and clock tree. It is built and signed off in the
 development build (run r35, commits 9ced23b and be5838a), where every check
 of both levels passes but the partition's power at the sustained workload,
-117.13 mW against its target of 117.0 mW, which stands pending. Release 1.3
-is not made yet. Each release's story, tables, pictures and known weaknesses
+117.13 mW against its target of 117.0 mW, which stands pending. At the
+line rate the partition draws 97.76 mW and the top 394.13 mW, under their
+targets of 100.0 and 405.0 mW, and every AXI4-Lite input keeps +195.6 ps
+without the reconvergence credit, but the top's views do not drop in for the
+compact top's within 5 ps. Release 1.3 is not made yet. Each release's story, tables, pictures and known weaknesses
 are in doc/release_notes.rst.
 
 | target | limit | frozen, 1.0.1 (r08) | parity ECO, 1.0.1 (r11) | compact, 1.1 (r20) | compact with spares, 1.2 (r25) | metal ECO, 1.2 (r26) | low-power revision, 1.3 (r35) |
@@ -55,9 +58,9 @@ are in doc/release_notes.rst.
 | pins | spine edge, one order | | 464, east | 464, east, one order in all four copies | | |  |
 | partition power (estimate) | <= 119.4 mW | 116.9 mW (r11) | 117.4 mW | 118.7 mW | 118.3 mW | 118.3 mW | 117.13 mW, target 117.0 mW pending (r34) |
 | power at the sustained workload, partition and top | 1.3: <= 117.0 mW, <= 473.0 mW | | | | 118.29 mW, 477.53 mW | | 117.13 mW (pending), 472.98 mW |
-| power at line rate, partition and top (own analysis) | 1.3: <= 100.0 mW, <= 405.0 mW | | | | 114.89 mW, 462.55 mW (r29) | | not measured yet |
-| drop-in for the compact derivative | outline, pins, pin order, places; view arcs within 5 ps | | | | | | outline, pins, pin order and places equal (`[frozen]`, drop-in check); view arcs not measured yet |
-| AXI4-Lite inputs without the reconvergence credit | 1.3: every input >= +30 ps at SS | | | | | | not measured yet |
+| power at line rate, partition and top (own analysis) | 1.3: <= 100.0 mW, <= 405.0 mW | | | | 114.89 mW, 462.55 mW (r29) | | 97.76 mW, 394.13 mW |
+| drop-in for the compact derivative | outline, pins, pin order, places; view arcs within 5 ps | | | | | | outline, pins, pin order and places equal (`[frozen]`, drop-in check); view arcs not met, 968 of 1,044 over 5 ps at SS |
+| AXI4-Lite inputs without the reconvergence credit | 1.3: every input >= +30 ps at SS | | | | | | +195.6 ps (`axi_wdata[0]`) |
 | IR drop, partition and top (estimates) | 0.75%, 2.25% | 0.359%, 2.149% | 0.359%, 2.159% | 0.543%, 2.207% | 0.409%, 2.200% | top 2.200% | 0.604%, 2.178% |
 | SLVT share | <= 32% | 0% | 0% | 0% | 0% | 0% | 0% |
 | partition hold buffers | | | | 5,656 (r24) | 5,254 | 5,254 | 1,167 |
@@ -98,9 +101,9 @@ Open (the release notes give the causes and the other known weaknesses):
   not run. The revision's partition draws 117.13 mW at the sustained
   workload against 117.0 mW (pending, runs r30 to r34), so its level and the
   top's would not pass the release bars.
-- The revision's line-rate power, its hand-off views, the drop-in of its
-  view arcs and its AXI4-Lite input paths without the credit are not
-  measured yet.
+- The revision's top views do not drop in for the compact top's within
+  5 ps: 968 of 1,044 arcs from `clk` differ by more at SS, and its insertion
+  delay is 5 to 21 ps shorter (run r35).
 - The metal top's shift hold is +18.4 ps, 3.4 ps over its goal, and the
   compact top's IR drop 2.200%, 0.05 points under its limit.
 - The spare flops' clocks are tied, so flat timing and the placed check leave
