@@ -51,9 +51,9 @@ def build_path(options, name):
 def edgeless_copy(source, out):
     """A macro's Liberty view whose output arcs have no clock edge.
 
-    The timer otherwise takes the activity behind a macro's outputs from the
-    clock and drops the SAIF figures of the cells there (the hold buffers
-    before the read data registers). Power tables and leakage stay.
+    With the edge the timer drops the SAIF figures of the cells behind the
+    macro's outputs (the hold buffers before the read data registers).
+    Power tables and leakage stay.
     """
     with open(source) as handle:
         text = handle.read()

@@ -437,6 +437,20 @@ def run(options):
         match = abs(difference) <= options.tolerance
         lines.append(f"sign-off power_mw {reference:.3f} mW, analysis {total * 1e3:.3f} mW, "
                      f"difference {difference:+.3f}% (limit {options.tolerance:g}%)")
+
+        # The level's own cells and SRAM models too, which at a top are
+        # about 1% of the total and would hide behind the partitions
+        missing = [name for name in ("internal_power_mw", "switching_power_mw", "leakage_power_mw")
+                   if name not in figures]
+        if missing:
+            raise SplitError(f"{options.reference} has no {', '.join(missing)}")
+        own_reference = sum(float(figures[name])
+                            for name in ("internal_power_mw", "switching_power_mw", "leakage_power_mw"))
+        own = (internal_sum + switching_sum + leakage_sum) * 1e3
+        own_difference = 100.0 * (own - own_reference) / own_reference
+        match = match and abs(own_difference) <= options.tolerance
+        lines.append(f"sign-off cells and SRAM models {own_reference:.3f} mW, analysis {own:.3f} mW, "
+                     f"difference {own_difference:+.3f}% (limit {options.tolerance:g}%)")
         for name in ("internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"):
             if name in figures:
                 lines.append(f"  sign-off {name} {float(figures[name]):.3f}")
@@ -457,8 +471,8 @@ def run(options):
         json.dump(result, handle, indent=1)
     sys.stdout.write(text)
     if match is False:
-        sys.exit(f"power_split: FAIL: {total * 1e3:.3f} mW is not within {options.tolerance:g}% "
-                 f"of the sign-off's {reference:.3f} mW")
+        sys.exit(f"power_split: FAIL: {total * 1e3:.3f} mW (cells and SRAM models {own:.3f} mW) is not within "
+                 f"{options.tolerance:g}% of the sign-off's {reference:.3f} mW ({own_reference:.3f} mW)")
     if match:
         print("power_split: PASS, within the limit of the sign-off's figure")
 
