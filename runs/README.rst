@@ -331,7 +331,7 @@ did not reach that stage.
      - 448.85 x 469.80 die
      - r28_release_1_2.rst
    * - r29
-     - 0500b8a
+     - f43fdc7
      - pce_engine_compact, pce_top_compact
      - power analysis split by group on run r28's layouts and SPEF, 118.290 and 477.533 mW at the sustained workload (the sign-off's figures) and 114.888 and 462.550 mW at the line rate, 8 of 8 planted faults caught at each level once the level's own cells are matched too (7 of 8 at the top before)
      - -
