@@ -154,8 +154,8 @@ signoff/pce_top_lowpower.toml --only lock,design,bench`, `test=linerate` on
 the compact and the revision's sources (`make linerate-bench`),
 the check that two checkouts on one build folder write the same stage stamps,
 and the partition feed points against the top's M7 grid with their faults.
-It takes about 20 minutes on a clean clone (18 minutes, 34 steps, on commit
-4e23c32). It ends with a line `N passed, N failed`.
+It takes about 20 minutes on a clean clone (22 minutes, 37 steps, on commit
+5d17ee3). It ends with a line `N passed, N failed`.
 
 ### Other targets
 
