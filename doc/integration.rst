@@ -11,12 +11,14 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``, once
 for the frozen design (``frozen/``), once for the parity ECO (``eco/``), once
-for the compact derivative (``compact/``) and once for the metal-only ECO
-(``metal/``). Each version has a folder for the partition (``pce_engine/``)
+for the compact derivative (``compact/``), once for the metal-only ECO
+(``metal/``) and once for the low-power revision (``lowpower/``). Each
+version has a folder for the partition (``pce_engine/``)
 and one for the top (``pce_top/``), and every file name starts with the
 level's name.
-``make handoff-frozen``, ``make handoff-eco``, ``make handoff-compact`` and
-``make handoff-metal`` write one version each, and
+``make handoff-frozen``, ``make handoff-eco``, ``make handoff-compact``,
+``make handoff-metal`` and ``make handoff-lowpower`` write one version each,
+and
 ``HANDOFF_DIR`` names another folder. The targets hash the content of what
 each level reads, so a view is written again only when a layout, a view, a
 sign-off run, a constraint file, the sign-off configuration or a hand-off
@@ -199,6 +201,23 @@ partition's from the compact derivative's, so its ``pce_engine/`` folder
 equals the compact one. It does not build the layout, so you run the ECO
 stage and the level's sign-off first. Besides the views of the other versions
 it runs the AXI4-Lite write data check of Checks of the hand-off.
+
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+The low-power revision (Hackmanite-PCE specification, Low-power revision)
+keeps the compact top's die, ports, pin shapes, pin order and partition
+places, and the compact partition's outline, pins and SRAM places, and it
+takes in the metal-only ECO's refusal of reserved rule values. ``make
+handoff-lowpower`` takes its layouts from ``build/pce_engine_lowpower/`` and
+``build/pce_top_lowpower/`` and their sign-off runs, and holds every
+AXI4-Lite input of the top to 30 ps of setup without the clock
+reconvergence credit in the harness. ``make handoff-dropin`` compares its top
+views with the compact top's, every arc from ``clk`` and ``axi_clk`` within
+5 ps at SS and FF, the AXI4-Lite arcs against the metal-only ECO's views.
+That comparison does not pass yet (run r35): the revision is a new layout,
+so a chip closed on release 1.2's views must time it again before it swaps
+the views.
 
 Spare cells
 ~~~~~~~~~~~
