@@ -23,15 +23,16 @@ checkout of that commit, run r28 gave SIGNOFF PASS with the release bars at
 all seven levels of its four versions, and `make handoff handoff-faults`
 passed. The low-power revision (release 1.3, levels `pce_engine_lowpower` and
 `pce_top_lowpower`) gates each SRAM clock with its enable and recovers the
-logic's hold buffers and clock tree. It is built and signed off in the
-development build (run r35, commits 9ced23b and be5838a), where every check
-of both levels passes but the partition's power at the sustained workload,
-117.13 mW against its target of 117.0 mW, which stands pending. At the
+logic's hold buffers and clock tree. Both levels were built and run through
+the whole sign-off in the development build (run r35, commits 9ced23b and
+be5838a). Every check passes but the partition's power at the sustained
+workload, 117.13 mW against its target of 117.0 mW, which stands pending, so
+both verdicts are SIGNOFF OPEN and the revision is not signed off. At the
 line rate the partition draws 97.76 mW and the top 394.13 mW, under their
 targets of 100.0 and 405.0 mW, and every AXI4-Lite input keeps +195.6 ps
 without the reconvergence credit, but the top's views do not drop in for the
-compact top's within 5 ps. Release 1.3 is not made yet. Each release's story, tables, pictures and known weaknesses
-are in doc/release_notes.rst.
+compact top's within 5 ps. Release 1.3 is not made yet. Each release's
+story, tables, pictures and known weaknesses are in doc/release_notes.rst.
 
 | target | limit | frozen, 1.0.1 (r08) | parity ECO, 1.0.1 (r11) | compact, 1.1 (r20) | compact with spares, 1.2 (r25) | metal ECO, 1.2 (r26) | low-power revision, 1.3 (r35) |
 |---|---|---|---|---|---|---|---|
