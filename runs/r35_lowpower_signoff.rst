@@ -154,8 +154,10 @@ run again on its own: the flipped rule SRAM fault turned the SRAM's clock
 gate (24 of 24 after the fix), the top's planted taller die passed because the
 revision's configuration had lost the compact's die area goal (29 of 29,
 with the group moved into the queried held section caught), and the drop-in
-fault script did not find the partition's fixed pins (5 of 5). The fault
-target has not been run again as a whole.
+fault script did not find the partition's fixed pins (5 of 5). The whole
+fault target then ran again on the same layouts at commit e9f4357, after the
+top's sign-off with its die area goal (goals 11 of 11, SIGNOFF OPEN on the
+partition's level only): 12 of 12 fault sets caught their faults.
 
 ``make handoff-lowpower`` wrote the revision's views and passed its checks
 (25 lines PASS). Every AXI4-Lite input of the top meets +30 ps without the
