@@ -179,3 +179,13 @@ of picoseconds, and its insertion delay is 5 to 21 ps shorter with another
 spread between the earliest and the latest register. A delay at the top's
 clock root moves every arc alike and cannot bring both ends of the spread
 within 5 ps. This was not tried in this run; the target stays open.
+
+.. image:: ../doc/images/pce_top_lowpower_routed.png
+   :width: 480
+   :alt: The routed low-power top: four partitions, the spine, channel, bands, keep-out and clock trunk
+
+The routed low-power top of this run, drawn by
+``doc/images/picture_top_routed.tcl`` with the environment of ``make
+VARIANT=lowpower top-routed-picture`` (the script was run directly, since
+the make target would first rebuild the partition for a logging change in
+its scan re-order).

@@ -73,7 +73,9 @@ story, tables, pictures and known weaknesses are in doc/release_notes.rst.
 
 Each column header names the run of its figures, and a run in a cell names
 another source. Run r08 is commit f012b56, r11 is 44ae558, r20 is 290ba12,
-and r25 and r26 are development runs at cd5746b. Runs r11 and r17 repeated
+r25 and r26 are development runs at cd5746b, and r35 is a development run
+at 9ced23b (partition) and be5838a (top), whose line-rate figures come from
+the project's power analysis. Runs r11 and r17 repeated
 r08's figures, r17 repeated r11's, runs r23 (1997e8b) and r24 repeated r20's
 layouts and sign-off figures, and run r28 rebuilt the layouts of r25 and r26
 byte for byte. Releases 1.0.1, 1.1 and 1.2 are commits cb71c96 (r17), c565c22
