@@ -186,8 +186,17 @@ lowpower-engine-route:
 lowpower-top-route:
 	$(LOWPOWER_MAKE) top-route
 
+# Each step of the revision runs even when a step before it fails, so that a
+# run with --release, which admits no pending item, still judges the top and
+# runs every own check. The target fails at its end if any step failed.
 signoff-lowpower: signoff-metal
-	$(LOWPOWER_MAKE) signoff-compact-own
+	@failed=""; \
+	$(LOWPOWER_MAKE) signoff-engine || failed="$$failed partition-sign-off"; \
+	$(LOWPOWER_MAKE) top-route top-sources-check engine-sources-top || failed="$$failed top-layout"; \
+	signoff run signoff/pce_top_lowpower.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed top-sign-off"; \
+	$(LOWPOWER_MAKE) -k compact-checks compact-faults || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "low-power revision, failed steps:$$failed"; exit 1; fi; \
+	echo "low-power revision, every step passed"
 
 signoff: signoff-lowpower
 
