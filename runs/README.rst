@@ -407,3 +407,14 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r35_lowpower_signoff.rst
+   * - r37
+     - 1d08710
+     - pce_top_lowpower views
+     - drop-in of the top's views, attempts 2 and 3: one root delay leaves 822 of 960 arcs over 5 ps at SS (best +7.5 ps); the metal top's layout with the revision's partitions leaves 18 of 1,044 (scan_out, scan_en, clock tree path arcs), not taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r37_dropin_attempts.rst
