@@ -428,8 +428,12 @@ Each row names the run that covers it. Bench runs are named by their plusarg
        top's clock root.
      - the revision's top views against release 1.2's compact top views
        (``flow/handoff/compare_views.py``, the check of ``make
-       handoff-dropin``), run r35: not met, 968 of 1,044 arcs over 5 ps at
-       SS and 896 at FF, the insertion delay 5 to 21 ps shorter. Open.
+       handoff-dropin``), runs r35 and r36: not met, 968 of 1,044 arcs over 5 ps at SS and 896
+       at FF. Two
+       more attempts in run r37: one delay at the clock root leaves 822 of
+       960 arcs over 5 ps at SS, and the metal top's layout with the
+       revision's partitions 18 of 1,044, all scan and clock tree arcs that
+       reach into the partitions (not taken). Open.
    * - P3
      - Sizing recovery to 40 ps would count the top's 45 ps of clock
        reconvergence credit on the AXI4-Lite inputs, about -5 ps in a chip

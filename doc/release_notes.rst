@@ -5,6 +5,139 @@ Each release of Hackmanite-PCE is one commit, signed off by ``make signoff``
 from a clean checkout with the release bars. Every figure names the run that
 made it, and the run records hold the reports behind it. IR drop and power rest on the SRAM power estimates.
 
+Low-power revision (release 1.3)
+--------------------------------
+
+Release 1.3 is commit 1d08710, made by run r36. It is a drop-in revision of
+release 1.2's compact derivative at lower power, in levels
+``pce_engine_lowpower`` and ``pce_top_lowpower`` (specification and
+interface, Power at line rate). It is not signed off: two of its targets
+missed after three attempts each and stand in signoff/pending with their
+figures, the partition's power at the sustained workload and the drop-in of
+the top's views. The released frozen, ECO, compact and metal versions are
+unchanged and rebuilt byte for byte.
+
+What the revision changes:
+
+- Its RTL is the frozen RTL with the parity ECO's, the metal ECO's and the
+  power patch (``eco/power/rtl.patch``) applied by make. The power patch puts
+  a ``pce_clock_gate`` in each SRAM wrapper, enabled by the signal that
+  drives the macro's ``ce_in`` and with its test enable on ``scan_en``; no
+  port's cycle behaviour changes.
+- Hold is repaired at 15 ps after the clock tree, only outright misses at
+  global route, and after detailed routing by a scripted hold stage on the
+  routed extraction that re-times setup on what it touched
+  (``flow/pce_engine_lowpower/route_hold.tcl``, run r31).
+- The scan chains are re-ordered by clock leaf after the tree, balanced, each
+  closed by the flop nearest its ``scan_out`` pin (run r32).
+- The register tree is 5 to 7 levels deep with the clock gates among their
+  registers, and the SRAM lead (85.5 ps at SS, 65.2 ps at FF) is measured at
+  the macro clock pins behind the gates (run r33).
+- Sizing recovery gives setup above 40 ps back as power (run r34).
+- The partition keeps the compact partition's outline, pins, pin order and
+  SRAM places, and the top the compact top's outline, ports, pins and
+  partition places; the top takes its held spine section from its own global
+  route (review finding G2).
+
+From a clean checkout of commit 1d08710 with an empty HOME, in one clone
+(run r36), ``make signoff NUM_CORES=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with the release bars and the
+record check at the seven levels of releases 1.0.1 to 1.2, and SIGNOFF FAIL at
+both levels of the revision: the partition on its power goal alone
+(117.13 mW against 117.0 mW), which the release bars do not let stand
+pending, and the top on its levels check alone, which reads the partition's
+verdict (its other 30 checks passed, its goals 11 of 11). Every own check of
+the revision and every fault set passed. ``make -k handoff handoff-faults``
+wrote the views of all five versions and passed every check but the drop-in
+comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - compact with spares, 1.2 (r25)
+     - low-power revision, 1.3 (r36)
+   * - sign-off, partition and top
+     - SIGNOFF PASS with the release bars
+     - PASS, PASS (r28)
+     - FAIL on the pending power goal, FAIL on levels
+   * - power at the sustained workload, partition and top
+     - <= 117.0 mW, <= 473.0 mW
+     - 118.29 mW, 477.53 mW
+     - 117.13 mW (pending), 472.98 mW
+   * - power at line rate, partition and top (own analysis)
+     - <= 100.0 mW, <= 405.0 mW
+     - 114.89 mW, 462.55 mW (r29)
+     - 97.76 mW, 394.13 mW (r35)
+   * - setup at SS, partition and top, both modes
+     - >= +30 ps
+     - +84.5 ps, +106.2 ps
+     - +74.5 ps, +128.1 ps
+   * - hold at FF, partition and top, both modes
+     - >= +15 ps
+     - +22.2 ps, +19.4 ps
+     - +16.6 ps, +23.6 ps
+   * - flat timing, both modes, setup (SS) and hold (FF)
+     - >= +30 ps, >= +15 ps
+     - +84.5 ps, +22.3 ps
+     - +74.5 ps, +16.6 ps
+   * - AXI4-Lite inputs without the reconvergence credit
+     - every input >= +30 ps at SS
+     -
+     - +195.6 ps (``axi_wdata[0]``, r36)
+   * - drop-in: outline, pins, pin order, places
+     - equal to the compact's
+     -
+     - equal (``[frozen]``, drop-in check)
+   * - drop-in: top view arcs from ``clk`` and ``axi_clk``
+     - within 5 ps at SS and FF
+     -
+     - not met: 968 of 1,044 arcs over 5 ps at SS, 896 at FF (r36)
+   * - IR drop, partition and top
+     - 0.75%, 2.25%
+     - 0.409%, 2.200%
+     - 0.604%, 2.178%
+   * - partition utilization
+     - beside 52.1%
+     - 52.6%
+     - 51.7%
+   * - partition hold buffers, clock tree cells
+     -
+     - 5,254, 281
+     - 1,167, 249
+   * - SLVT share
+     - <= 32%
+     - 0%
+     - 0%
+
+The revision's layouts in run r36 are byte-equal to those of the development
+run r35 (DEF sha256 b54eb763 and 0e6d9aa5), so its figures are r35's.
+
+.. figure:: images/pce_top_lowpower_routed.png
+   :alt: The routed low-power top: four partitions, the spine, channel, bands, keep-out and clock trunk
+   :width: 480
+
+   The routed low-power top of run r35.
+
+Open after release 1.3:
+
+- The partition draws 117.13 mW at the sustained workload against 117.0 mW.
+  The fourteen SRAM clock gates draw 0.20 mW there, where every slot carries
+  a key; twelve trials of the recovery stayed within 117.13 to 117.42 mW
+  (runs r30 to r34).
+- The top's views do not drop in within 5 ps: a new top layout moves every
+  port's path by its own amount, one delay at the clock root leaves 822 of
+  960 arcs over 5 ps at SS, and the metal top's layout with the revision's
+  partitions leaves 18 of 1,044, every one a scan or clock tree arc that
+  reaches into the partitions (runs r35 to r37).
+- ``make signoff`` with ``--release`` ends with exit status 1 while those
+  items are open, after every step of the revision has run.
+- The SRAM read check is the project's own bench build, since the sign-off
+  does not let a bench reach inside the design; ``test=linerate`` checks the
+  idle slots at the ports only; the power analysis takes one seed and
+  attributes cells without a module name by a vote of their neighbours.
+
 Spare cells and the metal-only ECO (release 1.2)
 ------------------------------------------------
 

@@ -407,6 +407,17 @@ did not reach that stage.
      - 0
      - 448.85 x 469.80 die
      - r35_lowpower_signoff.rst
+   * - r36
+     - 1d08710
+     - all nine levels
+     - release 1.3 from a clean checkout with --release: seven levels PASS and byte-equal, the revision's partition FAIL on its pending power goal (117.13 mW) and its top on levels alone; own checks 13 of 13, fault sets 12 of 12; hand-off passes but the drop-in comparison (968 of 1,044 arcs over 5 ps at SS, 896 at FF)
+     - +74.5 / +128.1
+     - 0
+     - +16.6 / +23.6 (FF)
+     - 0
+     - 0
+     - 448.85 x 469.80 die
+     - r36_release_1_3.rst
    * - r37
      - 1d08710
      - pce_top_lowpower views

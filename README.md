@@ -11,32 +11,34 @@ results by priority and gives software access to every table row over
 AXI4-Lite. The block is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts
 and the team's own Tcl hooks.
 
-<img src="doc/images/pce_top_compact_metal.png" width="360" alt="Release 1.2: the metal ECO in the compact top's spine, ECO nets and used spares highlighted, free spare groups in cyan">
+<img src="doc/images/pce_top_lowpower_routed.png" width="360" alt="Release 1.3: the routed low-power top, four partitions around the spine">
 
-*Release 1.2: the north half of the compact top's spine after the metal ECO of
-run r26 (`make VARIANT=compact metal-picture`), free spare groups in cyan.*
+*Release 1.3: the routed low-power top of runs r35 and r36 (byte-equal
+layouts), four partitions around the spine, drawn by
+doc/images/picture_top_routed.tcl.*
 
 ## Status
 
-Release 1.2 (commit 43b1095) is the latest signed-off release. From a clean
-checkout of that commit, run r28 gave SIGNOFF PASS with the release bars at
-all seven levels of its four versions, and `make handoff handoff-faults`
-passed. The low-power revision (release 1.3, levels `pce_engine_lowpower` and
-`pce_top_lowpower`) gates each SRAM clock with its enable and recovers the
-logic's hold buffers and clock tree. Both levels were built and run through
-the whole sign-off in the development build (run r35, commits 9ced23b and
-be5838a). Every check passes but the partition's power at the sustained
-workload, 117.13 mW against its target of 117.0 mW, which stands pending, so
-both verdicts are SIGNOFF OPEN and the revision is not signed off. At the
-line rate the partition draws 97.76 mW and the top 394.13 mW, under their
-targets of 100.0 and 405.0 mW, and every AXI4-Lite input keeps +195.6 ps
-without the reconvergence credit, but the top's views do not drop in for the
-compact top's within 5 ps. Release 1.3 is not made yet. Each release's
-story, tables, pictures and known weaknesses are in doc/release_notes.rst.
+Release 1.3 (commit 1d08710, run r36) is the latest release, and it is not
+signed off. From a clean checkout of that commit, run r36 gave SIGNOFF PASS
+with the release bars at the seven levels of releases 1.0.1 to 1.2, whose
+layouts it rebuilt byte for byte, and SIGNOFF FAIL at both levels of the
+low-power revision (`pce_engine_lowpower`, `pce_top_lowpower`): the
+partition draws 117.13 mW at the sustained workload against its target of
+117.0 mW, an item that the release bars do not let stand pending, and the
+top's levels check reads the partition's verdict. Every other check and goal
+of both levels, their own checks and their fault sets passed. Release 1.2
+(commit 43b1095, run r28) stays the latest signed-off release. The revision
+gates each SRAM clock with its enable and recovers the logic's hold buffers
+and clock tree: at the line rate the partition draws 97.76 mW and the top
+394.13 mW, under their targets of 100.0 and 405.0 mW. Its top views do not
+drop in for the compact top's within 5 ps. Both misses stay in
+signoff/pending after three attempts each. Each release's story, tables,
+pictures and known weaknesses are in doc/release_notes.rst.
 
-| target | limit | frozen, 1.0.1 (r08) | parity ECO, 1.0.1 (r11) | compact, 1.1 (r20) | compact with spares, 1.2 (r25) | metal ECO, 1.2 (r26) | low-power revision, 1.3 (r35) |
+| target | limit | frozen, 1.0.1 (r08) | parity ECO, 1.0.1 (r11) | compact, 1.1 (r20) | compact with spares, 1.2 (r25) | metal ECO, 1.2 (r26) | low-power revision, 1.3 (r35, r36) |
 |---|---|---|---|---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r24) | PASS, PASS, release bars (r28) | PASS, release bars (r28) | OPEN, OPEN: the partition's power goal is pending, the top follows it (r35) |
+| sign-off, partition and top | SIGNOFF PASS | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r17) | PASS, PASS, release bars (r24) | PASS, PASS, release bars (r28) | PASS, release bars (r28) | FAIL, FAIL with the release bars (r36): the partition's pending power goal, the top's levels check |
 | setup at SS, partition and top | 1.0.1 >= 0, compact >= +30 ps | +52.4 ps, +165.6 ps | +52.4 ps, +165.6 ps | +89.1 ps, +109.9 ps | +84.5 ps, +106.2 ps | top +89.3 ps | +74.5 ps, +128.1 ps |
 | hold at FF, partition and top | 1.0.1 >= 0, compact >= +15 ps | +11.4 ps, +12.5 ps | +11.4 ps, +12.5 ps | +24.9 ps, +22.1 ps | +22.2 ps, +19.4 ps | top +18.4 ps | +16.6 ps, +23.6 ps |
 | flat timing, both modes, setup (SS) and hold (FF) | 1.0.1 >= 0, compact >= +30 ps and >= +15 ps | +52.4 ps, +11.4 ps | +52.4 ps, +11.4 ps | +89.1 ps, +22.9 ps | +84.5 ps, +22.3 ps | +84.5 ps, +22.3 ps | +74.5 ps, +16.6 ps |
@@ -60,7 +62,7 @@ story, tables, pictures and known weaknesses are in doc/release_notes.rst.
 | partition power (estimate) | <= 119.4 mW | 116.9 mW (r11) | 117.4 mW | 118.7 mW | 118.3 mW | 118.3 mW | 117.13 mW, target 117.0 mW pending (r34) |
 | power at the sustained workload, partition and top | 1.3: <= 117.0 mW, <= 473.0 mW | | | | 118.29 mW, 477.53 mW | | 117.13 mW (pending), 472.98 mW |
 | power at line rate, partition and top (own analysis) | 1.3: <= 100.0 mW, <= 405.0 mW | | | | 114.89 mW, 462.55 mW (r29) | | 97.76 mW, 394.13 mW |
-| drop-in for the compact derivative | outline, pins, pin order, places; view arcs within 5 ps | | | | | | outline, pins, pin order and places equal (`[frozen]`, drop-in check); view arcs not met, 968 of 1,044 over 5 ps at SS |
+| drop-in for the compact derivative | outline, pins, pin order, places; view arcs within 5 ps | | | | | | outline, pins, pin order and places equal (`[frozen]`, drop-in check); view arcs not met, 968 of 1,044 over 5 ps at SS, 896 at FF (r36) |
 | AXI4-Lite inputs without the reconvergence credit | 1.3: every input >= +30 ps at SS | | | | | | +195.6 ps (`axi_wdata[0]`) |
 | IR drop, partition and top (estimates) | 0.75%, 2.25% | 0.359%, 2.149% | 0.359%, 2.159% | 0.543%, 2.207% | 0.409%, 2.200% | top 2.200% | 0.604%, 2.178% |
 | SLVT share | <= 32% | 0% | 0% | 0% | 0% | 0% | 0% |
@@ -77,9 +79,10 @@ r25 and r26 are development runs at cd5746b, and r35 is a development run
 at 9ced23b (partition) and be5838a (top), whose line-rate figures come from
 the project's power analysis. Runs r11 and r17 repeated
 r08's figures, r17 repeated r11's, runs r23 (1997e8b) and r24 repeated r20's
-layouts and sign-off figures, and run r28 rebuilt the layouts of r25 and r26
-byte for byte. Releases 1.0.1, 1.1 and 1.2 are commits cb71c96 (r17), c565c22
-(r24) and 43b1095 (r28). The IR and power figures rest on the SRAM power
+layouts and sign-off figures, run r28 rebuilt the layouts of r25 and r26
+byte for byte, and run r36 those of r35. Releases 1.0.1, 1.1, 1.2 and 1.3
+are commits cb71c96 (r17), c565c22 (r24), 43b1095 (r28) and 1d08710 (r36).
+The IR and power figures rest on the SRAM power
 estimates. An empty cell has no figure in that version's release notes.
 
 ## Closed and open
@@ -95,19 +98,32 @@ Closed:
   order and SRAM places (run r11).
 - The review of release 1.1 (doc/design_review.rst, rows F1 to F4) is fixed
   in release 1.2.
+- Of release 1.3's targets, run r36 met the line rate at both levels, setup
+  and hold at both levels, in both modes and in flat timing, IR drop, SLVT,
+  the top's power at the sustained workload, every AXI4-Lite input without
+  the reconvergence credit, the drop-in outline, pins, pin order and places,
+  and the revision's own checks (13 of 13) and fault sets (12 of 12). Review
+  rows P3 to P5, G1 and G2 are fixed; P1's gates and line-rate figures are
+  in, with the partition's sustained target missed, and P2 is open.
 
 Open (the release notes give the causes and the other known weaknesses):
 
 - The size target is not met: 72,739 placed cells at 6 rule banks, the most
   the specification allows (`size_94000` in signoff/pending).
-- Release 1.3 is not made: the release sequence from a clean checkout has
-  not run. The revision's partition draws 117.13 mW at the sustained
-  workload against 117.0 mW (pending, runs r30 to r34), so its level and the
-  top's would not pass the release bars.
+- Release 1.3 is not signed off. Its partition draws 117.13 mW at the
+  sustained workload against 117.0 mW (pending, runs r30 to r34, r36): the
+  fourteen SRAM clock gates draw 0.20 mW there, where every slot carries a
+  key. With the release bars both of its levels fail, the top on its levels
+  check alone, and `make signoff` ends with exit status 2 after every step
+  of the revision has run.
 - The revision's top views do not drop in for the compact top's within
-  5 ps: 968 of 1,044 arcs from `clk` differ by more at SS, and its insertion
-  delay is 5 to 21 ps shorter (run r35).
-- The metal top's shift hold is +18.4 ps, 3.4 ps over its goal, and the
+  5 ps: 968 of 1,044 arcs differ by more at SS and 896 at FF (run r36),
+  since a new top layout moves each port's path by its own amount. One delay at the
+  top's clock root leaves 822 of 960 arcs over 5 ps at SS, and the metal
+  top's layout with the revision's partitions 18 of 1,044, all scan and
+  clock tree arcs that reach into the partitions (run r37, not taken).
+- The metal top's shift hold is +18.4 ps, 3.4 ps over its goal, the
+  revision's partition hold +16.6 ps, 1.6 ps over its goal, and the
   compact top's IR drop 2.200%, 0.05 points under its limit.
 - The spare flops' clocks are tied, so flat timing and the placed check leave
   those 201 clock pins out of the unclocked-register rule.
@@ -172,10 +188,15 @@ runs the ECO's stage alone, and `make eco-tree` writes the ECO's patched
 sources (eco/*.patch applied to a copy) into `build/eco`. Any flow target runs
 on the derivative with `VARIANT=compact` (for example `make VARIANT=compact
 top-route`), in the folders `build/pce_engine_compact` and
-`build/pce_top_compact`. `make handoff` writes the hand-off views of all four
-signed-off versions (frozen, ECO, compact, metal) into `build/handoff`
-(doc/integration.rst), `make engine-route` takes the partition to GDS and
-views, and `make help` lists the rest. Keep `build/` as a link to a folder
+`build/pce_top_compact`. `make handoff` writes the hand-off views of all five
+versions (frozen, ECO, compact, metal, low-power) into `build/handoff`
+(doc/integration.rst) and compares the low-power top's views with the compact
+top's, `make engine-route` takes the partition to GDS and views, and `make
+help` lists the rest. With `SIGNOFF_FLAGS=--release`, `make signoff` runs
+every step of the revision even when its partition fails, and ends with exit
+status 2 while the revision's pending items are open; the release sequence
+runs `make -k handoff handoff-faults`, so that the fault sets run although
+the drop-in comparison fails. Keep `build/` as a link to a folder
 outside the checkout.
 
 The compact derivative's own checks and their faults run with
