@@ -174,7 +174,7 @@ the compact and the revision's sources (`make linerate-bench`),
 the check that two checkouts on one build folder write the same stage stamps,
 and the partition feed points against the top's M7 grid with their faults.
 It takes about 20 minutes on a clean clone (22 minutes, 37 steps, on commit
-5d17ee3). It ends with a line `N passed, N failed`.
+f8db6e2). It ends with a line `N passed, N failed`.
 
 ### Other targets
 
