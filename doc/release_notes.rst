@@ -137,6 +137,10 @@ Open after release 1.3:
   does not let a bench reach inside the design; ``test=linerate`` checks the
   idle slots at the ports only; the power analysis takes one seed and
   attributes cells without a module name by a vote of their neighbours.
+- Repeated code left as it is: the revision's post-tree trim loop copies the
+  compact partition's, its post-tree and post-placement hooks each search
+  for the SRAM gates, and the line-rate bench's make file repeats the
+  simulator options of the bench's.
 
 Spare cells and the metal-only ECO (release 1.2)
 ------------------------------------------------
