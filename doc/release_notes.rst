@@ -138,7 +138,7 @@ Open after release 1.3:
   idle slots at the ports only; the power analysis takes one seed and
   attributes cells without a module name by a vote of their neighbours.
 - Repeated code left as it is: the revision's post-tree trim loop copies the
-  compact partition's, its post-tree and post-placement hooks each search
+  compact partition's, its pre-tree and post-placement hooks each search
   for the SRAM gates, and the line-rate bench's make file repeats the
   simulator options of the bench's.
 
