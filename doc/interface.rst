@@ -346,12 +346,14 @@ address bits 1:0 are ignored.
      - COMMAND
      - RW
      - Writing it starts a row write with the staged row (fields below). A
-       read returns the last command accepted, 0 after ``rst_n``.
+       read returns the last COMMAND write accepted (row reads leave it), 0
+       after ``rst_n``.
    * - 0x00024
      - STATUS
      - RO
-     - Bit 0: the tables are cleared and commands are accepted. Bits 7:4:
-       ``NUM_RULE_BANKS``. Other bits 0.
+     - Bit 0: the tables are cleared and commands are accepted. Bit 0 reads 1
+       from the edge that releases ``key_ready`` and the row commands after
+       the clear. Bits 7:4: ``NUM_RULE_BANKS``. Other bits 0.
    * - 0x80000 to 0xFFFFC
      - ROW window
      - RO
@@ -406,6 +408,9 @@ Responses
    * - write STATUS or the ROW window, any access to 0x00028 to 0x7FFFF
      - SLVERR (data 0 on a read). Nothing changes.
 
+At once: the response is valid from the handshake edge, so the master sees it
+at its next ``axi_clk`` edge. Every SLVERR read returns data 0.
+
 A write address and its data are taken together: ``axi_awready`` and
 ``axi_wready`` rise in the same cycle, once both valid signals are high.
 
@@ -448,7 +453,8 @@ The slave serves one request at a time. A write (address and data) or a read
 is accepted only when no earlier response is outstanding, and its response is
 given before the next request is accepted. When a write and a read are both
 waiting for an idle slave, the kind that was not served last goes first
-(the write goes first after a reset).
+(the write goes first after either reset). A write is waiting once both
+``axi_awvalid`` and ``axi_wvalid`` are high.
 
 .. list-table::
    :header-rows: 1
@@ -486,21 +492,24 @@ The block has one synchronous, active-low reset for each clock domain.
 ``rst_n`` resets the core domain: the key and result pipelines, the row
 scheduler, both ends of the command crossing (the request and acknowledge
 toggles, the command register and the staging registers), and the engines.
-From the cycle after the first edge that samples it low, ``key_ready`` is
-low, and one cycle later ``result_valid`` is low and the AXI4-Lite slave
-accepts no request (every ready is low). Keys and results in flight are
-discarded, including a key accepted on that first edge. An AXI4-Lite handshake
-in the cycle before the readies fall is answered with SLVERR and changes
-nothing. A row command that is
-outstanding when ``rst_n`` is asserted is answered with SLVERR, and the row it
-named may or may not have been written. The slave ends it at its first AXI
-edge after the first edge that samples ``rst_n`` low, one or two ``clk``
-cycles later, so a master whose ready is high sees the SLVERR response
-within 4 ``clk`` cycles of that edge. After ``rst_n`` is released, every
-engine clears every row of every table, the root included, in 256 cycles. A
-cleared node has count 0, select 0 and base 0, and a cleared rule row is all
-zero, so it is invalid with even parity. ``key_ready`` stays low and no row
-command is issued until the clear has finished.
+Edge A is the first ``clk`` edge that samples it low, and edge B the first
+that samples it high again. From the cycle after edge A, ``key_ready`` is
+low, and one cycle later ``result_valid`` is low. The AXI4-Lite readies are
+low from the slave's first ``axi_clk`` edge after edge A (A + 1 or A + 2).
+Keys and results in flight are discarded, including a key accepted on edge
+A. An AXI4-Lite handshake in the cycle before the readies fall is answered
+with SLVERR and changes nothing. A row command that is outstanding when
+``rst_n`` is asserted is answered with SLVERR, and the row it named may or
+may not have been written. The slave ends it at its first ``axi_clk`` edge
+after edge A, one or two ``clk`` cycles later, so a master whose ready is
+high sees the SLVERR response within 4 ``clk`` cycles of edge A. After
+``rst_n`` is released, every engine clears every row of every table, the
+root included, in 256 cycles. A cleared node has count 0, select 0 and base
+0, and a cleared rule row is all zero, so it is invalid with even parity.
+``key_ready`` stays low and no row command is issued until the clear has
+finished. The readies can rise again from the slave's first ``axi_clk`` edge
+after edge B. The block keeps no record of a core reset. Software learns of
+one from the chip, and stages and writes every row again.
 
 ``axi_aresetn`` resets the AXI4-Lite channel state only: the valid and ready
 signals, the response registers and the arbitration. A row command that was
@@ -533,6 +542,7 @@ In scan shift (``scan_en`` high) every clock gate passes every edge, and the
 registers of the AXI4-Lite slave are clocked by ``clk``. Each partition has 8
 chains. Top chain k runs from ``scan_in[k]`` through its spine segment, then
 through partition chain k of nw, ne, sw and se, to ``scan_out[k]``.
+After scan, assert both resets.
 
 Changing scan_en
 ~~~~~~~~~~~~~~~~
@@ -585,11 +595,11 @@ Low-power revision
 
 The low-power revision (release 1.3, levels ``pce_engine_lowpower`` and
 ``pce_top_lowpower``) replaces the compact derivative as release 1.2 delivers
-it, with the metal-only ECO, and nothing changes at its boundary. The top is
-``pce_top`` and the partition ``pce_engine``, with the ports listed above.
-Every port behaves in every cycle as in the metal-only ECO build, whose
-refusal of reserved rule values this revision keeps (see Reserved rule
-values). Only the power drawn in idle slots changes.
+it, with the metal-only ECO. The top is ``pce_top`` and the partition
+``pce_engine``, with the ports listed above. Every port behaves in every
+cycle as in the metal-only ECO build, whose refusal of reserved rule values
+this revision keeps (see Reserved rule values). The power drawn in idle
+slots and the hand-off timing arcs change.
 
 .. list-table::
    :header-rows: 1
@@ -604,16 +614,17 @@ values). Only the power drawn in idle slots changes.
    * - top outline, partition placements and pins
      - unchanged (``pce_top_compact``)
    * - hand-off timing arcs from ``clk`` and ``axi_clk``
-     - within 5 ps of the compact top's, at SS and at FF
+     - not within 5 ps: 968 of 1,044 arcs differ by more at SS and 896 at FF
+       (run r36)
    * - port budgets, latency, key rate, registers and responses
      - unchanged (metal-only ECO build)
 
-A chip closed on release 1.2's views can therefore take the revision's views
-without rebalancing its clock.
+A chip closed on release 1.2's views must be timed again with the revision's
+views.
 
 Inside each partition every SRAM clock passes through a clock gate, and
 ``scan_en`` is the test enable of these gates as of all others. In scan shift
 every SRAM is therefore clocked on every edge, as in the compact derivative.
 Its ``ce_in`` and ``we_in`` come from registers that shift with the chains,
-so a shift can write any row of any table. Assert ``rst_n`` after scan, which
-clears the tables (see Resets).
+so a shift can write any row of any table. The reset after scan clears them
+(see Scan and Resets).

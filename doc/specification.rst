@@ -289,9 +289,10 @@ samples it high again.
 
 No port accepts a transfer while the logic behind it is in reset. A port
 stops accepting before the reset reaches the logic behind it, and accepts
-again only after that logic has left reset. A transfer that still meets the
-reset on its handshake edge is refused with an error, never dropped in
-silence.
+again only after that logic has left reset. An AXI4-Lite transfer that
+still meets the reset on its handshake edge is refused with SLVERR, never
+dropped in silence. A key accepted on edge A is discarded with the keys in
+flight.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -305,12 +306,13 @@ at edge A + 1 and later, and the engines' at edge A + 3 and later.
   accept a key. The ingress is reset one edge later. A result that is in the
   output register after edge A is given. Every later result of a key accepted
   before the reset is dropped, and ``result_valid`` is low after edge A + 1.
-* The AXI4-Lite channel state is not reset, so the outside master, which is
-  not in reset, always gets an answer. The slave's readies are low from the
-  first ``axi_clk`` edge at which it sees the core reset. A request whose
-  handshake falls on that same edge changes nothing and is answered with
-  SLVERR. A row command that is outstanding is answered with SLVERR, and its
-  row may or may not have been written.
+* The AXI4-Lite channel state, except the write/read arbitration, is not
+  reset, so the outside master, which is not in reset, always gets an
+  answer. The slave's readies are low from the first ``axi_clk`` edge at
+  which it sees the core reset. A request whose handshake falls on that same
+  edge changes nothing and is answered with SLVERR. A row command that is
+  outstanding is answered with SLVERR, and its row may or may not have been
+  written.
 * Both ends of the command crossing (the request and acknowledge toggles, the
   command fields and the staging registers) are reset together, so a
   half-finished command cannot be seen again after the reset.
