@@ -74,6 +74,25 @@ step compact-floorplan-faults make VARIANT=compact engine-check-faults
 step compact-equiv make VARIANT=compact engine-equiv NUM_CORES=8
 step compact-early signoff_step PARTIAL signoff/pce_engine_compact.toml --early build/pce_engine_compact/placed.def
 
+# Early sign-off of the other six levels: on the DEF that the landing lays out
+# where it lays out the level, and on the synthesized netlist otherwise. The
+# tops' synthesis and sign-off read their partition's views, so the parity
+# ECO's stage runs and the compact and low-power partitions are routed. The
+# ECO top keeps the frozen top's netlist and placement.
+step eco-route make eco-route NUM_CORES=8
+step eco-early signoff_step PARTIAL signoff/pce_engine_eco.toml --early build/pce_engine_eco/final.def
+step top-eco-early signoff_step PARTIAL signoff/pce_top_eco.toml --early build/pce_top/placed.def
+step compact-route make VARIANT=compact engine-route NUM_CORES=8
+step compact-top-synth make VARIANT=compact top-synth NUM_CORES=8
+step compact-top-early signoff_step PARTIAL signoff/pce_top_compact.toml --early build/pce_top_compact/synth.v
+step metal-synth make VARIANT=compact metal-synth NUM_CORES=8
+step metal-early signoff_step PARTIAL signoff/pce_top_compact_metal.toml --early build/pce_top_compact_metal/synth.v
+step lowpower-place make VARIANT=lowpower engine-place NUM_CORES=8
+step lowpower-early signoff_step PARTIAL signoff/pce_engine_lowpower.toml --early build/pce_engine_lowpower/placed.def
+step lowpower-route make VARIANT=lowpower engine-route NUM_CORES=8
+step lowpower-top-synth make VARIANT=lowpower top-synth NUM_CORES=8
+step lowpower-top-early signoff_step PARTIAL signoff/pce_top_lowpower.toml --early build/pce_top_lowpower/synth.v
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
