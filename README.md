@@ -172,9 +172,18 @@ the low-power revision's patched sources with `signoff run
 signoff/pce_top_lowpower.toml --only lock,design,bench`, `test=linerate` on
 the compact and the revision's sources (`make linerate-bench`),
 the check that two checkouts on one build folder write the same stage stamps,
-and the partition feed points against the top's M7 grid with their faults.
-It takes about 20 minutes on a clean clone (22 minutes, 37 steps, on commit
-f8db6e2). It ends with a line `N passed, N failed`.
+the partition feed points against the top's M7 grid with their faults, and
+last the early sign-off (`signoff run signoff/NAME.toml --early`) of the
+other six levels: the parity ECO's partition on the DEF of its ECO stage,
+the ECO top on the frozen top's placed DEF (it keeps that netlist and
+placement), the low-power partition on its placed DEF, and the compact,
+metal and low-power tops on their synthesized netlists, in which no taps
+are judged. For the tops' synthesis and views it runs the parity ECO's
+stage and routes the compact and low-power partitions. Every level with a
+sign-off configuration thus gets an early sign-off at each landing.
+It takes about 25 minutes on a clean clone, past the 20-minute aim (25
+minutes 24 seconds, 50 steps, on commit 4897e1b). It ends with a line
+`N passed, N failed`.
 
 ### Other targets
 
