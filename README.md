@@ -181,9 +181,10 @@ metal and low-power tops on their synthesized netlists, in which no taps
 are judged. For the tops' synthesis and views it runs the parity ECO's
 stage and routes the compact and low-power partitions. Every level with a
 sign-off configuration thus gets an early sign-off at each landing.
-It takes about 25 minutes on a clean clone, past the 20-minute aim (25
-minutes 24 seconds, 50 steps, on commit 4897e1b). It ends with a line
-`N passed, N failed`.
+It takes 25 to 35 minutes on a clean clone, past the 20-minute aim: 50
+steps in 25 minutes 24 seconds on commit 4897e1b and in 34 minutes 51
+seconds on a2c248f, with no other job on the machine and every step slower
+alike in the second run. It ends with a line `N passed, N failed`.
 
 ### Other targets
 
